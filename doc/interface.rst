@@ -303,8 +303,11 @@ clear crosses back by a handshake of its own.
 Quad chain word
 ---------------
 
-The aligner drives the chain into ``u_corr0``, and each partition passes it east
-one cycle per hop. The left group and the right group of the word travel apart:
+The aligner drives the chain into ``u_corr0``, and each partition passes it east.
+A partition registers the word at ``chain_in`` and again before ``chain_out``, so
+the right group leaves ``chain_out`` two ``clk`` cycles after it arrived at
+``chain_in``. The wire between neighbours is one cycle per hop, from one
+partition's output register to the next one's input register. The left group and the right group of the word travel apart:
 each carries its own markers and masks.
 
 =======  ==================  ============================================================
@@ -333,7 +336,8 @@ Within a line the left group carries quads 0, 1, 2 and so on in consecutive
 cycles, and so does the right group. At the input of partition ``k`` the right
 group carries quad ``x + (k - 1) * SHIFTS / 2`` in the cycle in which the left
 group carries quad ``x``, and the partition delays the left group by
-``SHIFTS / 2`` cycles more than the right group on its way to ``chain_out``. At
+``SHIFTS / 2`` cycles more than the right group on its way to ``chain_out``
+(``2 + SHIFTS / 2`` cycles in all). At
 ``u_corr0`` the right group therefore trails the left group by ``SHIFTS / 2``
 quads. A group's fields other than valid are zero when its valid is clear.
 

@@ -159,7 +159,7 @@ After the last line of a window row the partition reads each window out as soon
 as its last write is done, and sends it on its cost port. If the first line of
 the next window row writes a window before its readout read has been made, the
 window is lost: its curve is sent with the lost flag and zero costs, and the
-partition's ``STATUS.window_lost`` is set.
+partition's ``STATUS.window_lost`` is set by the time that curve has been sent.
 
 7. Fusion
 ~~~~~~~~~

@@ -1,0 +1,603 @@
+"""Correlator partition test cases."""
+
+import argparse
+import random
+import shutil
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import pdaf_corr_model as model  # noqa: E402
+
+GENERATOR = "model/gen_corr_cases.py"
+START = 200
+
+# Event kinds, as the testbench reads them
+READY = 1
+CFG_LOAD = 2
+CORE_RESET = 3
+BLANK = 5
+
+READY_LOW = 0
+READY_HIGH = 1
+READY_RANDOM = 2
+
+# Ring operation kinds
+RING_FLIT = 0
+RING_RESET = 1
+
+CLIP_LONG = 0x00
+CLIP_SHORT = 0x01
+STATUS = 0x10
+ID = 0x12
+
+DEFAULT_CLIPS = (255, 255)
+
+
+def flit(write, address, data=0, hop=0, ack=0, valid=1):
+    return (valid << 27) | (write << 26) | (ack << 25) | ((hop & 7) << 22) | ((address & 0x3F) << 16) | (data & 0xFFFF)
+
+
+def pack_quad(left, right):
+    word = left[0] | (left[1] << 10) | (left[2] << 24) | (left[3] << 25)
+    word |= (right[0] << 26) | (right[1] << 36) | (right[2] << 50) | (right[3] << 51)
+    return word
+
+
+def stream_checksum(words):
+    total = 0
+    for cycle, word in enumerate(words):
+        total = (total + word * (cycle + 1)) & ((1 << 64) - 1)
+    return total
+
+
+class Case:
+    """A scenario at one partition: chain lines, port events, ring accesses and the expected beats."""
+
+    def __init__(self, name, k, windows, seed, shifts):
+        self.name = name
+        self.k = k
+        self.shifts = shifts
+        self.width = 64 * windows
+        self.windows = windows
+        self.random = random.Random(seed)
+        self.quads = []
+        self.table = {}
+        self.entries = []
+        self.lines = []
+        self.clips_at = {}
+        self.lost_at = {}
+        self.events = []
+        self.ring_ops = []
+        self.resets = []
+        self.blanks = []
+        self.cycle = START
+        self.ring_cycle = START
+        self.staged = list(DEFAULT_CLIPS)
+        self.working = DEFAULT_CLIPS
+        self.last_row_end = 0
+
+    # Lines
+
+    def store(self, key, left, right):
+        if key not in self.table:
+            self.table[key] = len(self.quads)
+            self.quads.extend(pack_quad(l, r) for l, r in zip(left, right))
+        return self.table[key]
+
+    def line(self, left, right, first_row=0, last_row=0, frame=0, gap=64, key=None):
+        """Place a line with left quad 0 at the cursor."""
+        if key is None:
+            key = len(self.table)
+        left = model.edge_masked(left, self.shifts)
+        offset = self.store(key, left, right)
+        start = self.cycle
+        self.entries.append((start, offset, len(left), first_row, last_row, frame))
+        self.lines.append(model.Line(first_row, last_row, frame, left, right, start))
+        self.clips_at[start] = self.working
+        self.cycle = start + len(left) + gap
+        if last_row:
+            self.last_row_end = self.end_of(start)
+        return start
+
+    def end_of(self, start):
+        """Cycle after both groups of the line at start have passed the input."""
+        lead = model.right_lead(self.k, self.shifts)
+        return max(start, start - lead) + self.width
+
+    def window_row(self, lines, frame=0, gaps=None, lost=()):
+        starts = []
+        for index, (left, right, key) in enumerate(lines):
+            gap = 64 if gaps is None else gaps[index]
+            starts.append(self.line(left, right, int(index == 0), int(index == len(lines) - 1),
+                                    int(frame and index == 0), gap, key))
+        if lost:
+            self.lost_at[starts[-1]] = set(lost)
+        return starts
+
+    def readout_time(self, ready=READY_RANDOM):
+        """Cycles after the last line of a row by which its curves are surely out."""
+        per_beat = 3 if ready == READY_RANDOM else 1
+        return model.BEATS * per_beat * self.windows + 600
+
+    def advance(self, cycles):
+        self.cycle += cycles
+
+    # Port events
+
+    def event(self, cycle, kind, arg=0, arg2=0):
+        self.events.append((cycle, kind, arg, arg2))
+
+    def ready(self, cycle, level):
+        self.event(cycle, READY, level)
+
+    def cfg_load(self, cycle):
+        self.event(cycle, CFG_LOAD)
+        self.working = tuple(self.staged)
+
+    def core_reset(self, cycle, low=12):
+        """Reset the core from cycle for low cycles. The chain is blanked from cycle to the end of the lines
+        in flight, and traffic may start again in the first cycle after the partition leaves reset."""
+        self.event(cycle, CORE_RESET, low)
+        self.resets.append((cycle, low))
+        release = cycle + low
+        flight = max([self.end_of(line.start) for line in self.lines] + [cycle])
+        if flight > release:
+            raise ValueError(f"{self.name}: lines run past the core reset release at {release}")
+        self.blanks.append((cycle, release + 1 - cycle))
+        self.event(cycle, BLANK, release + 1 - cycle)
+        self.working = DEFAULT_CLIPS
+        self.cycle = release + 1
+        return release
+
+    # Ring
+
+    def ring(self, cycle, word, expected):
+        if cycle < self.ring_cycle:
+            raise ValueError(f"{self.name}: ring access at {cycle} overlaps the one before")
+        self.ring_ops.append((cycle, RING_FLIT, word, expected))
+        self.ring_cycle = cycle + 30
+
+    def ring_write(self, cycle, address, data, hop=0):
+        word = flit(1, address, data, hop)
+        if hop:
+            self.ring(cycle, word, flit(1, address, data, hop - 1))
+            return
+        if address in (CLIP_LONG, CLIP_SHORT):
+            self.staged[address] = data & 0x3FF
+        self.ring(cycle, word, word | 1 << 25)
+
+    def ring_read(self, cycle, address, value):
+        self.ring(cycle, flit(0, address), flit(0, address, value, ack=1))
+
+    def ring_reset(self, cycle, low=12, ignored=None):
+        """Reset the ring from the first ring cycle after cycle; ignored is a flit sent during the reset."""
+        if cycle < self.ring_cycle:
+            raise ValueError(f"{self.name}: ring reset at {cycle} overlaps a ring access")
+        self.ring_ops.append((cycle, RING_RESET, low, ignored or 0))
+        self.staged = list(DEFAULT_CLIPS)
+        self.ring_cycle = cycle + 1
+
+    def set_clips(self, cycle, clips, load=True):
+        self.ring_write(cycle, CLIP_LONG, clips[0])
+        self.ring_write(cycle + 30, CLIP_SHORT, clips[1])
+        if load:
+            self.cfg_load(cycle + 120)
+        return cycle + 121
+
+    # Data
+
+    def textured(self, disparity=None, noise=6, mask_rate=0.02, short_gain=None, flat=False):
+        """Left and right quads of a textured scene displaced by a number of half-quads."""
+        rng = self.random
+        if disparity is None:
+            disparity = rng.randint(-4 * self.shifts // 2, 4 * self.shifts // 2)
+        if short_gain is None:
+            short_gain = rng.choice((4, 8, 15))
+        margin = abs(disparity) + 4
+        level = rng.randint(200, 800)
+        scene = []
+        for _ in range(2 * self.width + 2 * margin + 2):
+            if not flat:
+                level = min(1000, max(10, level + rng.randint(-24, 24)))
+            scene.append(level)
+
+        def sample(position, exposure):
+            value = scene[position + margin] + rng.randint(-noise, noise)
+            if exposure == 0:
+                return min(1023, max(0, value))
+            return min(16383, max(0, value * short_gain + rng.randint(-noise, noise) * short_gain // 2))
+
+        def masks():
+            return int(rng.random() < mask_rate), int(rng.random() < mask_rate)
+
+        left = []
+        right = []
+        for x in range(self.width):
+            left.append((sample(2 * x, 0), sample(2 * x, 1), *masks()))
+            right.append((sample(2 * x - disparity, 0), sample(2 * x - disparity, 1), *masks()))
+        return left, right
+
+    def noise(self):
+        rng = self.random
+        quads = lambda: [(rng.getrandbits(10), rng.getrandbits(14), int(rng.random() < 0.1),
+                          int(rng.random() < 0.1)) for _ in range(self.width)]
+        return quads(), quads()
+
+    def extremes(self):
+        """Full-scale samples: alternating zero and full scale on the left, full scale on the right."""
+        left = [((x & 1) * 1023, (x & 1) * 16383, 0, 0) for x in range(self.width)]
+        right = [(1023, 16383, 0, 0)] * self.width
+        return left, right
+
+    @staticmethod
+    def masked(quads, first, last, long=1, short=1):
+        return [(q[0], q[1], q[2] | long, q[3] | short) if first <= x < last else q for x, q in enumerate(quads)]
+
+    # Output
+
+    def expected(self):
+        lead = model.right_lead(self.k, self.shifts)
+        length = max(max(start, start - lead) + width for start, _, width, *_ in self.entries) + 8
+        words = model.build_stream(self.lines, self.k, self.shifts, length)
+        for cycle, count in self.blanks:
+            for index in range(cycle, min(length, cycle + count)):
+                words[index] = 0
+
+        # split at core resets
+        edges = [0] + [cycle for cycle, _ in self.resets] + [length]
+        curves = []
+        beats_before = []
+        for begin, end in zip(edges, edges[1:]):
+            segment = [0] * begin + words[begin:end]
+            lines = model.stream_to_lines(segment, self.k, self.shifts, drop_partial=end != length)
+            clips = [self.clips_at[line.start] for line in lines]
+            found, _ = model.accumulate_windows(lines, self.k, self.shifts, clips)
+            index = 0
+            for line in lines:
+                if line.last_row:
+                    lost = self.lost_at.get(line.start, set())
+                    for curve in found[index:index + self.windows]:
+                        curves.append(model.lost_curve(curve) if curve.column in lost else curve)
+                    index += self.windows
+            beats_before.append(len(curves) * model.BEATS)
+        return words, curves, beats_before
+
+    def write(self, directory, end):
+        words, curves, beats_before = self.expected()
+        events = sorted(self.events, key=lambda event: event[0])
+        resets = iter(beats_before)
+        events = [(c, kind, arg, next(resets) if kind == CORE_RESET else arg2) for c, kind, arg, arg2 in events]
+        if len(words) > end:
+            raise ValueError(f"{self.name}: the chain runs past the end at {end}")
+
+        beats = [beat for curve in curves for beat in model.curve_beats(curve, self.shifts)]
+        out = directory / f"corr_{self.name}"
+        if out.exists():
+            shutil.rmtree(out)
+        out.mkdir(parents=True)
+        head = f"// Generated by {GENERATOR}, case {self.name}, partition {self.k}, SHIFTS {self.shifts}\n"
+
+        def dump(file, rows, digits):
+            (out / file).write_text(head + "".join(f"{row:0{digits}x}\n" for row in rows))
+
+        dump("case.hex", [self.shifts, self.k, len(self.entries), len(events), len(self.ring_ops), len(beats),
+                          end, len(self.quads), stream_checksum(words)], 16)
+        dump("quads.hex", self.quads, 13)
+        dump("lines.hex", [start | offset << 32 | width << 56 | first_row << 72 | last_row << 73 | frame << 74
+                           for start, offset, width, first_row, last_row, frame in self.entries], 24)
+        dump("events.hex", [cycle | kind << 32 | (arg & 0xFFFFFFFF) << 40 | arg2 << 72
+                            for cycle, kind, arg, arg2 in events], 32)
+        dump("ring.hex", [cycle | kind << 32 | word << 40 | expected << 72
+                          for cycle, kind, word, expected in self.ring_ops] or [0], 32)
+        dump("beats.hex", beats or [0], 16)
+        lost = sum(curve.lost for curve in curves)
+        print(f"{out}: {len(self.entries)} lines, {len(curves)} curves ({lost} lost), {len(self.ring_ops)} ring "
+              f"operations, {end} cycles")
+
+
+# Scenarios
+
+def full_width(k, seed, shifts):
+    """Full-width window rows with textured and random data, clip changes and cost_ready back-pressure."""
+    case = Case(f"full_p{k}", k, 64, seed, shifts)
+    case.ready(0, READY_RANDOM)
+
+    # a whole window row of 32 lines, drawn from a pool of six
+    case.set_clips(START, (255, 255))
+    case.advance(200)
+    pool = [(*case.textured(mask_rate=0.05), f"pool{index}") for index in range(6)]
+    order = [pool[case.random.randrange(6)] for _ in range(32)]
+    gaps = [case.random.choice((0, 16, 64, 64, 300)) for _ in range(32)]
+    case.window_row(order, frame=1, gaps=gaps)
+
+    load = case.set_clips(case.cycle + 100, (case.random.randint(40, 1000), case.random.randint(1, 120)))
+    case.cycle = load + 200
+    case.window_row([(*case.textured(), None), (*case.noise(), None)], gaps=[0, 64])
+
+    case.ready(case.cycle, READY_HIGH)
+    load = case.set_clips(case.cycle + 100, (1023, 1023))
+    case.cycle = load + 200
+    case.window_row([(*case.extremes(), None), (*case.textured(mask_rate=0.2), None),
+                     (*case.textured(noise=1, flat=True), None)], gaps=[300, 64, 64])
+
+    end = case.last_row_end + case.readout_time(READY_HIGH)
+    case.ring_read(end - 400, STATUS, 0)
+    return case, end
+
+
+def rows(shifts):
+    """A 32-line window row at full cost, then window rows past the row counter's wrap, then a new frame."""
+    case = Case("rows", 1, 4, 11, shifts)
+    case.ready(0, READY_HIGH)
+    load = case.set_clips(START, (1023, 1023))
+    case.cycle = load + 100
+
+    # full-scale costs from right masks everywhere
+    left, right = case.noise()
+    left = [(q[0], q[1], 0, 0) for q in left]
+    right = [(q[0], q[1], 1, 1) for q in right]
+    case.window_row([(left, right, "full")] * 32, frame=1)
+
+    load = case.set_clips(case.cycle, (200, 60))
+    case.cycle = load + 100
+    pool = [(*case.textured(mask_rate=0.05), f"pool{index}") for index in range(6)]
+    for row in range(130):
+        case.window_row([pool[(row + index) % 6] for index in range(2)], gaps=[16, 16])
+    case.window_row([pool[0], pool[3], pool[5]], frame=1)
+    case.window_row([pool[2], pool[4]])
+    return case, case.last_row_end + case.readout_time(READY_HIGH)
+
+
+def masks(shifts):
+    """Masked regions on either side, clip levels 0, 1 and 1023, and a staged clip without cfg_load."""
+    case = Case("masks", 2, 4, 21, shifts)
+    case.ready(0, READY_RANDOM)
+    width = case.width
+
+    def scene(**options):
+        left, right = case.textured(**options)
+        return left, right
+
+    load = case.set_clips(START, (0, 1023))
+    case.cycle = load + 100
+    left, right = scene(mask_rate=0)
+    case.window_row([(case.masked(left, 60, 110), right, None),
+                     (left, case.masked(right, 130, 170), None),
+                     (case.masked(left, 0, width, long=1, short=0), case.masked(right, 0, width, long=0, short=1),
+                      None)], frame=1)
+
+    load = case.set_clips(case.cycle, (1023, 0))
+    case.cycle = load + 100
+    case.window_row([(case.masked(left, 60, 110, short=0), case.masked(right, 100, 200, long=0), None),
+                     (*scene(mask_rate=0.3), None)])
+
+    load = case.set_clips(case.cycle, (1, 37))
+    case.cycle = load + 100
+    case.window_row([(*scene(), None), (left, case.masked(right, 0, width), None)])
+
+    # staged only: the next row keeps 1 and 37
+    case.set_clips(case.cycle, (700, 900), load=False)
+    case.advance(200)
+    case.window_row([(*scene(), None), (*scene(mask_rate=0.1), None)])
+
+    # load in the cycle before the row's first chain word
+    case.cfg_load(case.cycle - max(0, model.right_lead(case.k, shifts)) - 1)
+    case.window_row([(*scene(), None), (*case.noise(), None)])
+
+    # all left quads masked
+    case.window_row([(case.masked(left, 0, width), right, None)], frame=1)
+    return case, case.last_row_end + case.readout_time()
+
+
+def stall_lost(shifts):
+    """cost_ready held low from before the last line of a row to past the next row's first line."""
+    case = Case("stall_lost", 0, 16, 31, shifts)
+    case.ready(0, READY_HIGH)
+    load = case.set_clips(START, (300, 200))
+    case.cycle = load + 100
+    case.window_row([(*case.textured(), None) for _ in range(2)], frame=1)
+    case.advance(case.readout_time(READY_HIGH))
+    case.ring_read(case.cycle - 300, STATUS, 0)
+
+    # lose windows 1 to 15 of this row
+    first = case.line(*case.textured(), first_row=1)
+    case.ready(first + case.width, READY_LOW)
+    case.line(*case.textured(), last_row=1, gap=case.width)
+    case.lost_at[case.lines[-1].start] = set(range(1, case.windows))
+    next_first = case.line(*case.textured(), first_row=1)
+    release = next_first + case.width + 300
+    case.ready(release, READY_HIGH)
+    case.ring_read(release + 100, 0x02, 0)
+    case.ring_read(release + model.BEATS * case.windows + 300, STATUS, 1)
+    case.line(*case.textured(), last_row=1, gap=case.width)
+
+    # clear the sticky bit
+    case.ring_write(case.cycle + 100, STATUS, 1)
+    case.ring_read(case.cycle + 600, STATUS, 0)
+    case.advance(800)
+    case.window_row([(*case.textured(), None) for _ in range(2)])
+    end = case.last_row_end + case.readout_time(READY_HIGH)
+    case.ring_read(end - 300, STATUS, 0)
+    return case, end
+
+
+def stall_kept(shifts):
+    """cost_ready held low until one window period before the first overwrite, then random."""
+    case = Case("stall_kept", 3, 16, 41, shifts)
+    case.ready(0, READY_HIGH)
+    case.advance(100)
+    case.window_row([(*case.textured(), None) for _ in range(2)], frame=1)
+
+    case.advance(400)
+    first = case.line(*case.textured(), first_row=1)
+    case.ready(first + case.width, READY_LOW)
+    case.line(*case.textured(), last_row=1, gap=case.width)
+    next_first = case.line(*case.textured(), first_row=1)
+    case.ready(next_first + 64, READY_HIGH)
+    case.line(*case.textured(), last_row=1)
+
+    # random back-pressure on a whole row
+    case.ready(case.cycle, READY_RANDOM)
+    case.window_row([(*case.textured(), None) for _ in range(3)])
+    end = case.last_row_end + case.readout_time()
+    case.ring_read(end - 300, STATUS, 0)
+    return case, end
+
+
+def core_reset(shifts):
+    """A core reset in the middle of a line, with ring accesses during it and traffic right after it."""
+    case = Case("core_reset", 1, 8, 51, shifts)
+    case.ready(0, READY_HIGH)
+    load = case.set_clips(START, (100, 50))
+    case.cycle = load + 100
+
+    # lose windows 1 to 7 to set STATUS
+    first = case.line(*case.textured(), first_row=1, frame=1)
+    case.ready(first + case.width, READY_LOW)
+    case.line(*case.textured(), last_row=1, gap=case.width)
+    case.lost_at[case.lines[-1].start] = set(range(1, case.windows))
+    next_first = case.line(*case.textured(), first_row=1)
+    case.ready(next_first + case.width + 200, READY_RANDOM)
+    case.line(*case.textured(), last_row=1)
+    case.advance(case.readout_time())
+    case.ring_read(case.cycle - 200, STATUS, 1)
+
+    # reset the core during the second line of a row
+    case.line(*case.textured(), first_row=1)
+    middle = case.cycle + case.width // 2
+    case.line(*case.textured())
+    low = 400
+    release = case.core_reset(middle, low)
+    case.ring_read(middle + 150, STATUS, 0)
+    case.ring_read(middle + 200, CLIP_LONG, 100)
+    case.ring_write(middle + 250, CLIP_SHORT, 77)
+    case.ring_read(middle + 300, CLIP_SHORT, 77)
+
+    # traffic from the first cycle after the reset, on the default clips
+    case.cycle = release + 1
+    case.ready(release + 1, READY_RANDOM)
+    case.window_row([(*case.textured(), None) for _ in range(2)], frame=1)
+    case.cfg_load(case.cycle)
+    case.advance(50)
+    case.window_row([(*case.textured(), None) for _ in range(2)])
+    end = case.last_row_end + case.readout_time()
+    case.ring_read(end - 300, STATUS, 0)
+    return case, end
+
+
+def ring_reset(shifts):
+    """A ring reset in mid-traffic: staged registers return to defaults, working ones and STATUS stay."""
+    case = Case("ring_reset", 2, 4, 61, shifts)
+    case.ready(0, READY_HIGH)
+    load = case.set_clips(START, (300, 400))
+    case.cycle = load + 100
+
+    # lose windows 1 to 3 to set STATUS
+    first = case.line(*case.textured(), first_row=1, frame=1)
+    case.ready(first + case.width, READY_LOW)
+    case.line(*case.textured(), last_row=1, gap=case.width)
+    case.lost_at[case.lines[-1].start] = set(range(1, case.windows))
+    next_first = case.line(*case.textured(), first_row=1)
+    case.ready(next_first + case.width + 200, READY_RANDOM)
+    case.line(*case.textured(), last_row=1)
+
+    # reset the ring while the next row runs
+    starts = case.window_row([(*case.textured(), None) for _ in range(3)])
+    reset = starts[1] + 100
+    case.ring_reset(reset, 12, flit(1, CLIP_LONG, 5))
+    case.ring_read(reset + 1, CLIP_LONG, 255)
+    case.ring_read(reset + 31, CLIP_SHORT, 255)
+    case.ring_read(reset + 600, STATUS, 1)
+
+    # working clips hold until the next load
+    case.window_row([(*case.textured(), None) for _ in range(2)])
+    case.cfg_load(case.cycle)
+    case.advance(50)
+    case.window_row([(*case.textured(), None) for _ in range(2)])
+    end = case.last_row_end + case.readout_time()
+    return case, end
+
+
+def ring_registers(shifts):
+    """Register reads and writes, unmapped addresses, hop rules and flits that pass unchanged."""
+    case = Case("ring_regs", 1, 4, 71, shifts)
+    case.ready(0, READY_HIGH)
+    identity = 0x100 | shifts
+    cycle = START
+
+    def step():
+        nonlocal cycle
+        cycle += 30
+        return cycle
+
+    case.ring_read(step(), CLIP_LONG, 255)
+    case.ring_read(step(), CLIP_SHORT, 255)
+    case.ring_read(step(), STATUS, 0)
+    case.ring_read(step(), ID, identity)
+    case.ring_write(step(), CLIP_LONG, 0xFFFF)
+    case.ring_read(step(), CLIP_LONG, 0x3FF)
+    case.ring_write(step(), CLIP_SHORT, 0xA5C3)
+    case.ring_read(step(), CLIP_SHORT, 0x1C3)
+    for address in (0x02, 0x0F, 0x11, 0x13, 0x3F):
+        case.ring_read(step(), address, 0)
+        case.ring_write(step(), address, 0xBEEF)
+    case.ring_write(step(), ID, 0)
+    case.ring_read(step(), ID, identity)
+    case.ring_write(step(), STATUS, 0)
+    case.ring_read(step(), STATUS, 0)
+    case.ring_read(step(), CLIP_LONG, 0x3FF)
+
+    # pass-through rules
+    for hop in range(1, 8):
+        word = flit(hop & 1, CLIP_LONG, 0x1234 + hop, hop=hop)
+        case.ring(step(), word, flit(hop & 1, CLIP_LONG, 0x1234 + hop, hop=hop - 1))
+    for hop in (0, 2, 7):
+        word = flit(1, CLIP_SHORT, 0x0042, hop=hop, ack=1)
+        case.ring(step(), word, word)
+        word = flit(0, CLIP_SHORT, 0x0777, hop=hop, ack=1)
+        case.ring(step(), word, word)
+    word = flit(1, CLIP_SHORT, 0x0042, hop=0, valid=0)
+    case.ring(step(), word, word)
+    case.ring_read(step(), CLIP_SHORT, 0x1C3)
+
+    # the loaded clips reach the datapath
+    case.ring_write(step(), CLIP_LONG, 17)
+    case.ring_write(step(), CLIP_SHORT, 300)
+    case.cfg_load(step() + 100)
+    case.cycle = cycle + 200
+    case.window_row([(*case.textured(), None) for _ in range(2)], frame=1)
+    end = case.last_row_end + case.readout_time(READY_HIGH)
+    case.ring_read(end - 200, CLIP_LONG, 17)
+    return case, end
+
+
+SCENARIOS = {
+    "full_p0": lambda shifts: full_width(0, 1, shifts),
+    "full_p3": lambda shifts: full_width(3, 3, shifts),
+    "rows": rows,
+    "masks": masks,
+    "stall_lost": stall_lost,
+    "stall_kept": stall_kept,
+    "core_reset": core_reset,
+    "ring_reset": ring_reset,
+    "ring_regs": ring_registers,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=str(model.ROOT / "tests" / "cases"))
+    parser.add_argument("--package", default="rtl/pdaf_pkg.sv")
+    parser.add_argument("names", nargs="*", default=list(SCENARIOS))
+    args = parser.parse_args()
+
+    shifts = model.shifts_from_package(args.package)
+    directory = Path(args.out)
+    for name in args.names:
+        case, end = SCENARIOS[name](shifts)
+        case.write(directory, end)
+
+
+if __name__ == "__main__":
+    main()

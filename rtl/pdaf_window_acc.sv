@@ -1,0 +1,338 @@
+// Window cost accumulation and readout
+
+module pdaf_window_acc
+  import pdaf_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             test_enable,
+  input  logic [SHIFTS*LINE_SUM_WIDTH-1:0] line_sum_long,
+  input  logic [SHIFTS*LINE_SUM_WIDTH-1:0] line_sum_short,
+  input  logic                             window_done,
+  input  logic [5:0]                       column,
+  input  logic [6:0]                       row,
+  input  logic                             first_row,
+  input  logic                             last_row,
+  input  logic                             line_end,
+  input  logic                             line_parity,
+  output logic                             window_valid,
+  output logic [5:0]                       window_column,
+  output logic [6:0]                       window_row,
+  output logic                             window_lost,
+  output logic [4*COST_BITS-1:0]           window_costs,
+  input  logic                             window_taken,
+  output logic                             lost_event
+);
+
+  // Read-modify-write sequence
+
+  logic [3:0] step;
+  logic [5:0] event_column;
+  logic [6:0] event_row;
+  logic       event_first;
+  logic       event_last;
+  logic       event_end;
+  logic       event_parity;
+
+  // Run one sequence per finished window line
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else if (window_done) begin
+      step <= 4'd1;
+    end else if (step != 4'd0 && step != 4'd10) begin
+      step <= step + 4'd1;
+    end else begin
+      step <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_done) begin
+      event_column <= column;
+      event_row <= row;
+      event_first <= first_row;
+      event_last <= last_row;
+      event_end <= line_end;
+      event_parity <= line_parity;
+    end
+  end
+
+  // Plan the memory accesses of the next cycle. Memory m is read at step
+  // 2m and written at step 2m + 3, and the first line of a window row reads
+  // nothing.
+  logic [3:0] rmw_read;
+  logic [3:0] rmw_write;
+  logic [5:0] rmw_column;
+  logic       rmw_busy;
+
+  always_comb begin
+    rmw_read[0] = window_done && !first_row;
+    rmw_read[1] = step == 4'd2 && !event_first;
+    rmw_read[2] = step == 4'd4 && !event_first;
+    rmw_read[3] = step == 4'd6 && !event_first;
+    rmw_write[0] = step == 4'd3;
+    rmw_write[1] = step == 4'd5;
+    rmw_write[2] = step == 4'd7;
+    rmw_write[3] = step == 4'd9;
+  end
+
+  assign rmw_column = window_done ? column : event_column;
+  assign rmw_busy = |{rmw_read, rmw_write};
+
+  // Load a word at even steps and add the line sums at odd steps
+  logic                 work_clk;
+  logic                 work_enable;
+  logic [1:0]           work_index;
+  logic [COST_BITS-1:0] work;
+  logic [COST_BITS-1:0] work_sum;
+  logic [COST_BITS-1:0] read_word;
+  logic [255:0]         read_data [4];
+
+  assign work_enable = step >= 4'd2 && step <= 4'd9;
+  assign work_index = 2'(step[3:1] - 3'd1);
+
+  pdaf_clock_gate u_work_gate (
+    .clk        (clk),
+    .enable     (work_enable),
+    .test_enable(test_enable),
+    .rst_n      (rst_n),
+    .gclk       (work_clk)
+  );
+
+  assign read_word = read_data[work_index][COST_BITS-1:0];
+
+  always_comb begin
+    for (int lane = 0; lane < WORD_LANES; lane++) begin
+      logic [LINE_SUM_WIDTH-1:0] line_sum;
+      case (work_index)
+        2'd0: line_sum = line_sum_long[LINE_SUM_WIDTH*lane +: LINE_SUM_WIDTH];
+        2'd1: line_sum = line_sum_long[LINE_SUM_WIDTH*(WORD_LANES+lane) +: LINE_SUM_WIDTH];
+        2'd2: line_sum = line_sum_short[LINE_SUM_WIDTH*lane +: LINE_SUM_WIDTH];
+        default: line_sum = line_sum_short[LINE_SUM_WIDTH*(WORD_LANES+lane) +: LINE_SUM_WIDTH];
+      endcase
+      work_sum[COST_WIDTH*lane +: COST_WIDTH] = work[COST_WIDTH*lane +: COST_WIDTH] + COST_WIDTH'(line_sum >> COST_SCALE);
+    end
+  end
+
+  always_ff @(posedge work_clk) begin
+    if (step[0]) begin
+      work <= work_sum;
+    end else if (event_first) begin
+      work <= '0;
+    end else begin
+      work <= read_word;
+    end
+  end
+
+  // Readout order
+
+  typedef struct packed {
+    logic       valid;
+    logic [6:0] row;
+    logic       parity;
+    logic [6:0] done;
+    logic [6:0] total;
+    logic       ended;
+    logic [6:0] overwritten;
+  } readout_row_t;
+
+  readout_row_t head;
+  readout_row_t tail;
+  readout_row_t head_next;
+  readout_row_t tail_next;
+  readout_row_t fresh;
+  logic [6:0]   read_column;
+  logic [6:0]   read_column_next;
+  logic         buffer_busy;
+  logic         eligible;
+  logic         read_lost;
+  logic         read_go;
+  logic         lost_go;
+  logic         drop;
+  logic [6:0]   event_count;
+
+  assign eligible = head.valid && read_column < head.done && !buffer_busy;
+  assign read_lost = read_column < head.overwritten;
+  assign read_go = eligible && !read_lost && !rmw_busy;
+  assign lost_go = eligible && read_lost;
+  assign event_count = {1'b0, event_column} + 7'd1;
+
+  always_comb begin
+    fresh = '0;
+    fresh.valid = 1'b1;
+    fresh.row = event_row;
+    fresh.parity = event_parity;
+    fresh.done = 7'd1;
+    fresh.total = 7'd1;
+    fresh.ended = event_end;
+  end
+
+  // Update the rows waiting for readout
+  always_comb begin
+    head_next = head;
+    tail_next = tail;
+    read_column_next = read_column;
+    drop = 1'b0;
+
+    // Step to the next window and retire a finished row
+    if (read_go || lost_go) begin
+      read_column_next = read_column + 7'd1;
+      if (head.ended && read_column + 7'd1 == head.total) begin
+        head_next = tail;
+        tail_next = '0;
+        read_column_next = '0;
+      end
+    end
+
+    // Count a window whose last line is written. A third row pushes out
+    // the oldest, whose unsent windows have all been overwritten by then.
+    if (step == 4'd9 && event_last) begin
+      if (event_column == 6'd0) begin
+        if (!head_next.valid) begin
+          head_next = fresh;
+          read_column_next = '0;
+        end else if (!tail_next.valid) begin
+          tail_next = fresh;
+        end else begin
+          drop = 1'b1;
+          head_next = tail_next;
+          tail_next = fresh;
+          read_column_next = '0;
+        end
+      end else if (tail_next.valid) begin
+        tail_next.done = event_count;
+        if (event_end) begin
+          tail_next.total = event_count;
+          tail_next.ended = 1'b1;
+        end
+      end else if (head_next.valid) begin
+        head_next.done = event_count;
+        if (event_end) begin
+          head_next.total = event_count;
+          head_next.ended = 1'b1;
+        end
+      end
+    end
+
+    // Mark windows overwritten by the first line of a later row
+    if (step == 4'd3 && event_first) begin
+      if (head_next.valid && head_next.parity != event_parity && head_next.overwritten < event_count) begin
+        head_next.overwritten = event_count;
+      end
+      if (tail_next.valid && tail_next.parity != event_parity && tail_next.overwritten < event_count) begin
+        tail_next.overwritten = event_count;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+      read_column <= '0;
+    end else begin
+      head <= head_next;
+      tail <= tail_next;
+      read_column <= read_column_next;
+    end
+  end
+
+  // Cost memories
+
+  logic [3:0]   memory_ce;
+  logic [3:0]   memory_we;
+  logic [5:0]   memory_address [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      memory_ce <= '0;
+      memory_we <= '0;
+    end else begin
+      memory_ce <= rmw_read | rmw_write | {4{read_go}};
+      memory_we <= rmw_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      memory_address[m] <= (rmw_read[m] || rmw_write[m]) ? rmw_column : read_column[5:0];
+    end
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : g_memory
+    logic [255:0] write_data;
+    logic [255:0] unused_read;
+
+    assign write_data = 256'(work);
+
+    pdaf_sram_64x256 u_sram (
+      .clk  (clk),
+      .ce   (memory_ce[m]),
+      .we   (memory_we[m]),
+      .addr (memory_address[m]),
+      .wdata(write_data),
+      .rdata(read_data[m])
+    );
+
+    assign unused_read = read_data[m] & ~256'({COST_BITS{1'b1}});
+  end
+
+  // Readout buffer
+
+  logic read_stage;
+  logic capture;
+
+  // Capture the four words in the cycle after their read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_stage <= 1'b0;
+      capture <= 1'b0;
+      buffer_busy <= 1'b0;
+      window_valid <= 1'b0;
+      lost_event <= 1'b0;
+    end else begin
+      read_stage <= read_go || lost_go;
+      capture <= read_stage;
+      lost_event <= lost_go || drop;
+      if (read_go || lost_go) begin
+        buffer_busy <= 1'b1;
+      end else if (window_taken) begin
+        buffer_busy <= 1'b0;
+      end
+      if (capture) begin
+        window_valid <= 1'b1;
+      end else if (window_taken) begin
+        window_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_go || lost_go) begin
+      window_column <= read_column[5:0];
+      window_row <= head.row;
+      window_lost <= read_lost;
+    end
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : g_buffer
+    logic                 buffer_clk;
+    logic [COST_BITS-1:0] buffer;
+
+    pdaf_clock_gate u_buffer_gate (
+      .clk        (clk),
+      .enable     (capture && !window_lost),
+      .test_enable(test_enable),
+      .rst_n      (rst_n),
+      .gclk       (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      buffer <= read_data[m][COST_BITS-1:0];
+    end
+
+    assign window_costs[COST_BITS*m +: COST_BITS] = buffer;
+  end
+
+endmodule
