@@ -163,7 +163,8 @@ Bits        Field           Meaning
 63          lost            The window's costs were overwritten before readout.
 ==========  ==============  ====================================================
 
-A lost or empty result has disparity, confidence and min_cost zero.
+A lost or empty result has disparity, confidence, min_cost and the edge flag
+zero, and keeps its column and row.
 
 Readout tolerance
 ~~~~~~~~~~~~~~~~~
@@ -246,11 +247,13 @@ with the configuration that its rows were aligned with, so the last window row o
 a frame, whose results leave during the next frame, keeps the old exposure ratio
 and noise model.
 
-A core reset alone returns the working registers to their defaults, ends any
-``cfg_load`` in progress and sets ``STATUS.core_reset``. The staged registers
+A core reset, alone or with the ring reset at power-up, returns the working
+registers to their defaults, ends any ``cfg_load`` in progress and sets
+``STATUS.core_reset`` as the core leaves reset. The staged registers
 keep their values, and nothing is loaded until the host writes ``COMMIT``. A
 commit that was pending when the core reset started stays pending and is served
-at the first frame after the reset. A ring reset alone returns the staged
+at the first frame that starts after its request has crossed to the core again,
+a few ``clk`` cycles after the reset ends. A ring reset alone returns the staged
 registers and the ring side of every handshake to their defaults and cancels a
 pending commit. The core keeps running on its working registers, and its side of
 the handshake returns to idle once it sees the request withdrawn. Neither reset

@@ -135,7 +135,12 @@ For each exposure ``e`` (long with ``CLIP_LONG``, short with ``CLIP_SHORT``), la
 * otherwise it adds ``min(CLIP_e, |L - R| >> 2)``, with ``L`` and ``R`` the
   interpolated samples of step 5.
 
-A pair adds at most 1,023. Each lane sums the pairs of one window line (64
+A pair adds at most 1,023. The lanes take ``CLIP_LONG`` and ``CLIP_SHORT`` from the working registers at the
+first quad of each frame on the chain (``left.frame`` with ``left.first``), so
+a frame is scored with one setting even while its last line is still on the
+chain when the next frame loads new values.
+
+Each lane sums the pairs of one window line (64
 quads) in a line accumulator of 16 bits, and at the end of each window line adds
 ``line_sum >> D`` into the cost memory at the window's column: the first line of
 a window row writes it, and the other lines read, add and write. The cost width
@@ -176,8 +181,10 @@ Noise weights. With ``R = EXPOSURE_RATIO``, ``G = NOISE_GAIN`` and
 * ``lev_l = (2 sum_l) / n_l``, ``lev_s = (2 sum_s) / n_s`` (zero where the count is zero);
 * ``v_l = ((G lev_l) >> 4) + F``;
 * ``v_s = ((((G lev_s) >> 4) + F) * R * R) >> 8``, the short variance in scaled units;
-* ``w = (256 v_s) / (v_l + v_s)`` when both counts are non-zero, 256 when only
-  ``n_l`` is, 0 when only ``n_s`` is. When both are zero the window is empty.
+* ``w = (256 v_s) / (v_l + v_s)`` when both counts are non-zero, or 128 if both
+  variances are zero there (a dark window with ``NOISE_FLOOR`` at zero), 256 when
+  only ``n_l`` is non-zero, 0 when only ``n_s`` is. When both counts are zero the
+  window is empty.
 
 The weight is the inverse-variance share of the long curve. The fused curve is
 ``F[i] = (w CL[i] + (256 - w) CS[i]) >> 8``.
@@ -194,9 +201,9 @@ disparity is ``64 s0 + f`` in 1/64 half-quad, a 16-bit signed value.
 Confidence. With ``hi`` the largest ``F[i]``, confidence is 0 if ``hi`` is zero,
 else ``min(255, (256 (hi - b)) / hi)``.
 
-An empty window has disparity, confidence and min_cost zero and the empty flag
-set. A window whose curve is lost in any partition is sent lost, with the other
-fields zero. If the four headers give different columns the fusion sets
+An empty window has disparity, confidence, min_cost and the edge flag zero and
+the empty flag set. A window whose curve is lost in any partition is sent lost,
+with column and row as usual and every other field zero. If the four headers give different columns the fusion sets
 ``STATUS.port_misaligned`` and uses the column of ``u_corr0``.
 
 The result word is in the interface description.
