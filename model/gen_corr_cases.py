@@ -31,7 +31,7 @@ CLIP_SHORT = 0x01
 STATUS = 0x10
 ID = 0x12
 
-DEFAULT_CLIPS = (255, 255)
+DEFAULT_CLIPS = model.DEFAULT_CLIPS
 
 
 def flit(write, address, data=0, hop=0, ack=0, valid=1):
@@ -65,7 +65,7 @@ class Case:
         self.table = {}
         self.entries = []
         self.lines = []
-        self.clips_at = {}
+        self.loads = []
         self.lost_at = {}
         self.events = []
         self.ring_ops = []
@@ -74,7 +74,6 @@ class Case:
         self.cycle = START
         self.ring_cycle = START
         self.staged = list(DEFAULT_CLIPS)
-        self.working = DEFAULT_CLIPS
         self.last_row_end = 0
 
     # Lines
@@ -94,7 +93,6 @@ class Case:
         start = self.cycle
         self.entries.append((start, offset, len(left), first_row, last_row, frame))
         self.lines.append(model.Line(first_row, last_row, frame, left, right, start))
-        self.clips_at[start] = self.working
         self.cycle = start + len(left) + gap
         if last_row:
             self.last_row_end = self.end_of(start)
@@ -133,7 +131,7 @@ class Case:
 
     def cfg_load(self, cycle):
         self.event(cycle, CFG_LOAD)
-        self.working = tuple(self.staged)
+        self.loads.append((cycle, tuple(self.staged)))
 
     def core_reset(self, cycle, low=12):
         """Reset the core from cycle for low cycles. The chain is blanked from cycle to the end of the lines
@@ -146,7 +144,6 @@ class Case:
             raise ValueError(f"{self.name}: lines run past the core reset release at {release}")
         self.blanks.append((cycle, release + 1 - cycle))
         self.event(cycle, BLANK, release + 1 - cycle)
-        self.working = DEFAULT_CLIPS
         self.cycle = release + 1
         return release
 
@@ -251,7 +248,7 @@ class Case:
         for begin, end in zip(edges, edges[1:]):
             segment = [0] * begin + words[begin:end]
             lines = model.stream_to_lines(segment, self.k, self.shifts, drop_partial=end != length)
-            clips = [self.clips_at[line.start] for line in lines]
+            clips = model.frame_clips(lines, self.loads, [reset for reset, _ in self.resets])
             found, _ = model.accumulate_windows(lines, self.k, self.shifts, clips)
             index = 0
             for line in lines:
@@ -313,13 +310,13 @@ def full_width(k, seed, shifts):
 
     load = case.set_clips(case.cycle + 100, (case.random.randint(40, 1000), case.random.randint(1, 120)))
     case.cycle = load + 200
-    case.window_row([(*case.textured(), None), (*case.noise(), None)], gaps=[0, 64])
+    case.window_row([(*case.textured(), None), (*case.noise(), None)], frame=1, gaps=[0, 64])
 
     case.ready(case.cycle, READY_HIGH)
     load = case.set_clips(case.cycle + 100, (1023, 1023))
     case.cycle = load + 200
     case.window_row([(*case.extremes(), None), (*case.textured(mask_rate=0.2), None),
-                     (*case.textured(noise=1, flat=True), None)], gaps=[300, 64, 64])
+                     (*case.textured(noise=1, flat=True), None)], frame=1, gaps=[300, 64, 64])
 
     end = case.last_row_end + case.readout_time(READY_HIGH)
     case.ring_read(end - 400, STATUS, 0)
@@ -327,7 +324,8 @@ def full_width(k, seed, shifts):
 
 
 def rows(shifts):
-    """A 32-line window row at full cost, then window rows past the row counter's wrap, then a new frame."""
+    """A 32-line window row at full cost, then a frame of window rows past the row counter's wrap, then a new
+    frame."""
     case = Case("rows", 1, 4, 11, shifts)
     case.ready(0, READY_HIGH)
     load = case.set_clips(START, (1023, 1023))
@@ -337,20 +335,52 @@ def rows(shifts):
     left, right = case.noise()
     left = [(q[0], q[1], 0, 0) for q in left]
     right = [(q[0], q[1], 1, 1) for q in right]
-    case.window_row([(left, right, "full")] * 32, frame=1)
+    starts = case.window_row([(left, right, "full")] * 32, frame=1)
 
-    load = case.set_clips(case.cycle, (200, 60))
-    case.cycle = load + 100
+    # load during line 29: the last two lines enter after it and still score 1023
+    case.set_clips(starts[29], (200, 60))
     pool = [(*case.textured(mask_rate=0.05), f"pool{index}") for index in range(6)]
     for row in range(130):
-        case.window_row([pool[(row + index) % 6] for index in range(2)], gaps=[16, 16])
+        case.window_row([pool[(row + index) % 6] for index in range(2)], frame=int(row == 0), gaps=[16, 16])
     case.window_row([pool[0], pool[3], pool[5]], frame=1)
     case.window_row([pool[2], pool[4]])
     return case, case.last_row_end + case.readout_time(READY_HIGH)
 
 
+def frame_starts(case):
+    """Clip levels that change at frame starts alone, with loads during a frame's last window row and inside
+    frames."""
+    case.ready(case.cycle, READY_HIGH)
+    load = case.set_clips(case.cycle, (40, 30))
+    case.cycle = load + 100
+    pool = [(*case.textured(mask_rate=0.05), f"frames{index}") for index in range(6)]
+
+    # load during the middle line of the frame's last window row, whose last line still scores 40 and 30
+    case.window_row([pool[0], pool[1]], frame=1)
+    starts = case.window_row([pool[2], pool[3], pool[4]], gaps=[64, 64, 16])
+    case.set_clips(starts[1] + 20, (900, 700))
+
+    # start the next frame right behind it, then load inside the frame: its later rows keep 900 and 700
+    starts = case.window_row([pool[5], pool[0]], frame=1)
+    case.set_clips(starts[0] + 100, (7, 1000))
+    case.window_row([pool[1], pool[2]])
+    case.window_row([pool[3], pool[4], pool[5]])
+
+    # load twice before a frame start, the second time in the cycle before its first left quad
+    load = case.set_clips(case.cycle, (500, 3))
+    case.set_clips(load + 20, (128, 256), load=False)
+    case.cycle = load + 200
+    case.cfg_load(case.cycle - 1)
+    case.window_row([pool[0], pool[1]], frame=1)
+
+    # load during the first line of the last window row, with no frame start after it
+    starts = case.window_row([pool[2], pool[3]])
+    case.set_clips(starts[0] + 100, (1023, 1023))
+
+
 def masks(shifts):
-    """Masked regions on either side, clip levels 0, 1 and 1023, and a staged clip without cfg_load."""
+    """Masked regions on either side, clip levels 0, 1 and 1023, a staged clip without cfg_load, and clip
+    changes at frame starts."""
     case = Case("masks", 2, 4, 21, shifts)
     case.ready(0, READY_RANDOM)
     width = case.width
@@ -370,24 +400,28 @@ def masks(shifts):
     load = case.set_clips(case.cycle, (1023, 0))
     case.cycle = load + 100
     case.window_row([(case.masked(left, 60, 110, short=0), case.masked(right, 100, 200, long=0), None),
-                     (*scene(mask_rate=0.3), None)])
+                     (*scene(mask_rate=0.3), None)], frame=1)
 
     load = case.set_clips(case.cycle, (1, 37))
     case.cycle = load + 100
-    case.window_row([(*scene(), None), (left, case.masked(right, 0, width), None)])
+    case.window_row([(*scene(), None), (left, case.masked(right, 0, width), None)], frame=1)
 
-    # staged only: the next row keeps 1 and 37
+    # stage without a load: the next frame keeps 1 and 37
     case.set_clips(case.cycle, (700, 900), load=False)
     case.advance(200)
-    case.window_row([(*scene(), None), (*scene(mask_rate=0.1), None)])
+    case.window_row([(*scene(), None), (*scene(mask_rate=0.1), None)], frame=1)
 
-    # load in the cycle before the row's first chain word
+    # load in the cycle before the frame's first chain word
     case.cfg_load(case.cycle - max(0, model.right_lead(case.k, shifts)) - 1)
-    case.window_row([(*scene(), None), (*case.noise(), None)])
+    case.window_row([(*scene(), None), (*case.noise(), None)], frame=1)
 
     # all left quads masked
     case.window_row([(case.masked(left, 0, width), right, None)], frame=1)
-    return case, case.last_row_end + case.readout_time()
+
+    frame_starts(case)
+    end = case.last_row_end + case.readout_time(READY_HIGH)
+    case.ring_read(end - 300, STATUS, 0)
+    return case, end
 
 
 def stall_lost(shifts):
@@ -480,7 +514,7 @@ def core_reset(shifts):
     case.window_row([(*case.textured(), None) for _ in range(2)], frame=1)
     case.cfg_load(case.cycle)
     case.advance(50)
-    case.window_row([(*case.textured(), None) for _ in range(2)])
+    case.window_row([(*case.textured(), None) for _ in range(2)], frame=1)
     end = case.last_row_end + case.readout_time()
     case.ring_read(end - 300, STATUS, 0)
     return case, end
@@ -511,10 +545,10 @@ def ring_reset(shifts):
     case.ring_read(reset + 600, STATUS, 1)
 
     # working clips hold until the next load
-    case.window_row([(*case.textured(), None) for _ in range(2)])
+    case.window_row([(*case.textured(), None) for _ in range(2)], frame=1)
     case.cfg_load(case.cycle)
     case.advance(50)
-    case.window_row([(*case.textured(), None) for _ in range(2)])
+    case.window_row([(*case.textured(), None) for _ in range(2)], frame=1)
     end = case.last_row_end + case.readout_time()
     return case, end
 

@@ -314,6 +314,39 @@ def line_lane_sums(left, right, k, shifts, clip_long, clip_short):
     return [[tuple(lane) for lane in window] for window in sums]
 
 
+# Clip levels
+
+DEFAULT_CLIPS = (255, 255)
+LOAD_GUARD = 64
+
+
+def frame_clips(lines, loads, resets=(), default=DEFAULT_CLIPS):
+    """Clip levels of each line, taken from the working registers at the first left quad of its frame.
+
+    loads holds (cycle, (clip_long, clip_short)) for every cfg_load at the partition's input, and resets the
+    cycles at which core resets start. A load after the frame's first quad but within LOAD_GUARD cycles of
+    it is refused, because the specification leaves open how deep in the partition that quad meets the
+    working registers.
+    """
+    events = sorted([(cycle, 1, clips) for cycle, clips in loads] + [(cycle, 0, None) for cycle in resets],
+                    key=lambda event: event[:2])
+    clips = []
+    latched = None
+    for line in lines:
+        if line.frame:
+            working = default
+            for cycle, kind, value in events:
+                if cycle < line.start:
+                    working = value if kind else default
+                elif kind and cycle < line.start + LOAD_GUARD:
+                    raise ValueError(f"cfg_load at {cycle} is too close after the frame start at {line.start}")
+            latched = working
+        elif latched is None:
+            raise ValueError(f"line at cycle {line.start} comes before any frame start")
+        clips.append(latched)
+    return clips
+
+
 # Windows
 
 def accumulate_windows(lines, k, shifts, clips, row=0):
@@ -435,6 +468,20 @@ def _self_check():
         for window in sums[1:-1]:
             assert window[j] == (0, 0), (shift, k, j)
             assert all(min(lane) > 0 for lane in window[:j] + window[j + 1:]), (shift, k, j)
+
+    # check clip levels change at frame starts alone
+    frames = [Line(1, 0, 1, [], [], 100), Line(0, 1, 0, [], [], 500), Line(1, 1, 1, [], [], 900),
+              Line(1, 1, 0, [], [], 1300)]
+    loads = [(50, (1, 2)), (300, (3, 4)), (899, (5, 6)), (1000, (7, 8))]
+    assert frame_clips(frames, loads) == [(1, 2), (1, 2), (5, 6), (5, 6)]
+    assert frame_clips(frames, loads[:2] + loads[3:], resets=[800]) == [(1, 2), (1, 2), DEFAULT_CLIPS,
+                                                                          DEFAULT_CLIPS]
+    for bad_frames, bad_loads in ((frames, loads + [(900 + LOAD_GUARD - 1, (9, 9))]), (frames[1:], loads)):
+        try:
+            frame_clips(bad_frames, bad_loads)
+        except ValueError:
+            continue
+        raise AssertionError("frame_clips took a load it cannot place")
 
     # check stream round trip at every partition
     lines = []

@@ -334,7 +334,10 @@ module pdaf_corr_tb;
       end
       case (kind)
         READY: ready_mode = argument;
-        CFG_LOAD: load_now = 1'b1;
+        CFG_LOAD: begin
+          load_now = 1'b1;
+          $display("cycle %0d: cfg_load", cycle);
+        end
         CORE_RESET: begin
           if (beat_index != argument2) begin
             fail($sformatf("%0d beats received before the core reset, expected %0d", beat_index, argument2));
