@@ -14,6 +14,10 @@
     "rtl/pdaf_window_acc.sv",
     "rtl/pdaf_cost_port.sv",
     "rtl/pdaf_corr.sv",
+    "rtl/pdaf_carry_save.sv",
+    "rtl/pdaf_divider.sv",
+    "rtl/pdaf_noise_weight.sv",
+    "rtl/pdaf_result_fifo.sv",
     "rtl/pdaf_aligner.sv",
     "rtl/pdaf_window_stats.sv",
     "rtl/pdaf_fusion.sv",

@@ -138,7 +138,12 @@ cycles at full width, against the sensor's 8,600.
 
 A frame is counted in quad rows from its first long row. Window row ``n`` is quad
 rows ``32n`` to ``32n + 31``. Results are produced only for complete window
-rows: a window row cut short by the next frame gives no results.
+rows: a window row cut short by the next frame gives no results. The window
+statistics bank follows the parity of the window row in its frame, so a frame
+must hold an even number of window rows (96 at the sensor's full height). With an
+odd number, the last window row of a frame and the first of the next share a
+bank, and a result stall of about one line pair at the frame boundary can
+overwrite statistics before the fusion has read them.
 
 Result stream
 -------------
