@@ -47,6 +47,8 @@ READY_PASS = 4
 RING_CYCLE = 10
 RING_LATENCY = 5
 LOAD_MARGIN = 200
+REQUEST_CROSSING = 16
+EARLY_MARGIN = 20
 PENDING_END_MARGIN = 400
 STATUS_MARGIN = 400
 
@@ -78,12 +80,14 @@ class Case:
         self.rows = []
         self.program = []
         self.frames = []
+        self.staged_at_start = []
         self.frame = None
         self.long_row = None
         self.staged = model.default_config()
         self.working = model.default_config()
         self.pending = False
         self.commit_time = None
+        self.load_from = None
         self.pending_until = -1
         self.position = 0
         self.ring_time = 0
@@ -111,23 +115,30 @@ class Case:
     def line_width(self):
         return 64 * self.working["LINE_WINDOWS"]
 
-    def _start_frame(self):
-        if self.pending:
-            if self.commit_time is None or self.position < self.commit_time + LOAD_MARGIN:
+    def _start_frame(self, before_request=False):
+        if before_request:
+            # The top node raises its request 5 ring cycles after it takes the commit, and the commit can
+            # have been sent up to one ring cycle before its slot.
+            request = self.commit_time - RING_CYCLE + (RING_LATENCY + 0.5) * RING_CYCLE
+            if not self.pending or not self.commit_time + RING_CYCLE <= self.position <= request - EARLY_MARGIN:
+                raise BuildError("frame start is not between the commit and its load request")
+        elif self.pending:
+            if self.load_from is None or self.position < self.load_from:
                 raise BuildError("frame start too close to a commit")
             self.working = dict(self.staged)
             self.pending = False
             self.pending_until = self.position + PENDING_END_MARGIN
         self.frame = {"config": dict(self.working), "rows": []}
         self.frames.append(self.frame)
+        self.staged_at_start.append(dict(self.staged))
 
-    def row(self, index, rotation, short, frame_start=False, gap=0):
+    def row(self, index, rotation, short, frame_start=False, gap=0, before_request=False):
         if self.in_core_reset:
             raise BuildError("row during core reset")
         if frame_start:
             if short:
                 raise BuildError("a frame starts with a long row")
-            self._start_frame()
+            self._start_frame(before_request)
         elif self.frame is None:
             raise BuildError("row outside a frame")
         count = self.line_width()
@@ -145,9 +156,17 @@ class Case:
         self.program.append(word(OP_ROW, index, count, flags, gap))
         self.position += count + gap
 
-    def pair(self, long_index, short_index, rotation=0, frame_start=False, gap=0):
-        self.row(long_index, rotation, 0, frame_start)
+    def pair(self, long_index, short_index, rotation=0, frame_start=False, gap=0, before_request=False):
+        self.row(long_index, rotation, 0, frame_start, before_request=before_request)
         self.row(short_index, rotation, 1, False, gap)
+
+    def discarded_row(self, index, rotation, short, count):
+        """Row of the frame that a core reset interrupted, sent after the reset."""
+        if self.in_core_reset or self.frame is not None:
+            raise BuildError("a discarded row follows a core reset")
+        flags = (rotation & 0xFFF) | (short << 12)
+        self.program.append(word(OP_ROW, index, count, flags, 0))
+        self.position += count
 
     def cut_row(self, index, rotation, quads):
         """Long row cut after some quads by a core reset."""
@@ -210,6 +229,7 @@ class Case:
                     raise BuildError("commit during a core reset")
                 self.pending = True
                 self.commit_time = when
+                self.load_from = when + LOAD_MARGIN
             elif address == model.ADDR_STATUS and data & 8:
                 self.core_reset_bit = 0
                 self.status_settled = max(self.status_settled, when + STATUS_MARGIN)
@@ -268,12 +288,14 @@ class Case:
             mask = 0xF
         self.program.append(ring_word(sent, flit_return(sent, data=expected), MASK_NO_DATA | mask))
 
-    def write_config(self, config):
+    def write_config(self, config, skip=()):
         for address, name, _, _ in model.TOP_REGISTERS:
-            self.write(HOP_TOP, address, config[name])
+            if (HOP_TOP, address) not in skip:
+                self.write(HOP_TOP, address, config[name])
         for hop in range(1, 5):
-            self.write(hop, 0x00, config["CLIP_LONG"][hop - 1])
-            self.write(hop, 0x01, config["CLIP_SHORT"][hop - 1])
+            for address, name in ((0x00, "CLIP_LONG"), (0x01, "CLIP_SHORT")):
+                if (hop, address) not in skip:
+                    self.write(hop, address, config[name][hop - 1])
 
     def read_config(self):
         for address, _, _, _ in model.TOP_REGISTERS:
@@ -284,6 +306,21 @@ class Case:
 
     def commit(self):
         self.write(HOP_TOP, model.ADDR_COMMIT, 1)
+
+    def write_then_commit(self, hop, address, data):
+        """A write in the ring cycle just before the commit, with nothing queued ahead of them."""
+        if self.ring_time > self.position:
+            raise BuildError("ring traffic queued ahead of the commit")
+        self.write(hop, address, data)
+        self.commit()
+        if not self.pending:
+            raise BuildError("commit turned away")
+
+    def wait_load(self):
+        """Wait until the commit has left the ring, so that its load request is raised, plus the crossing."""
+        self.wait_ring()
+        self.idle(REQUEST_CROSSING)
+        self.load_from = self.position
 
     def check_lost(self, clear=False, lost=None):
         flags = (1 if clear else 0) | (2 if lost is False else 0) | (4 if lost else 0)
@@ -377,9 +414,13 @@ class Scene:
         return self.base + sum(a * math.sin(2.0 * math.pi * x / p + phase) for a, p, phase in self.parts)
 
 
-def scene_rows(rng, count, scene, disparity, ratio, noise, copies):
-    """Long and short rows of one scene with independent noise. disparity(x) is in half-quads."""
+def scene_rows(rng, count, scene, disparity, ratio, noise, copies, short_noise=None, short_level=1.0):
+    """Long and short rows of one scene with independent noise. disparity(x) is in half-quads.
+
+    short_noise is in short DN, and short_level scales the short exposure against the ratio.
+    """
     gain = 16.0 / ratio
+    short_sigma = noise * gain if short_noise is None else short_noise
     longs = []
     shorts = []
     for _ in range(copies):
@@ -389,8 +430,8 @@ def scene_rows(rng, count, scene, disparity, ratio, noise, copies):
             left = scene(x)
             right = scene(x - disparity(x) / 2.0)
             long_row.append((clamp(left + rng.gauss(0, noise)), clamp(right + rng.gauss(0, noise))))
-            short_row.append((clamp(left * gain + rng.gauss(0, noise * gain)),
-                              clamp(right * gain + rng.gauss(0, noise * gain))))
+            short_row.append((clamp(left * gain * short_level + rng.gauss(0, short_sigma)),
+                              clamp(right * gain * short_level + rng.gauss(0, short_sigma))))
         longs.append(long_row)
         shorts.append(short_row)
     return longs, shorts
@@ -419,12 +460,13 @@ def spot(row, positions, left=None, right=None):
 
 # Cases
 
-def window_row(case, longs, shorts, rotation=0, frame_start=False, pairs=32, at=None):
+def window_row(case, longs, shorts, rotation=0, frame_start=False, pairs=32, at=None, before_request=False):
     """Back-to-back line pairs; at maps a line pair index to ring work done before it."""
     for line in range(pairs):
         if at and line in at:
             at[line]()
-        case.pair(longs[line % len(longs)], shorts[line % len(shorts)], rotation, frame_start and line == 0)
+        case.pair(longs[line % len(longs)], shorts[line % len(shorts)], rotation, frame_start and line == 0,
+                  before_request=before_request and line == 0)
 
 
 def store_all(case, rows):
@@ -463,22 +505,76 @@ def busy_rows(case, rng, count, ratio, sat_level, copies=4, noise=3.0, table=PAR
     return store_all(case, longs), store_all(case, shorts)
 
 
+CONFIG_X = dict(LINE_WINDOWS=4, EXPOSURE_RATIO=15, SAT_LEVEL=960, NOISE_GAIN=24, NOISE_FLOOR=40, MOTION_K=40,
+                DILATE_RADIUS=2, CLIP_LONG=(220, 230, 200, 210), CLIP_SHORT=(190, 170, 180, 160))
+
+
+def level_spots(longs, shorts, count, short_offset):
+    """Saturated pairs, long samples between SAT_LEVEL of CONFIG_X and the default, and motion near the limit."""
+    for copy, (long_row, short_row) in enumerate(zip(longs, shorts)):
+        for x in range(100 + 37 * copy, count, 517):
+            spot(long_row, [x, x + 1], left=1023, right=1023)
+        for x in range(300 + 23 * copy, count, 701):
+            spot(long_row, [x], left=975 + 5 * copy)
+        for x in range(40 + 11 * copy, count, 233):
+            level = (long_row[x][0] + long_row[x][1]) / 2.0
+            spot(short_row, [x], left=clamp(level + short_offset), right=clamp(level + short_offset))
+
+
 def case_workload(shifts):
     rng = random.Random(101)
-    case = Case("workload", shifts, 4096, "sustained full-width workload")
-    scene = Scene(rng, 420, 220)
+    case = Case("workload", shifts, 4096, "full-width workload on the defaults after a core reset")
     table = [-44, -30, -18, -7, 0, 6, 15, 27, 39, -2, 21, -25, 33, -40, 9, -11]
-    longs, shorts = scene_rows(rng, 4096, scene, by_window(table), 16, 4.0, 4)
-    for long_row in longs:
-        for x in range(100, 4096, 517):
-            spot(long_row, [x, x + 1], left=1023, right=1023)
-    long_index = store_all(case, longs)
-    short_index = store_all(case, shorts)
+    bright = Scene(rng, 600, 150)
+    dark = Scene(rng, 200, 60)
+    bright_longs, bright_shorts = scene_rows(rng, 4096, bright, by_window(table), 16, 2.5, 4, short_level=1.04)
+    dark_longs, dark_shorts = scene_rows(rng, 4096, dark, by_window(table), 16, 6.0, 4, short_noise=8.0,
+                                         short_level=0.93)
+    level_spots(bright_longs, bright_shorts, 4096, 48)
+    level_spots(dark_longs, dark_shorts, 4096, -30)
+    bright_long = store_all(case, bright_longs)
+    bright_short = store_all(case, bright_shorts)
+    dark_long = store_all(case, dark_longs)
+    dark_short = store_all(case, dark_shorts)
+
+    # Narrow frame on a loaded setting, cut by a core reset with results still queued
+    staged = model.make_config(**CONFIG_X)
+    case.write_config(staged)
+    case.commit()
+    case.wait_ring()
+    case.idle(300)
+    window_row(case, bright_long, bright_short, 0, frame_start=True, at={30: lambda: case.ready(READY_PASS, 2)})
+    window_row(case, bright_long, bright_short, 0, pairs=3)
+
+    def during_reset():
+        case.read(HOP_TOP, model.ADDR_COMMIT)
+        case.read_config()
+        case.read_status()
+        case.read(HOP_TOP, model.ADDR_LOST_COUNT, expected=0)
+
+    case.core_reset(bright_long[3], 0, 100, 600, during_reset)
+    case.ready(READY_HIGH)
+
+    # Writes are taken after the reset and nothing is pending, while the rest of the cut frame is discarded
+    case.read(HOP_TOP, model.ADDR_COMMIT)
+    case.write(HOP_TOP, 0x06, 48)
+    case.read(HOP_TOP, 0x06)
+    width = 64 * staged["LINE_WINDOWS"]
+    case.discarded_row(bright_short[3], 0, 1, width)
+    for line in range(2):
+        case.discarded_row(bright_long[line], 0, 0, width)
+        case.discarded_row(bright_short[line], 0, 1, width)
+    case.wait_ring()
+    case.read_status()
+
+    # Full width on the defaults: a bright window row, then a dark and noisy one
     case.ready(READY_RANDOM, 64)
-    window_row(case, long_index, short_index, 0, frame_start=True)
-    window_row(case, long_index, short_index, 1000)
+    window_row(case, bright_long, bright_short, 0, frame_start=True)
+    window_row(case, dark_long, dark_short, 0)
     case.wait_results(case.results_so_far())
     case.program.append(word(OP_FIGURE, f4=32))
+    case.read(HOP_TOP, model.ADDR_COMMIT)
+    case.read_config()
     case.read_status()
     case.read(HOP_TOP, model.ADDR_LOST_COUNT, expected=0)
     case.wait_ring()
@@ -498,22 +594,36 @@ def case_config(shifts):
     case.wait_ring()
     case.idle(300)
 
-    def stage_b():
-        case.write_config(config_b)
-        case.commit()
+    last_clip = (4, 0x00)
+
+    def stage_except_last_clip(config):
+        case.read(HOP_TOP, model.ADDR_COMMIT)
+        case.write_config(config, skip=(last_clip,))
+
+    def last_clip_and_commit(config):
+        case.wait_ring()
+        case.write_then_commit(last_clip[0], last_clip[1], config["CLIP_LONG"][3])
+
+    def while_pending():
         case.read(HOP_TOP, model.ADDR_COMMIT)
         case.write(2, 0x00, 999)
         case.write(HOP_TOP, model.ADDR_COMMIT, 1)
         case.write(6, 0x01, 0x1234)
         case.read_config()
 
-    def stage_c():
-        case.read(HOP_TOP, model.ADDR_COMMIT)
-        case.write_config(config_c)
-        case.commit()
+    window_row(case, longs, shorts, 0, frame_start=True, at={22: lambda: stage_except_last_clip(config_b)})
 
-    window_row(case, longs, shorts, 0, frame_start=True, at={22: stage_b})
-    window_row(case, longs, shorts, 0, frame_start=True, pairs=34, at={12: stage_c})
+    # Frame 1 starts before the load request is raised and keeps the old setting
+    last_clip_and_commit(config_b)
+    case.idle(4 * RING_CYCLE)
+    window_row(case, longs, shorts, 0, frame_start=True, at={4: while_pending}, before_request=True)
+
+    # Frame 2 takes the load with frame 1's last line still on the chain
+    window_row(case, longs, shorts, 0, frame_start=True, pairs=34, at={12: lambda: stage_except_last_clip(config_c)})
+
+    # Frame 3 starts just after the load request can reach the core
+    last_clip_and_commit(config_c)
+    case.wait_load()
     window_row(case, longs, shorts, 0, frame_start=True)
     case.wait_results(case.results_so_far())
     case.read(HOP_TOP, model.ADDR_COMMIT)
@@ -619,6 +729,14 @@ def narrow_rows(case, rng):
     return busy_rows(case, rng, case.store_quads, 56, 930)
 
 
+def rest_of_cut_frame(case, longs, shorts, line, width, pairs=1):
+    """The sensor finishes the cut line pair and goes on with the frame that the core reset interrupted."""
+    case.discarded_row(shorts[line % len(shorts)], 0, 1, width)
+    for next_line in range(line + 1, line + 1 + pairs):
+        case.discarded_row(longs[next_line % len(longs)], 0, 0, width)
+        case.discarded_row(shorts[next_line % len(shorts)], 0, 1, width)
+
+
 def case_core_reset_odd(shifts):
     rng = random.Random(404)
     case = Case("core_reset_odd", shifts, 4096, "core reset after one load")
@@ -648,6 +766,7 @@ def case_core_reset_odd(shifts):
 
     case.core_reset(longs[1], 0, 100, 600, during_reset)
     case.ready(READY_HIGH)
+    rest_of_cut_frame(case, longs, shorts, 1, 64 * config_a["LINE_WINDOWS"])
 
     def after_reset():
         case.ring_wait(60)
@@ -699,6 +818,7 @@ def case_core_reset_even(shifts):
 
     case.core_reset(longs[2], 0, 57, 500, during_first_reset)
     case.ready(READY_HIGH)
+    rest_of_cut_frame(case, longs, shorts, 2, 64 * config_b["LINE_WINDOWS"])
 
     def after_first_reset():
         case.ring_wait(60)
@@ -799,10 +919,45 @@ def case_ring_reset_even(shifts):
     return case
 
 
-def case_stall(shifts, name, stall, title):
+def case_stall_inside(shifts):
+    rng = random.Random(818)
+    windows = 16
+    count = 64 * windows
+    case = Case("stall_inside", shifts, count, "result stall inside the readout tolerance, bright and dark window rows")
+    table = by_window([-30, -5, 14, 37, 0, -19, 25, 8])
+    bright = Scene(rng, 600, 120)
+    dark = Scene(rng, 170, 45)
+    bright_longs, bright_shorts = scene_rows(rng, count, bright, table, 48, 2.0, 2, short_noise=2.0)
+    dark_longs, dark_shorts = scene_rows(rng, count, dark, table, 48, 5.0, 2, short_noise=3.0)
+    bright_long = store_all(case, bright_longs)
+    bright_short = store_all(case, bright_shorts)
+    dark_long = store_all(case, dark_longs)
+    dark_short = store_all(case, dark_shorts)
+
+    # The weight of the long curve falls with the level at this ratio and floor
+    case.write_config(model.make_config(LINE_WINDOWS=windows, EXPOSURE_RATIO=48, NOISE_GAIN=16, NOISE_FLOOR=300))
+    case.commit()
+    case.wait_ring()
+    case.idle(300)
+
+    def arm():
+        case.ready(READY_STALL_FIRST, 128 * windows)
+
+    # Window row 0 is read out freely, window row 1 into a stall that spans the first line of row 2
+    window_row(case, bright_long, bright_short, 0, frame_start=True)
+    window_row(case, dark_long, dark_short, 0, at={31: arm})
+    case.pair(bright_long[0], bright_short[0])
+    case.wait_results(case.results_so_far())
+    case.idle(2000)
+    case.check_lost(lost=False)
+    case.wait_ring()
+    return case
+
+
+def case_stall_outside(shifts):
     rng = random.Random(808)
     windows = 16
-    case = Case(name, shifts, 64 * windows, title)
+    case = Case("stall_outside", shifts, 64 * windows, "result stall outside the readout tolerance")
     scene = Scene(rng, 450, 200)
     longs, shorts = scene_rows(rng, 64 * windows, scene, by_window([-30, -5, 14, 37, 0, -19, 25, 8]), 16, 3.0, 2)
     long_index = store_all(case, longs)
@@ -813,18 +968,15 @@ def case_stall(shifts, name, stall, title):
     case.idle(300)
 
     def arm():
-        case.ready(READY_STALL_FIRST, stall)
+        case.ready(READY_STALL_FIRST, 128 * windows + 1024)
 
-    outside = name == "stall_outside"
-    if outside:
-        case.program.append(word(OP_ALLOW_LOST, f4=1))
+    case.program.append(word(OP_ALLOW_LOST, f4=1))
     window_row(case, long_index, short_index, 0, frame_start=True, pairs=33, at={31: arm})
     case.wait_results(case.results_so_far())
     case.idle(2000)
-    case.check_lost(lost=outside)
-    if outside:
-        case.ring_reset(10)
-        case.check_lost(clear=True, lost=True)
+    case.check_lost(lost=True)
+    case.ring_reset(10)
+    case.check_lost(clear=True, lost=True)
     case.wait_ring()
     return case
 
@@ -919,9 +1071,8 @@ CASES = {
     "core_reset_even": case_core_reset_even,
     "ring_reset_odd": case_ring_reset_odd,
     "ring_reset_even": case_ring_reset_even,
-    "stall_inside": lambda s: case_stall(s, "stall_inside", 128 * 16, "result stall inside the readout tolerance"),
-    "stall_outside": lambda s: case_stall(s, "stall_outside", 128 * 16 + 1024,
-                                          "result stall outside the readout tolerance"),
+    "stall_inside": case_stall_inside,
+    "stall_outside": case_stall_outside,
     "masks": case_masks,
     "flat": case_flat,
 }
@@ -1120,19 +1271,67 @@ def self_test_claims(shifts):
 # Sensitivity of the cases
 
 def sensitivity(name, frames, shifts, mapper, variants):
-    """Every variant (a changed frame list or a fault) must change the expected results."""
+    """Every variant (a changed frame list or a fault) must change the expected results.
+
+    A variant may name result indexes that must each change, for faults that hit only the windows read
+    out at a certain time.
+    """
     expected = model.engine(frames, shifts, mapper=mapper)
     dull = []
-    for label, variant_frames, faults in variants:
+    for variant in variants:
+        label, variant_frames, faults = variant[:3]
+        watched = variant[3] if len(variant) > 3 else None
         try:
             words = model.engine(variant_frames, shifts, faults=faults, mapper=mapper)
-        except ValueError:
+        except ValueError as error:
+            raise ClaimFailed("%s: variant %s does not fit the case: %s" % (name, label, error))
+        if watched is None:
+            if words == expected:
+                dull.append(label)
             continue
-        if words == expected:
-            dull.append(label)
+        if not watched:
+            raise ClaimFailed("%s: variant %s watches no result" % (name, label))
+        same = [i for i in watched if words[i] == expected[i]]
+        if same:
+            dull.append("%s (results %s)" % (label, ", ".join(str(i) for i in same)))
     if dull:
         raise ClaimFailed("%s: results do not depend on %s" % (name, ", ".join(dull)))
     return "%s: results depend on %d variants" % (name, len(variants))
+
+
+def frame_results(frames):
+    """Result index range of each window row, as (frame, window row) -> range."""
+    ranges = {}
+    start = 0
+    for index, frame in enumerate(frames):
+        windows = frame.config["LINE_WINDOWS"]
+        for window_row in range(len(frame.rows) // 32):
+            ranges[(index, window_row)] = range(start, start + windows)
+            start += windows
+    return ranges
+
+
+def bank_variants(frames, index):
+    """The fusion reads the statistics bank of the window row before, or after, the curve's own."""
+    ranges = frame_results(frames)
+    rows = len(frames[index].rows) // 32
+    before = [i for r in range(1, rows) for i in ranges[(index, r)]]
+    after = [i for r in range(rows - 1) for i in ranges[(index, r)]]
+    return [("frame %d statistics from the other bank (window row n-1)" % index, frames, ("stats_row_before",),
+             before),
+            ("frame %d statistics from the other bank (window row n+1)" % index, frames, ("stats_row_after",),
+             after)]
+
+
+def clip_variant(frames, index, old_config, label):
+    """Frame index with the long clip level of u_corr3 at its old value."""
+    config = frames[index].config
+    if config["CLIP_LONG"][3] == old_config["CLIP_LONG"][3]:
+        raise ClaimFailed("frame %d: the u_corr3 long clip level does not change" % index)
+    clips = config["CLIP_LONG"][:3] + (old_config["CLIP_LONG"][3],)
+    changed = list(frames)
+    changed[index] = model.Frame(dict(config, CLIP_LONG=clips), frames[index].rows)
+    return ("frame %d %s" % (index, label), changed, ())
 
 
 def register_variants(frames, index, old_config):
@@ -1162,7 +1361,27 @@ def register_variants(frames, index, old_config):
 def case_sensitivity(case, mapper):
     frames = case.model_frames()
     if case.name == "config":
-        variants = register_variants(frames, 1, frames[0].config) + register_variants(frames, 2, frames[1].config)
+        ranges = frame_results(frames)
+        variants = register_variants(frames, 2, frames[1].config) + register_variants(frames, 3, frames[2].config)
+        variants.append(clip_variant(frames, 3, frames[2].config, "u_corr3 keeps its old clip for one frame"))
+        # The rows of frame 1 keep their width, so the early load is modelled at that width
+        early = list(frames)
+        early[1] = model.Frame(dict(frames[2].config, LINE_WINDOWS=frames[1].config["LINE_WINDOWS"]), frames[1].rows)
+        variants.append(("frame 1 takes the load before its request", early, ()))
+        variants.append(clip_variant(early, 1, frames[1].config, "takes the load with the old u_corr3 clip"))
+        watched = list(ranges[(1, 0)]) + list(ranges[(2, 0)])
+        variants.append(("fusion setting of the next frame", frames, ("config_next_frame",), watched))
+        return sensitivity(case.name, frames, case.shifts, mapper, variants)
+    if case.name in ("workload", "stall_inside"):
+        index = len(frames) - 1
+        variants = bank_variants(frames, index)
+        if case.name == "workload":
+            staged = case.staged_at_start[index]
+            same = [name for name, value in staged.items() if value == frames[index].config[name]
+                    or isinstance(value, tuple) and any(a == b for a, b in zip(value, frames[index].config[name]))]
+            if same:
+                raise ClaimFailed("workload: the staged copy keeps the default of %s" % ", ".join(same))
+            variants += register_variants(frames, index, staged)
         return sensitivity(case.name, frames, case.shifts, mapper, variants)
     if case.name == "masks":
         variants = [(fault, frames, (fault,)) for fault in ("no_frame_block", "no_vertical_or", "radius_minus_one")]

@@ -292,7 +292,20 @@ class Frame:
         self.rows = rows
 
 
-def frame_windows(frame, shifts, state=None, faults=(), mapper=map):
+# Registers that the aligner copies into each statistics bank
+BANK_REGISTERS = ("EXPOSURE_RATIO", "NOISE_GAIN", "NOISE_FLOOR")
+
+
+def stats_source(window_row, complete, faults):
+    """Window row whose statistics bank the fusion reads."""
+    if "stats_row_before" in faults and window_row > 0:
+        return window_row - 1
+    if "stats_row_after" in faults and window_row + 1 < complete:
+        return window_row + 1
+    return window_row
+
+
+def frame_windows(frame, shifts, state=None, faults=(), mapper=map, next_config=None):
     config = frame.config
     windows = config["LINE_WINDOWS"]
     count = 64 * windows
@@ -315,7 +328,8 @@ def frame_windows(frame, shifts, state=None, faults=(), mapper=map):
             jobs.append((left, right, k, shifts, config["CLIP_LONG"][k], config["CLIP_SHORT"][k]))
     sums = list(mapper(lane_sums, jobs))
 
-    windows_out = []
+    costs = []
+    row_stats = []
     for window_row in range(complete):
         cost_long = [[0] * (4 * shifts) for _ in range(windows)]
         cost_short = [[0] * (4 * shifts) for _ in range(windows)]
@@ -338,21 +352,38 @@ def frame_windows(frame, shifts, state=None, faults=(), mapper=map):
             for cost in cost_long[c] + cost_short[c]:
                 if cost >= 1 << width:
                     raise OverflowError("cost exceeds %d bits" % width)
-            word = pack_stats(*stats[c])
-            fields = fuse(cost_long[c], cost_short[c], unpack_stats(word), config, shifts)
-            windows_out.append({"column": c, "row": window_row, "stats": tuple(stats[c]),
+        costs.append((cost_long, cost_short))
+        row_stats.append([pack_stats(*stats[c]) for c in range(windows)])
+
+    # Fusion with the bank of each window row
+    windows_out = []
+    for window_row in range(complete):
+        cost_long, cost_short = costs[window_row]
+        source = stats_source(window_row, complete, faults)
+        fusion_config = config
+        if next_config is not None and window_row == complete - 1:
+            fusion_config = dict(config, **{name: next_config[name] for name in BANK_REGISTERS})
+        for c in range(windows):
+            stats = unpack_stats(row_stats[source][c])
+            fields = fuse(cost_long[c], cost_short[c], stats, fusion_config, shifts)
+            windows_out.append({"column": c, "row": window_row, "stats": stats,
                                 "cost_long": cost_long[c], "cost_short": cost_short[c], "fields": fields,
                                 "word": result_word(c, window_row, fields)})
     return windows_out
 
 
 def engine(frames, shifts, faults=(), mapper=map):
+    """Result words of a frame sequence. Faults name model variants for sensitivity checks."""
     state = {}
     words = []
-    for frame in frames:
+    for index, frame in enumerate(frames):
         if "no_frame_block" not in faults:
             state = {}
-        words.extend(window["word"] for window in frame_windows(frame, shifts, state, faults, mapper))
+        next_config = None
+        if "config_next_frame" in faults and index + 1 < len(frames):
+            next_config = frames[index + 1].config
+        windows = frame_windows(frame, shifts, state, faults, mapper, next_config)
+        words.extend(window["word"] for window in windows)
     return words
 
 

@@ -564,6 +564,11 @@ module pdaf_engine_tb;
     previous_valid = 1'b0;
     filler = 1'b0;
     result_index = skip_to;
+
+    // Time the line pair figure from window rows after the reset only
+    for (int i = 0; i < 128; i++) begin
+      row_first_result[i] = -1;
+    end
     $display("progress: cycle %0d core reset released, %0d cycles of synchronization", cycle, latency);
     repeat (delay) idle_cycle();
   endtask

@@ -1,0 +1,171 @@
+PDAF engine design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it and
+were given only the requirements and the plan. They worked concrete cases
+through it and reported only faults that they could show. A second review of
+the plan added cases S1 to S6. The plan was corrected for every finding. This
+table keeps the failing case, its severity, the fix, and the test or run that
+covers it. Bench runs are named as ``bench:RUN`` of the engine testbench and
+``corr:RUN`` of the partition testbench.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The cost readout started only after the last line of a window row, which
+       left 134 cycles per window. A fusion that took the four ports one after
+       another needed 184, so windows 37 to 63 were lost in every window row.
+     - serious
+     - Each partition reads a window out as soon as its last write is done. The
+       fusion takes the four ports in parallel at one window per 64 cycles. A
+       late window is still sent, flagged lost.
+     - ``bench:workload``, ``bench:stall_inside``, ``bench:stall_outside``,
+       ``corr:stall_kept``, ``corr:stall_lost``
+   * - R2
+     - A clip level written to the four partitions by four flits was captured by
+       each node at its own frame start, so one frame was scored on two scales,
+       and a write in the capture cycle could tear a value (0x00FF to 0x0100 read
+       as 0x01FF).
+     - serious
+     - Staged and working registers in every node, one commit in the top node,
+       one ``cfg_load`` at the next frame start with equal latency to all
+       partitions, and writes turned away while a commit is pending.
+     - ``bench:config``, ``bench:ring``
+   * - R3
+     - With toggle crossings, a ring reset alone after one update read as a new
+       update and loaded defaults, and a core reset alone after an even number of
+       updates left the core on defaults while the ring read back other values.
+     - serious
+     - Four-phase level handshakes, which a reset of either side returns to
+       idle. See S5 for the load after a core reset.
+     - ``bench:core_reset_odd``, ``bench:core_reset_even``,
+       ``bench:ring_reset_odd``, ``bench:ring_reset_even``,
+       ``corr:core_reset``, ``corr:ring_reset``
+   * - R4
+     - Flops reset through D need a clock edge. A lane gated by chain valid stayed
+       closed through a power-up reset with no traffic, and its markers stayed
+       unknown.
+     - serious
+     - ``pdaf_clock_gate`` ORs the synchronized reset into its enable.
+     - Core reset runs of both benches. The four-state run from power-up is not
+       written yet.
+   * - R5
+     - At the most negative shift, edge windows summed fewer pairs than at shift
+       0, so flat noisy windows put the minimum on the end of the range. Masked
+       right sides removed different pair counts at different shifts.
+     - serious
+     - The aligner masks the left group of the first and last ``SHIFTS + 1``
+       quads. A masked left is left out of every shift, a masked right is
+       charged the clip level, and the fit at the range ends is defined.
+     - ``bench:flat``, ``bench:masks``, ``corr:masks``, and the model's own
+       claims in its case generator
+   * - R6
+     - An odd shift compared one sample with a mean of two, with a lower noise
+       floor, so flat windows locked onto odd shifts.
+     - serious
+     - Both sides are interpolated to quarter-quad phases, so every shift
+       compares samples of equal variance.
+     - ``bench:flat`` and the model's flat-window claim
+   * - R7
+     - The level sums and counts of a window needed 66 to 72 bits against one
+       64-bit word per bank.
+     - serious
+     - Sums of the level shifted right by one at 20 bits each, two 12-bit
+       counts, and the exposure ratio applied in the fusion.
+     - ``bench:flat`` (saturated unmasked window at full counts) and the model's
+       claim
+   * - R8
+     - Top registers at the partition boundaries were bounded only by the 100 ps
+       skew limit. At 60 ps of skew a path needed 73 ps of minimum delay against
+       40 planned, about 1,700 hold buffers.
+     - serious
+     - Top boundary registers within 20 ps of the partition port registers,
+       40 ps of minimum delay on each side, and the margin derived from the
+       measured unshared latency.
+     - Partition port budgets in the constraints. The flat-timing run comes
+       after routing and is not run yet.
+   * - R9
+     - With macros clocked with their flops, every macro input needed about
+       28 ps of padding, which broke the 10% hold-buffer limit at the top.
+     - serious
+     - Macro clock pins on taps of the register tree, 30 to 50 ps early.
+     - Not run yet: it needs the clock tree.
+   * - R10
+     - The die and the partition were sized with no room for scan and routing
+       growth.
+     - serious
+     - Utilization is held on the routed design. The partition is sized from
+       the scan netlist with a growth allowance, and the die keeps 10 to 20 um of
+       margin until the outline is locked.
+     - The floorplan check in CI. The routed utilization is not measured yet.
+   * - R11
+     - A mask on the last line of frame N masked the first line of frame N+1,
+       and after power-up the memory showed unknown values.
+     - minor
+     - The vertical OR is blocked on the first line of a frame.
+     - ``bench:masks``
+   * - R12
+     - The macros' M4 supply stripes and the M6 straps run the same way and never
+       cross.
+     - minor
+     - M5 straps over each macro as a macro grid.
+     - The power grid scripts of both levels. The grid check of a whole
+       sign-off run is not run yet.
+   * - S1
+     - The fusion read "the other bank" of the window statistics. On the last
+       line of a window row the aligner has not swapped banks yet, so the other
+       bank held row n-1, and with back-pressure the choice flipped again.
+     - serious
+     - The fusion takes the bank from the window row in the curve's header.
+     - ``bench:stall_inside`` and ``bench:workload`` (window rows of different
+       brightness and noise, read out with and without a stall)
+   * - S2
+     - The chain word section left a pair out when either side was masked,
+       against the data path's rule that charges a masked right side the clip
+       level. A shift with saturated right partners then summed fewer pairs and
+       could win.
+     - serious
+     - One rule: a masked left is left out of every shift, a masked right is
+       charged the clip level.
+     - ``bench:masks``, ``corr:masks`` and the model's masked-right claim
+   * - S3
+     - The top's IR analysis counted only its own twelve macros, 33 mW, and none
+       of the partitions' 48 mW of macros and 96,000 cells.
+     - serious
+     - The top's power analysis takes each partition's power from its own
+       workload run at its M6 supply pins, and the top grid is sized for it.
+     - Not run yet: it needs both levels routed.
+   * - S4
+     - A write to ``u_corr3`` sent one ring cycle before a commit reached it
+       after the load, if a frame started in between, so one partition ran on
+       another setting.
+     - serious
+     - The top node waits five ring cycles after it starts turning writes away
+       before it requests the load.
+     - ``bench:config`` (a ``u_corr3`` write one ring cycle before each commit,
+       with frames starting just before and just after the request)
+   * - S5
+     - The automatic load after a core reset either copied registers that were
+       being written, or, read as a pending commit, refused every write until the
+       first frame.
+     - serious
+     - No automatic load. After a core reset the working registers keep their
+       defaults until the host writes the commit register.
+     - ``bench:workload``, ``bench:core_reset_odd``, ``bench:core_reset_even``
+   * - S6
+     - After a mid-frame core reset the sensor data and the window row count
+       were undefined, so the statistics DMA could receive misplaced results.
+     - serious
+     - The aligner discards the sensor until the first long row of a frame, and
+       no result is sent for the interrupted frame.
+     - ``bench:workload``, ``bench:core_reset_odd``, ``bench:core_reset_even``
