@@ -91,9 +91,11 @@ Port                    Dir   Width  Edge   Clock      Use
 
 ``chain_out`` and ``bus_out`` leave the east edge at the heights at which
 ``chain_in`` and ``bus_in`` enter the west edge, so a hop between neighbours is a
-straight wire. ``chain_in``, ``bus_in``, ``cost_ready``, ``cfg_load`` and the
-resets are registered at the partition's edge, and every output comes straight
-from a register.
+straight wire. ``chain_in``, ``bus_in``, ``cfg_load`` and the resets are
+registered at the partition's edge. ``cost_ready`` must act in the cycle in which
+it is high, so it drives only the load controls of the port's output and staging
+registers (two clock gates and one flag). Every output comes straight from a
+register.
 
 Bus
 ---

@@ -116,8 +116,9 @@ scores lanes ``j = 0`` to ``S - 1`` with ``s = k S + j - 2S``. With
 * odd ``j`` compares ``L-(x)`` with ``R+(x + q)``.
 
 So shift ``s`` measures a displacement of ``s / 2`` quads, and every shift
-compares two samples of the same noise variance. ``R+`` is computed once per tap
-of the right tap line and shared by the two lanes of that tap.
+compares two samples of the same noise variance. ``R+`` is computed once for each
+right sample as it enters the right tap line, shifted along the taps, and shared
+by the two lanes of each tap.
 
 A sample's mask is the mask of its centre quad ``x``; the neighbour that
 interpolation takes in does not add its mask.

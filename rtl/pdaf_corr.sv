@@ -62,12 +62,20 @@ module pdaf_corr
 
   // Left delay and right taps
 
-  left_group_t           left_line [1:WORD_LANES];
-  logic [WORD_LANES:1]   left_valid;
-  right_group_t          right_line [1:WORD_LANES+1];
-  logic [WORD_LANES+1:1] right_valid;
-  logic                  line_active;
-  logic                  line_clk;
+  localparam int LONG_PHASE = LONG_WIDTH + 2;
+  localparam int SHORT_PHASE = SHORT_WIDTH + 2;
+
+  left_group_t            left_line [1:WORD_LANES];
+  logic [WORD_LANES:1]    left_valid;
+  logic [LONG_WIDTH-1:0]  right_long [1:2];
+  logic [SHORT_WIDTH-1:0] right_short [1:2];
+  logic [WORD_LANES+1:1]  right_valid;
+  logic [WORD_LANES+1:1]  right_long_mask;
+  logic [WORD_LANES+1:1]  right_short_mask;
+  logic [LONG_PHASE-1:0]  right_plus_long [1:WORD_LANES];
+  logic [SHORT_PHASE-1:0] right_plus_short [1:WORD_LANES];
+  logic                   line_active;
+  logic                   line_clk;
 
   assign line_active = left_in_valid || right_in_valid || |left_valid || |right_valid;
 
@@ -79,15 +87,43 @@ module pdaf_corr
     .gclk       (line_clk)
   );
 
+  // Quarter phases at four times their value
+  function automatic logic [LONG_PHASE-1:0] long_phase(
+    logic [LONG_WIDTH-1:0] near,
+    logic [LONG_WIDTH-1:0] far
+  );
+    return {1'b0, near, 1'b0} + LONG_PHASE'(near) + LONG_PHASE'(far);
+  endfunction
+
+  function automatic logic [SHORT_PHASE-1:0] short_phase(
+    logic [SHORT_WIDTH-1:0] near,
+    logic [SHORT_WIDTH-1:0] far
+  );
+    return {1'b0, near, 1'b0} + SHORT_PHASE'(near) + SHORT_PHASE'(far);
+  endfunction
+
   always_ff @(posedge line_clk) begin
     left_line[1] <= chain_word.left;
     for (int i = 2; i <= WORD_LANES; i++) begin
       left_line[i] <= left_line[i-1];
     end
-    right_line[1] <= chain_word.right;
-    for (int i = 2; i <= WORD_LANES + 1; i++) begin
-      right_line[i] <= right_line[i-1];
+  end
+
+  // Interpolate each right sample once, as it enters, and shift the phase
+  // x + 1/4 down the taps beside the masks of its centre quad
+  always_ff @(posedge line_clk) begin
+    right_long[1] <= chain_word.right.long_sample;
+    right_long[2] <= right_long[1];
+    right_short[1] <= chain_word.right.short_sample;
+    right_short[2] <= right_short[1];
+    right_plus_long[1] <= long_phase(right_long[2], right_long[1]);
+    right_plus_short[1] <= short_phase(right_short[2], right_short[1]);
+    for (int i = 2; i <= WORD_LANES; i++) begin
+      right_plus_long[i] <= right_plus_long[i-1];
+      right_plus_short[i] <= right_plus_short[i-1];
     end
+    right_long_mask <= {right_long_mask[WORD_LANES:1], chain_word.right.long_mask};
+    right_short_mask <= {right_short_mask[WORD_LANES:1], chain_word.right.short_mask};
   end
 
   always_ff @(posedge line_clk) begin
@@ -167,10 +203,7 @@ module pdaf_corr
     end
   end
 
-  // Interpolation
-
-  localparam int LONG_PHASE = LONG_WIDTH + 2;
-  localparam int SHORT_PHASE = SHORT_WIDTH + 2;
+  // Left interpolation
 
   logic [LONG_WIDTH-1:0]  previous_long;
   logic [SHORT_WIDTH-1:0] previous_short;
@@ -191,15 +224,6 @@ module pdaf_corr
     .gclk       (phase_clk)
   );
 
-  // Quarter phases at four times their value
-  function automatic logic [LONG_PHASE-1:0] long_phase(logic [LONG_WIDTH-1:0] near, logic [LONG_WIDTH-1:0] far);
-    return {1'b0, near, 1'b0} + LONG_PHASE'(near) + LONG_PHASE'(far);
-  endfunction
-
-  function automatic logic [SHORT_PHASE-1:0] short_phase(logic [SHORT_WIDTH-1:0] near, logic [SHORT_WIDTH-1:0] far);
-    return {1'b0, near, 1'b0} + SHORT_PHASE'(near) + SHORT_PHASE'(far);
-  endfunction
-
   always_ff @(posedge phase_clk) begin
     left_plus_long <= long_phase(centre.long_sample, chain_word.left.long_sample);
     left_minus_long <= long_phase(centre.long_sample, previous_long);
@@ -211,7 +235,6 @@ module pdaf_corr
 
   typedef struct packed {
     logic       valid;
-    logic       window_first;
     logic       window_last;
     logic [5:0] column;
     logic [6:0] row;
@@ -225,6 +248,8 @@ module pdaf_corr
   stage_t                stage2;
   stage_t                stage3;
   stage_t                stage1_next;
+  logic                  window_first_stage1;
+  logic                  window_first_stage2;
   logic                  skip_long_stage1;
   logic                  skip_short_stage1;
   logic                  skip_long_stage2;
@@ -232,7 +257,6 @@ module pdaf_corr
 
   always_comb begin
     stage1_next.valid = centre.valid;
-    stage1_next.window_first = centre.valid && quad[5:0] == 6'd0;
     stage1_next.window_last = centre.valid && (quad[5:0] == 6'd63 || centre.last);
     stage1_next.column = quad[11:6];
     stage1_next.row = row_now;
@@ -247,6 +271,8 @@ module pdaf_corr
       stage1 <= '0;
       stage2 <= '0;
       stage3 <= '0;
+      window_first_stage1 <= 1'b0;
+      window_first_stage2 <= 1'b0;
       skip_long_stage1 <= 1'b1;
       skip_short_stage1 <= 1'b1;
       skip_long_stage2 <= 1'b1;
@@ -255,6 +281,8 @@ module pdaf_corr
       stage1 <= stage1_next;
       stage2 <= stage1;
       stage3 <= stage2;
+      window_first_stage1 <= centre.valid && quad[5:0] == 6'd0;
+      window_first_stage2 <= window_first_stage1;
       skip_long_stage1 <= !centre.valid || centre.long_mask;
       skip_short_stage1 <= !centre.valid || centre.short_mask;
       skip_long_stage2 <= skip_long_stage1;
@@ -266,26 +294,39 @@ module pdaf_corr
 
   localparam int NODE_REGISTERS = 2;
 
-  logic [16*NODE_REGISTERS-1:0]    cfg_working;
-  logic [CLIP_WIDTH-1:0]           clip_long;
-  logic [CLIP_WIDTH-1:0]           clip_short;
+  localparam logic [CLIP_WIDTH-1:0] CLIP_DEFAULT = 10'd255;
+
+  logic [16*NODE_REGISTERS-1:0]     cfg_working;
+  logic                             frame_start_stage1;
+  logic [CLIP_WIDTH-1:0]            clip_long;
+  logic [CLIP_WIDTH-1:0]            clip_short;
   logic [SHIFTS*LINE_SUM_WIDTH-1:0] line_sum_long;
   logic [SHIFTS*LINE_SUM_WIDTH-1:0] line_sum_short;
-  logic                            lanes_active;
-
-  assign clip_long = cfg_working[CLIP_WIDTH-1:0];
-  assign clip_short = cfg_working[16 +: CLIP_WIDTH];
+  logic                             lanes_active;
 
   logic unused_working;
   assign unused_working = ^{cfg_working[31:16+CLIP_WIDTH], cfg_working[15:CLIP_WIDTH]};
   assign lanes_active = stage1.valid || stage2.valid || stage3.valid;
 
-  // Right tap i holds the centre quad of lanes 2i and 2i + 1
-  localparam int TAP_LONG = RIGHT_LONG - RIGHT_GROUP;
-  localparam int TAP_SHORT = RIGHT_SHORT - RIGHT_GROUP;
-  localparam int TAP_LONG_MASK = RIGHT_LONG_MASK - RIGHT_GROUP;
-  localparam int TAP_SHORT_MASK = RIGHT_SHORT_MASK - RIGHT_GROUP;
+  // Take the clip levels as the first quad of a frame reaches the clip
+  // stage. The next frame's load comes while the last line of this one is
+  // still on the chain, so the working registers can be newer than the quads.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      frame_start_stage1 <= 1'b0;
+      clip_long <= CLIP_DEFAULT;
+      clip_short <= CLIP_DEFAULT;
+    end else begin
+      frame_start_stage1 <= line_start && centre.frame;
+      if (frame_start_stage1) begin
+        clip_long <= cfg_working[CLIP_WIDTH-1:0];
+        clip_short <= cfg_working[16 +: CLIP_WIDTH];
+      end
+    end
+  end
 
+  // Right tap i holds the centre quad of lanes 2i and 2i + 1. The lanes see
+  // its phase and its clip select one cycle after the quad was at the tap.
   for (genvar i = 0; i < WORD_LANES; i++) begin : g_tap
     localparam int CENTRE = WORD_LANES + 1 - i;
 
@@ -296,22 +337,13 @@ module pdaf_corr
     logic                   clip_long_stage2;
     logic                   clip_short_stage2;
 
-    logic [LONG_WIDTH-1:0]  centre_long;
-    logic [LONG_WIDTH-1:0]  next_long;
-    logic [SHORT_WIDTH-1:0] centre_short;
-    logic [SHORT_WIDTH-1:0] next_short;
-
-    assign centre_long = right_line[CENTRE][TAP_LONG +: LONG_WIDTH];
-    assign next_long = right_line[CENTRE-1][TAP_LONG +: LONG_WIDTH];
-    assign centre_short = right_line[CENTRE][TAP_SHORT +: SHORT_WIDTH];
-    assign next_short = right_line[CENTRE-1][TAP_SHORT +: SHORT_WIDTH];
+    assign plus_long = right_plus_long[CENTRE-1];
+    assign plus_short = right_plus_short[CENTRE-1];
 
     // Charge the clip level for a masked or missing right quad
     always_ff @(posedge phase_clk) begin
-      plus_long <= long_phase(centre_long, next_long);
-      plus_short <= short_phase(centre_short, next_short);
-      clip_long_stage1 <= !right_valid[CENTRE] || right_line[CENTRE][TAP_LONG_MASK];
-      clip_short_stage1 <= !right_valid[CENTRE] || right_line[CENTRE][TAP_SHORT_MASK];
+      clip_long_stage1 <= !right_valid[CENTRE] || right_long_mask[CENTRE];
+      clip_short_stage1 <= !right_valid[CENTRE] || right_short_mask[CENTRE];
     end
 
     always_ff @(posedge clk) begin
@@ -333,8 +365,8 @@ module pdaf_corr
       .skip_short       (skip_short_stage2),
       .clip_select_long (clip_long_stage2),
       .clip_select_short(clip_short_stage2),
-      .window_first     (stage3.window_first),
-      .window_last      (stage3.window_last),
+      .window_first     (window_first_stage2),
+      .window_last      (stage2.window_last),
       .clip_long        (clip_long),
       .clip_short       (clip_short),
       .line_sum_long    (line_sum_long[LINE_SUM_WIDTH*(2*i+0) +: LINE_SUM_WIDTH]),
@@ -354,8 +386,8 @@ module pdaf_corr
       .skip_short       (skip_short_stage2),
       .clip_select_long (clip_long_stage2),
       .clip_select_short(clip_short_stage2),
-      .window_first     (stage3.window_first),
-      .window_last      (stage3.window_last),
+      .window_first     (window_first_stage2),
+      .window_last      (stage2.window_last),
       .clip_long        (clip_long),
       .clip_short       (clip_short),
       .line_sum_long    (line_sum_long[LINE_SUM_WIDTH*(2*i+1) +: LINE_SUM_WIDTH]),
@@ -398,6 +430,7 @@ module pdaf_corr
   pdaf_cost_port u_cost_port (
     .clk          (clk),
     .rst_n        (core_reset_n),
+    .test_enable  (scan_en),
     .window_valid (window_valid),
     .window_column(window_column),
     .window_row   (window_row),
@@ -417,7 +450,7 @@ module pdaf_corr
     .TOP           (1'b0),
     .CFG_BASE      (0),
     .CFG_COUNT     (NODE_REGISTERS),
-    .CFG_DEFAULT   ({16'd255, 16'd255}),
+    .CFG_DEFAULT   ({2{16'(CLIP_DEFAULT)}}),
     .CFG_MASK      ({16'h03ff, 16'h03ff}),
     .STATUS_BITS   (1),
     .HAS_LOST_COUNT(1'b0),

@@ -1,6 +1,6 @@
 // PDAF engine parameters
 
-// Shared by both levels, so each design uses only some of the constants
+// Both levels import this package, so each leaves some constants unused
 /* verilator lint_off UNUSEDPARAM */
 package pdaf_pkg;
 

@@ -25,6 +25,8 @@ module pdaf_sad_lane
 
   logic lane_clk;
   logic sum_clk;
+  logic window_first_local;
+  logic window_last_local;
 
   pdaf_clock_gate u_lane_gate (
     .clk        (clk),
@@ -36,11 +38,17 @@ module pdaf_sad_lane
 
   pdaf_clock_gate u_sum_gate (
     .clk        (clk),
-    .enable     (window_last),
+    .enable     (window_last_local),
     .test_enable(test_enable),
     .rst_n      (rst_n),
     .gclk       (sum_clk)
   );
+
+  // Keep a local copy of the window markers to spare their fan-out
+  always_ff @(posedge lane_clk) begin
+    window_first_local <= window_first;
+    window_last_local <= window_last;
+  end
 
   // Absolute differences, quarter scale
   logic [LONG_WIDTH+2:0]  long_forward;
@@ -98,8 +106,8 @@ module pdaf_sad_lane
   logic [LINE_SUM_WIDTH-1:0] long_next;
   logic [LINE_SUM_WIDTH-1:0] short_next;
 
-  assign long_next = (window_first ? '0 : long_total) + LINE_SUM_WIDTH'(long_term);
-  assign short_next = (window_first ? '0 : short_total) + LINE_SUM_WIDTH'(short_term);
+  assign long_next = (window_first_local ? '0 : long_total) + LINE_SUM_WIDTH'(long_term);
+  assign short_next = (window_first_local ? '0 : short_total) + LINE_SUM_WIDTH'(short_term);
 
   always_ff @(posedge lane_clk) begin
     long_total <= long_next;

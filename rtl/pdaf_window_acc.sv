@@ -26,30 +26,38 @@ module pdaf_window_acc
 
   // Read-modify-write sequence
 
-  logic [3:0] step;
-  logic [5:0] event_column;
-  logic [6:0] event_row;
-  logic       event_first;
-  logic       event_last;
-  logic       event_end;
-  logic       event_parity;
+  localparam int ADDEND_WIDTH = LINE_SUM_WIDTH - COST_SCALE;
 
-  // Run one sequence per finished window line
+  logic [9:1]  phase;
+  logic [1:0]  work_index;
+  logic [5:0]  event_column;
+  logic [6:0]  event_count;
+  logic [6:0]  event_row;
+  logic        event_first;
+  logic        event_last;
+  logic        event_end;
+  logic        event_parity;
+
+  // Run one sequence of nine phases per finished window line, and count the
+  // memory that the work register serves
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      step <= '0;
-    end else if (window_done) begin
-      step <= 4'd1;
-    end else if (step != 4'd0 && step != 4'd10) begin
-      step <= step + 4'd1;
+      phase <= '0;
+      work_index <= '0;
     end else begin
-      step <= '0;
+      phase <= {phase[8:1], window_done};
+      if (phase[1]) begin
+        work_index <= '0;
+      end else if (phase[3] || phase[5] || phase[7]) begin
+        work_index <= work_index + 2'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (window_done) begin
       event_column <= column;
+      event_count <= {1'b0, column} + 7'd1;
       event_row <= row;
       event_first <= first_row;
       event_last <= last_row;
@@ -58,70 +66,96 @@ module pdaf_window_acc
     end
   end
 
-  // Plan the memory accesses of the next cycle. Memory m is read at step
-  // 2m and written at step 2m + 3, and the first line of a window row reads
-  // nothing.
+  // Plan the memory accesses of the next cycle. Memory m is read in phase
+  // 2m and written in phase 2m + 3, and the first line of a window row
+  // reads nothing.
   logic [3:0] rmw_read;
   logic [3:0] rmw_write;
   logic [5:0] rmw_column;
   logic       rmw_busy;
+  logic       phase_busy;
 
-  always_comb begin
-    rmw_read[0] = window_done && !first_row;
-    rmw_read[1] = step == 4'd2 && !event_first;
-    rmw_read[2] = step == 4'd4 && !event_first;
-    rmw_read[3] = step == 4'd6 && !event_first;
-    rmw_write[0] = step == 4'd3;
-    rmw_write[1] = step == 4'd5;
-    rmw_write[2] = step == 4'd7;
-    rmw_write[3] = step == 4'd9;
+  assign rmw_read[0] = window_done && !first_row;
+  assign rmw_read[1] = phase[2] && !event_first;
+  assign rmw_read[2] = phase[4] && !event_first;
+  assign rmw_read[3] = phase[6] && !event_first;
+  assign rmw_write = {phase[9], phase[7], phase[5], phase[3]};
+  assign rmw_column = window_done ? column : event_column;
+  assign rmw_busy = phase_busy || (window_done && !first_row);
+
+  // Flag the phases that will use a memory one cycle ahead, which keeps
+  // the decode out of the readout decision
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_busy <= 1'b0;
+    end else begin
+      phase_busy <= ((phase[1] || phase[3] || phase[5]) && !event_first)
+                    || phase[2] || phase[4] || phase[6] || phase[8];
+    end
   end
 
-  assign rmw_column = window_done ? column : event_column;
-  assign rmw_busy = |{rmw_read, rmw_write};
+  // Load a word and its line sums in even phases, add them in odd phases
+  logic                     work_clk;
+  logic                     addend_clk;
+  logic                     load_phase;
+  logic                     add_phase;
+  logic [COST_BITS-1:0]     work;
+  logic [ADDEND_WIDTH-1:0]  addend [WORD_LANES];
+  logic [COST_BITS-1:0]     read_word;
+  logic [255:0]             read_data [4];
 
-  // Load a word at even steps and add the line sums at odd steps
-  logic                 work_clk;
-  logic                 work_enable;
-  logic [1:0]           work_index;
-  logic [COST_BITS-1:0] work;
-  logic [COST_BITS-1:0] work_sum;
-  logic [COST_BITS-1:0] read_word;
-  logic [255:0]         read_data [4];
-
-  assign work_enable = step >= 4'd2 && step <= 4'd9;
-  assign work_index = 2'(step[3:1] - 3'd1);
+  assign load_phase = phase[2] || phase[4] || phase[6] || phase[8];
+  assign add_phase = phase[3] || phase[5] || phase[7] || phase[9];
+  assign read_word = read_data[work_index][COST_BITS-1:0];
 
   pdaf_clock_gate u_work_gate (
     .clk        (clk),
-    .enable     (work_enable),
+    .enable     (load_phase || add_phase),
     .test_enable(test_enable),
     .rst_n      (rst_n),
     .gclk       (work_clk)
   );
 
-  assign read_word = read_data[work_index][COST_BITS-1:0];
+  pdaf_clock_gate u_addend_gate (
+    .clk        (clk),
+    .enable     (load_phase),
+    .test_enable(test_enable),
+    .rst_n      (rst_n),
+    .gclk       (addend_clk)
+  );
+
+  logic [LINE_SUM_WIDTH-1:0] line_sum [WORD_LANES];
 
   always_comb begin
     for (int lane = 0; lane < WORD_LANES; lane++) begin
-      logic [LINE_SUM_WIDTH-1:0] line_sum;
       case (work_index)
-        2'd0: line_sum = line_sum_long[LINE_SUM_WIDTH*lane +: LINE_SUM_WIDTH];
-        2'd1: line_sum = line_sum_long[LINE_SUM_WIDTH*(WORD_LANES+lane) +: LINE_SUM_WIDTH];
-        2'd2: line_sum = line_sum_short[LINE_SUM_WIDTH*lane +: LINE_SUM_WIDTH];
-        default: line_sum = line_sum_short[LINE_SUM_WIDTH*(WORD_LANES+lane) +: LINE_SUM_WIDTH];
+        2'd0: line_sum[lane] = line_sum_long[LINE_SUM_WIDTH*lane +: LINE_SUM_WIDTH];
+        2'd1: line_sum[lane] = line_sum_long[LINE_SUM_WIDTH*(WORD_LANES+lane) +: LINE_SUM_WIDTH];
+        2'd2: line_sum[lane] = line_sum_short[LINE_SUM_WIDTH*lane +: LINE_SUM_WIDTH];
+        default: line_sum[lane] = line_sum_short[LINE_SUM_WIDTH*(WORD_LANES+lane) +: LINE_SUM_WIDTH];
       endcase
-      work_sum[COST_WIDTH*lane +: COST_WIDTH] = work[COST_WIDTH*lane +: COST_WIDTH] + COST_WIDTH'(line_sum >> COST_SCALE);
     end
   end
 
+  always_ff @(posedge addend_clk) begin
+    for (int lane = 0; lane < WORD_LANES; lane++) begin
+      addend[lane] <= ADDEND_WIDTH'(line_sum[lane] >> COST_SCALE);
+    end
+  end
+
+  function automatic logic [COST_WIDTH-1:0] work_cost(int lane);
+    return work[COST_WIDTH*lane +: COST_WIDTH];
+  endfunction
+
   always_ff @(posedge work_clk) begin
-    if (step[0]) begin
-      work <= work_sum;
-    end else if (event_first) begin
-      work <= '0;
-    end else begin
-      work <= read_word;
+    for (int lane = 0; lane < WORD_LANES; lane++) begin
+      if (add_phase) begin
+        work[COST_WIDTH*lane +: COST_WIDTH] <= work_cost(lane) + COST_WIDTH'(addend[lane]);
+      end else if (event_first) begin
+        work[COST_WIDTH*lane +: COST_WIDTH] <= '0;
+      end else begin
+        work[COST_WIDTH*lane +: COST_WIDTH] <= read_word[COST_WIDTH*lane +: COST_WIDTH];
+      end
     end
   end
 
@@ -150,13 +184,17 @@ module pdaf_window_acc
   logic         read_go;
   logic         lost_go;
   logic         drop;
-  logic [6:0]   event_count;
+  logic         retire;
+  logic         head_behind;
+  logic         tail_behind;
 
   assign eligible = head.valid && read_column < head.done && !buffer_busy;
   assign read_lost = read_column < head.overwritten;
   assign read_go = eligible && !read_lost && !rmw_busy;
   assign lost_go = eligible && read_lost;
-  assign event_count = {1'b0, event_column} + 7'd1;
+  assign retire = (read_go || lost_go) && head.ended && read_column + 7'd1 == head.total;
+  assign head_behind = head.overwritten < event_count;
+  assign tail_behind = tail.overwritten < event_count;
 
   always_comb begin
     fresh = '0;
@@ -176,18 +214,17 @@ module pdaf_window_acc
     drop = 1'b0;
 
     // Step to the next window and retire a finished row
-    if (read_go || lost_go) begin
+    if (retire) begin
+      head_next = tail;
+      tail_next = '0;
+      read_column_next = '0;
+    end else if (read_go || lost_go) begin
       read_column_next = read_column + 7'd1;
-      if (head.ended && read_column + 7'd1 == head.total) begin
-        head_next = tail;
-        tail_next = '0;
-        read_column_next = '0;
-      end
     end
 
     // Count a window whose last line is written. A third row pushes out
     // the oldest, whose unsent windows have all been overwritten by then.
-    if (step == 4'd9 && event_last) begin
+    if (phase[9] && event_last) begin
       if (event_column == 6'd0) begin
         if (!head_next.valid) begin
           head_next = fresh;
@@ -215,12 +252,13 @@ module pdaf_window_acc
       end
     end
 
-    // Mark windows overwritten by the first line of a later row
-    if (step == 4'd3 && event_first) begin
-      if (head_next.valid && head_next.parity != event_parity && head_next.overwritten < event_count) begin
+    // Mark windows overwritten by the first line of a later row. No row is
+    // added in this phase, so the head is the old head or the old tail.
+    if (phase[3] && event_first) begin
+      if (head_next.valid && head_next.parity != event_parity && (retire ? tail_behind : head_behind)) begin
         head_next.overwritten = event_count;
       end
-      if (tail_next.valid && tail_next.parity != event_parity && tail_next.overwritten < event_count) begin
+      if (tail_next.valid && tail_next.parity != event_parity && tail_behind) begin
         tail_next.overwritten = event_count;
       end
     end
