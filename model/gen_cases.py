@@ -448,8 +448,14 @@ def flat_rows(rng, count, level, noise, copies, ratio=16):
     return longs, shorts
 
 
+def in_range(disparity):
+    """A scene disparity written for SHIFTS = 24, scaled to the search range of this SHIFTS."""
+    return int(disparity * model.read_shifts() / 24)
+
+
 def by_window(table):
-    return lambda x: table[(x // 64) % len(table)]
+    scaled = [in_range(value) for value in table]
+    return lambda x: scaled[(x // 64) % len(scaled)]
 
 
 def spot(row, positions, left=None, right=None):
@@ -1216,8 +1222,8 @@ def claim_masked_minimum(shifts, mapper):
     rng = random.Random(5151)
     config = model.make_config(LINE_WINDOWS=4, SAT_LEVEL=900)
     scene = Scene(rng, 400, 200)
-    table = [-30, -9, 14, 33]
-    longs, shorts = scene_rows(rng, 256, scene, by_window(table), 16, 2.0, 2)
+    table = [in_range(value) for value in (-30, -9, 14, 33)]
+    longs, shorts = scene_rows(rng, 256, scene, lambda x: table[(x // 64) % 4], 16, 2.0, 2)
     for long_row in longs:
         for c in range(4):
             spot(long_row, range(64 * c + 40, 64 * c + 56), right=1000)
@@ -1274,7 +1280,7 @@ def sensitivity(name, frames, shifts, mapper, variants):
     """Every variant (a changed frame list or a fault) must change the expected results.
 
     A variant may name result indexes that must each change, for faults that hit only the windows read
-    out at a certain time.
+    out at a certain time, or groups of indexes of which each must hold one change.
     """
     expected = model.engine(frames, shifts, mapper=mapper)
     dull = []
@@ -1291,6 +1297,13 @@ def sensitivity(name, frames, shifts, mapper, variants):
             continue
         if not watched:
             raise ClaimFailed("%s: variant %s watches no result" % (name, label))
+        if isinstance(watched[0], list):
+            # Groups of results: each group must hold some change
+            unchanged = [group for group in watched if all(words[i] == expected[i] for i in group)]
+            if unchanged:
+                dull.append("%s (no change in results %s)" % (label, "; ".join(
+                    ", ".join(str(i) for i in group) for group in unchanged)))
+            continue
         same = [i for i in watched if words[i] == expected[i]]
         if same:
             dull.append("%s (results %s)" % (label, ", ".join(str(i) for i in same)))
@@ -1369,7 +1382,9 @@ def case_sensitivity(case, mapper):
         early[1] = model.Frame(dict(frames[2].config, LINE_WINDOWS=frames[1].config["LINE_WINDOWS"]), frames[1].rows)
         variants.append(("frame 1 takes the load before its request", early, ()))
         variants.append(clip_variant(early, 1, frames[1].config, "takes the load with the old u_corr3 clip"))
-        watched = list(ranges[(1, 0)]) + list(ranges[(2, 0)])
+        # A window's weight can round to the same value under both settings, so each frame needs
+        # only some result that changes
+        watched = [list(ranges[(1, 0)]), list(ranges[(2, 0)])]
         variants.append(("fusion setting of the next frame", frames, ("config_next_frame",), watched))
         return sensitivity(case.name, frames, case.shifts, mapper, variants)
     if case.name in ("workload", "stall_inside"):

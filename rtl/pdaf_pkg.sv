@@ -5,7 +5,7 @@
 package pdaf_pkg;
 
   // Half-quad shifts per partition and exposure
-  localparam int SHIFTS = 24;
+  localparam int SHIFTS = 16;
 
   // Lanes per cost memory word
   localparam int WORD_LANES = SHIFTS / 2;
