@@ -14,6 +14,49 @@ sdc = ["constraints/pdaf_corr.func.sdc"]
 name = "shift"
 sdc = ["constraints/pdaf_corr.shift.sdc"]
 
+# Port budgets of the partition, derived in the plan (Partition port budgets)
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["chain_in*", "bus_in*", "scan_in*"]
+modes = ["func"]
+input_ns = [-0.032, 0.6]
+
+[[timing.port]]
+name = ["chain_out*", "bus_out*", "scan_out*"]
+modes = ["func"]
+output_ns = [-0.032, 0.6]
+
+[[timing.port]]
+name = ["cost_ready", "cfg_load", "rst_n"]
+modes = ["func"]
+input_ns = [-0.032, 0.7]
+
+[[timing.port]]
+name = ["cost_valid", "cost_data*"]
+modes = ["func"]
+output_ns = [-0.032, 0.7]
+
+[[timing.port]]
+name = ["ring_in*", "ring_rst_n"]
+modes = ["func"]
+input_ns = [-0.032, 6.0]
+
+[[timing.port]]
+name = ["ring_out*"]
+modes = ["func"]
+output_ns = [-0.032, 6.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [-0.032, 6.0]
+output_ns = [-0.032, 6.0]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]

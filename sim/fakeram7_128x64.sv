@@ -11,7 +11,7 @@ module fakeram7_128x64 (
 
   logic [63:0] mem [128];
 
-  // Read the old word before a write; hold the output while disabled
+  // Read the old word before a write, and hold the output while disabled
   always_ff @(posedge clk) begin
     if (ce_in) begin
       rd_out <= mem[addr_in];

@@ -11,7 +11,7 @@ module fakeram7_256x32 (
 
   logic [31:0] mem [256];
 
-  // Read the old word before a write; hold the output while disabled
+  // Read the old word before a write, and hold the output while disabled
   always_ff @(posedge clk) begin
     if (ce_in) begin
       rd_out <= mem[addr_in];

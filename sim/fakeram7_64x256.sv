@@ -2,16 +2,16 @@
 
 module fakeram7_64x256 (
   output logic [255:0] rd_out,
-  input  logic [5:0]  addr_in,
-  input  logic        we_in,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
   input  logic [255:0] wd_in,
-  input  logic        clk,
-  input  logic        ce_in
+  input  logic         clk,
+  input  logic         ce_in
 );
 
   logic [255:0] mem [64];
 
-  // Read the old word before a write; hold the output while disabled
+  // Read the old word before a write, and hold the output while disabled
   always_ff @(posedge clk) begin
     if (ce_in) begin
       rd_out <= mem[addr_in];

@@ -1,0 +1,85 @@
+# Block flow on the ORFS engine, restarted by content
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 4
+
+# DFFHQx4 has no scan twin, and the platform overwrites a setting in the
+# design's configuration, so the list goes on the command line.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Settings outside the design's files that every stage key holds
+STAMP_SETTINGS = $(FLOW_HOME) $(NUM_CORES) $(DONT_USE_CELLS)
+
+# Views for layout pictures
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(ASAP7_LEF)/fakeram7_64x256.lef
+
+.PHONY: FORCE
+FORCE:
+
+# $(1) block, $(2) stage, $(3) previous stage, $(4) input files, $(5) ORFS targets
+define block_stage
+build/$(1)/keys/$(2).key: $(if $(3),build/$(1)/keys/$(3).key) FORCE
+	@flow/make/stamp.sh $$@ '$(5) $$(STAMP_SETTINGS)' $(if $(3),build/$(1)/keys/$(3).key) $(4)
+
+build/$(1)/stamps/$(2): build/$(1)/keys/$(2).key $(if $(3),build/$(1)/stamps/$(3))
+	@flow/make/run_stage.sh build/$(1) $(2) $$(ORFS_$(1)) $(5)
+	@mkdir -p $$(@D)
+	@cp $$< $$@
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): build/$(1)/stamps/$(2)
+endef
+
+# $(1) block
+define block_flow
+$(1)_SOURCES ?= $$(shell flow/make/sources.py $(1))
+$(1)_RESULTS := build/$(1)/results/asap7/$(1)/base
+
+ORFS_$(1) = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$(CURDIR)/build/$(1) \
+  PROJECT_ROOT=$$(CURDIR) NUM_CORES=$$(NUM_CORES) \
+  BLOCK_SOURCES="$$(addprefix $$(CURDIR)/,$$($(1)_SOURCES))" DONT_USE_CELLS="$$(DONT_USE_CELLS)"
+
+$$(eval $$(call block_stage,$(1),synth,,$$($(1)_SOURCES) constraints/$(1).sdc flow/$(1)/config.mk flow/$(1)/synth.mk,do-yosys-canonicalize do-yosys do-1_synth))
+$$(eval $$(call block_stage,$(1),floorplan,synth,flow/$(1)/floorplan.mk flow/$(1)/pins.tcl flow/lib/floorplan.tcl flow/lib/scan_swap.tcl,do-2_1_floorplan))
+$$(eval $$(call block_stage,$(1),macros,floorplan,flow/$(1)/macros.tcl flow/lib/floorplan.tcl,do-2_2_floorplan_macro))
+$$(eval $$(call block_stage,$(1),tapcell,macros,,do-2_3_floorplan_tapcell))
+$$(eval $$(call block_stage,$(1),pdn,tapcell,flow/$(1)/pdn.tcl flow/lib/pdn.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+$$(eval $$(call block_stage,$(1),global_place,pdn,flow/$(1)/place.mk flow/lib/global_connect.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
+$$(eval $$(call block_stage,$(1),place,global_place,,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+$$(eval $$(call block_stage,$(1),place_report,place,flow/lib/report_place.tcl flow/lib/timing.tcl,run RUN_SCRIPT=flow/lib/report_place.tcl RUN_LOG_NAME_STEM=3_report))
+
+# Checks of the placed block
+.PHONY: $(1)-ci-checks
+$(1)-ci-checks: build/$(1)/stamps/global_place
+	@flow/make/run_stage.sh build/$(1) ci_checks $$(ORFS_$(1)) run RUN_SCRIPT=flow/lib/ci_checks.tcl \
+	  RUN_LOG_NAME_STEM=ci_checks CHECK_ODB=$$(CURDIR)/$$(or $$(CHECK_ODB),$$($(1)_RESULTS)/3_3_place_gp.odb) \
+	  CHECK_SDC=$$(CURDIR)/$$(or $$(CHECK_SDC),constraints/$(1).sdc)
+
+.PHONY: $(1)-check-floorplan
+$(1)-check-floorplan: build/$(1)/stamps/global_place
+	@flow/make/run_stage.sh build/$(1) check_floorplan openroad -exit -no_splash -python scripts/check_floorplan.py \
+	  --block $(1) --odb $$(or $$(CHECK_ODB),$$($(1)_RESULTS)/3_3_place_gp.odb)
+
+# Early sign-off of the constraints and taps on the global placement
+.PHONY: $(1)-early
+$(1)-early: build/$(1)/stamps/global_place
+	@flow/make/run_stage.sh build/$(1) early signoff run signoff/$(1).toml --early $$($(1)_RESULTS)/3_3_place_gp.odb
+
+# Picture of the placed block
+build/$(1)/$(1)_placed.png: build/$(1)/stamps/place flow/lib/layout_image.py
+	@DEF_ODB=$$($(1)_RESULTS)/3_place.odb DEF_FILE=build/$(1)/$(1)_placed.def \
+	  openroad -exit -no_splash flow/lib/write_def.tcl > build/$(1)/stage_logs/image.log 2>&1
+	@klayout -zz -r flow/lib/layout_image.py -rd def_file=build/$(1)/$(1)_placed.def \
+	  -rd lefs="$$(LAYOUT_LEFS)" -rd lyp=$$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=$$@ >> build/$(1)/stage_logs/image.log 2>&1
+	@echo "Picture in $$@"
+
+.PHONY: $(1)-image
+$(1)-image: build/$(1)/$(1)_placed.png
+
+.PHONY: $(1)-clean
+$(1)-clean:
+	rm -rf build/$(1)
+endef
