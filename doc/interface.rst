@@ -363,20 +363,20 @@ order, as 17 beats on ``cost_valid``, ``cost_ready`` and ``cost_data``. A beat
 moves in a cycle in which both valid and ready are high, and valid and data hold
 until it moves.
 
-=======  ===============================================================================
-Beat     Content
-=======  ===============================================================================
-0        Header: 5:0 window column, 12:6 window row modulo 128, 13 lost, others zero.
-1 to 4   Long costs of lanes 0 to ``SHIFTS/2 - 1``, bits 63:0 first (cost memory 0).
-5 to 8   Long costs of lanes ``SHIFTS/2`` to ``SHIFTS - 1`` (cost memory 1).
-9 to 12  Short costs of lanes 0 to ``SHIFTS/2 - 1`` (cost memory 2).
-13 to 16 Short costs of lanes ``SHIFTS/2`` to ``SHIFTS - 1`` (cost memory 3).
-=======  ===============================================================================
+========  ===============================================================================
+Beat      Content
+========  ===============================================================================
+0         Header: 5:0 window column, 12:6 window row modulo 128, 13 lost, others zero.
+1 to 4    Long costs of lanes 0 to ``SHIFTS/2 - 1``, bits 63:0 first (cost memory 0).
+5 to 8    Long costs of lanes ``SHIFTS/2`` to ``SHIFTS - 1`` (cost memory 1).
+9 to 12   Short costs of lanes 0 to ``SHIFTS/2 - 1`` (cost memory 2).
+13 to 16  Short costs of lanes ``SHIFTS/2`` to ``SHIFTS - 1`` (cost memory 3).
+========  ===============================================================================
 
 Beats 1 to 16 are the four 256-bit words of the cost memories at the window's
 address, each sent low 64 bits first. Lane ``j`` of a word lies at bits
 ``C * (j mod SHIFTS/2)`` up, ``C`` bits wide, where ``C`` is the cost width of
-the plan (21 at ``SHIFTS`` = 24). Unused high bits are zero. A lost window has
+the plan (32 at ``SHIFTS`` = 16). Unused high bits are zero. A lost window has
 beats 1 to 16 zero.
 
 The window row in the header is counted by the partition from ``left.frame`` and

@@ -147,15 +147,15 @@ quads) in a line accumulator of 16 bits, and at the end of each window line adds
 a window row writes it, and the other lines read, add and write. The cost width
 ``C`` and the scaling ``D`` follow from ``S``:
 
-====  ====  ====  ==================================================
-``S``  ``C``  ``D``  Reason
-====  ====  ====  ==================================================
-16    32    0     ``C = floor(256 / (S / 2))``
-20    25    0     2,048 pairs of 1,023 need 21 bits
-24    21    0     2,095,104 < 2^21
-28    18    3     ``D = max(0, 21 - C)``, so the sum of 32 lines fits
-32    16    5
-====  ====  ====  ==================================================
+======  ======  ======  ==================================================
+``S``   ``C``   ``D``   Reason
+======  ======  ======  ==================================================
+16      32      0       ``C = floor(256 / (S / 2))``
+20      25      0       2,048 pairs of 1,023 need 21 bits
+24      21      0       2,095,104 < 2^21
+28      18      3       ``D = max(0, 21 - C)``, so the sum of 32 lines fits
+32      16      5
+======  ======  ======  ==================================================
 
 Each cost memory word holds ``S / 2`` costs of one exposure. Memory 0 holds the
 long costs of lanes 0 to ``S/2 - 1``, memory 1 the long costs of lanes ``S/2`` to
@@ -221,14 +221,173 @@ window per 64 cycles or faster.
 Sizing
 ------
 
-To be derived from the first synthesis: see runs/.
+``SHIFTS`` was set once, after the first synthesis of the partition, to the even
+value from 16 to 32 that brings the partition nearest 24,000 cells. With the
+flow's synthesis the partition has 27,852 cells at ``SHIFTS`` = 16 and 36,093
+at 24, about 1,000 cells for each pair of lanes (runs/, run 1). ``SHIFTS`` is
+therefore 16: the search range is 64 half-quad shifts, from -32 to +31, which is
+16 quads either way, and the cost width is 32 bits with no scaling.
+
+The top has 49,570 cells of its own at ``SHIFTS`` = 16, not the 14,000 first
+estimated. The fusion keeps one window's 2,048 bits of long costs and four lane
+pipelines to reach one window per 64 cycles, and the aligner stages row buffer
+words and delays the data to meet the dilated masks. The engine holds about
+49,600 + 4 x 27,900 = 161,000 cells after synthesis, and 38,000 + 49,600 unique.
 
 Floorplan
 ---------
 
-To be derived: see runs/.
+Partition. Utilization counts standard cells, taps and memories over the core,
+and 54% must hold on the routed design. Cell area grows by 8 to 24% from the
+scan netlist to routing, so the outline is sized from the placed scan netlist
+with the upper allowance. The four cost memories take 4 x 33.25 x 46.8 =
+6,224 um2, and the placed scan netlist 4,344 um2 of cells and taps. With 24%
+growth the core needs (6,224 + 1.24 x 4,344) / 0.54 = 21,500 um2, and at 1:1.5
+with a 1.08 um inset the outline is 122 x 183 um. The placed partition fills
+47.3% of it (runs/, run 3).
+
+The memories stand in two columns against the north edge, the west column
+mirrored, so that the pins of both columns face the central channel that holds
+the read-modify-write adders. The south part holds the chain registers, the tap
+line, the lanes, the bus station and the cost port. Chain and bus pins lie in
+the south part of the west and east edges at equal heights, and the other pins
+on the south edge with ``clk`` in the middle. Signals use M1 to M6, and the
+supply pins are on M6.
+
+Top. The four partitions stand in a row along the north edge with 8 um
+channels, with a strip of 20 um west of ``u_corr0`` for the bus input registers
+and the chain feed and one east of ``u_corr3`` for the bus output registers:
+20 + 4 x 122 + 3 x 8 + 20 = 552 um. The south band of 80 um holds the aligner,
+the ten row buffers in mirrored pairs along the south edge of the west half, the
+mask line memory beside them, and in the east half the fusion, the statistics
+memory and the result pins under the partitions' cost ports. With the 183 um
+partitions and 10 um of margin on each side the die is about 572 x 286 um, which
+keeps the 2:1 aspect. The outline is locked at RTL freeze.
 
 Clocking
 --------
 
-To be derived: see runs/.
+``clk`` reaches the top flops, the twelve top memories and the four partition
+clock pins. The top tree drives the partition pins from a balanced trunk so that
+the partitions' insertion delay matches within 15 ps, and the partition's own
+latency is written into its clock latency budget here and in the partition SDC
+once its tree is built. Memory clock pins hang on taps of the register tree 30
+to 50 ps ahead of the flops that talk to them at FF, which covers the memories'
+50 ps input hold without hold buffers. The top's boundary registers are clocked
+within 20 ps of the partition port registers. ``ring_clk`` has its own small
+tree. Skew is at most 100 ps over all core flops of both levels and insertion
+delay at most 595 ps.
+
+Partition clock latency budget: not measured yet, because no clock tree has
+been built.
+
+Power
+-----
+
+Static IR drop is at most 3% per rail, shared as 1% inside a partition and 2% on
+the top grid, because the two drops add. Memory power for the analysis is 3 mW
+for each 64x256 and 256x64 memory and 1.5 mW for each smaller one. The top grid
+also carries the four partitions, whose power (48 mW of memories alone, and
+most of the cells) enters at their M6 supply pins. The top's analysis therefore
+takes each partition's power from the partition's own workload run, and the top
+grid (M7 straps landing on the partition M6 pins, M8 and M9 above) is sized for
+that load. The partition grid has M1 and M2 rails and M5 and M6 straps, with M5
+straps over each memory joining its M4 supply stripes, in the top as in the
+partition.
+
+Partition port budgets
+----------------------
+
+Every port of ``pdaf_corr`` is registered inside the partition, and every path
+that leaves or enters it ends at a register of the neighbour or of the top. A
+port budget therefore splits one register-to-register path between the two
+sides. The input and output delays count from the mean clock arrival at the
+partition's port registers, like the budgets of the top, and they stand in the
+partition SDC, which holds them for both modes (``func`` and ``shift``).
+
+===========================================  ========  =====  ==========  ===========
+Ports                                        Clock     Edge   -max, func  -max, shift
+===========================================  ========  =====  ==========  ===========
+``chain_in``, ``bus_in``                     clk       west   600 ps      6,000 ps
+``chain_out``, ``bus_out``                   clk       east   600 ps      6,000 ps
+``cost_ready``, ``cfg_load``, ``rst_n``      clk       south  700 ps      6,000 ps
+``cost_valid``, ``cost_data``                clk       south  700 ps      6,000 ps
+``scan_in[4:0]``, ``scan_out[4:0]``          clk       south  600 ps      6,000 ps
+``scan_en``                                  clk       south  0 ps        6,000 ps
+``ring_in``, ``ring_rst_n``, ``scan_in[5]``  ring_clk  south  6,000 ps    6,000 ps
+``ring_out``, ``scan_out[5]``                ring_clk  south  6,000 ps    6,000 ps
+===========================================  ========  =====  ==========  ===========
+
+Every port has a -min of -32 ps in both modes. Each input is driven by
+``BUFx4_ASAP7_75t_R`` and each output drives 5 fF, as at the top.
+
+Hops
+~~~~
+
+A chain or bus hop runs from the output register of one partition, across a
+channel of at most 10 um, to the input register of its east neighbour, in one
+1,000 ps cycle. With 600 ps on each side, each partition has 400 ps from its
+register to the pin or from the pin to its register, and its own check already
+takes off the 30 ps of setup uncertainty. That is a clock-to-output of about
+60 ps at SS and a route from a register near the edge. The two budgets overlap
+by 200 ps, which is left to the channel (a wire of 10 um with at most one
+repeater, about 20 ps at SS), to the skew between the two port registers (the
+partition latency is matched within 15 ps across the four placements, and the
+top's boundary registers are clocked within 20 ps of the partition's) and to
+OCV on the part of the tree that the two registers do not share.
+
+Cost port, load and reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cost port, ``cfg_load`` and ``rst_n`` cross to or from the top on the south
+edge. Their top end is far away: the fusion stands in the east half of the top,
+up to about 350 um from the cost port of ``u_corr0``, and ``cfg_load`` and
+``rst_n`` come from central registers with the same latency to all four
+partitions. The partition therefore keeps 300 ps (its port registers stand at
+the south edge) and the top gets 700 ps for a buffered route of up to 350 um
+(about 210 ps at SS), its setup time, the 30 ps uncertainty and the skew.
+
+The 300 ps serve a port register at the edge, as the interface description
+asks for ``cost_ready``, ``cfg_load`` and ``rst_n``, or a clock gate enable near
+the edge. They do not serve a ``cost_ready`` that steers the 64 readout
+multiplexers directly, which took about 470 ps in a placed trial.
+
+Scan and ring
+~~~~~~~~~~~~~
+
+The scan ports pass straight between the top pins and the partition. At the top
+pins a scan input arrives 400 ps after the clock in ``func`` and 4 ns after it
+in ``shift``, and a straight route across the top takes at most 200 ps and 2 ns
+with its margin, which gives the partition 600 ps and 6,000 ps. Scan chains 0
+to 4 run on ``clk`` and chain 5 on ``ring_clk``, like the ring node that it
+threads. ``scan_en`` is held by case analysis in both sign-off modes, and its
+budget serves only the implementation flow, which leaves it free so that shift
+paths get hold repair. It changes only before and after shifting, so its tree
+to every scan flop gets the whole cycle.
+
+The ring runs at ``ring_clk`` (10,000 ps). A hop from the ``ring_out`` pins of
+one partition to the ``ring_in`` pins of the next runs along the south edges,
+about 70 um. With 6,000 ps on each side each partition has 4 ns inside, and 2 ns
+are left for the hop, which is far more than it needs, so the ring never limits
+placement.
+
+In ``shift`` both clocks run at 10,000 ps, and every clocked port gets
+6,000 ps: 4 ns inside the partition and 2 ns for the top's route, like the
+4 ns that the top's own pins have in that mode.
+
+Hold at the boundary
+~~~~~~~~~~~~~~~~~~~~
+
+Hops, bus stations and the cost port are flop to flop with little logic, so
+each side keeps its own hold margin, in the partition and in the top. The -min
+of -32 ps makes the hold check at a port, which adds the 8 ps hold
+uncertainty, ask for 40 ps at FF: from the launching register's clock pin to an
+output, and from an input to the capturing register, on top of that register's
+hold time.
+
+Across a boundary the two sides then give at least 80 ps plus the hold time.
+The receiving register needs its hold time, 8 ps of uncertainty, about 30 ps of
+OCV on the unshared part of the tree and 20 ps of skew between the two port
+registers, 58 ps plus the hold time. The margin is 22 ps, and it is derived
+again from the measured unshared latency once the trees are built. The top
+keeps the same 40 ps on its own side of every boundary path.
