@@ -1,0 +1,69 @@
+# PDAF engine top level flow, included by the root Makefile after block.mk
+
+# Placed correlator partition that the abstract is taken from
+PDAF_CORR_PLACED := build/pdaf_corr/results/asap7/pdaf_corr/base/3_place.odb
+PDAF_CORR_ODB ?= $(PDAF_CORR_PLACED)
+
+# The top's own units. The partitions are hardened, so their RTL stays out
+# of the top's synthesis, which would otherwise elaborate their memories.
+pdaf_engine_UNITS := pdaf_reset_sync pdaf_ring_node pdaf_aligner pdaf_window_stats pdaf_fusion
+pdaf_engine_OWN := rtl/pdaf_engine.sv $(foreach unit,$(pdaf_engine_UNITS),$(shell flow/make/sources.py $(unit)))
+pdaf_engine_SOURCES := $(filter $(pdaf_engine_OWN),$(shell flow/make/sources.py pdaf_engine))
+pdaf_engine_RESULTS := build/pdaf_engine/results/asap7/pdaf_engine/base
+
+ORFS_pdaf_engine = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/pdaf_engine/config.mk WORK_HOME=$(CURDIR)/build/pdaf_engine \
+  PROJECT_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES) \
+  BLOCK_SOURCES="$(addprefix $(CURDIR)/,$(pdaf_engine_SOURCES))" DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+# Partition abstract and timing models, read in the partition's own setup.
+# Each corner is written in a session of its own, because with several
+# corners loaded every model gets the slow clock-to-output.
+ABSTRACT_pdaf_engine = env PARTITION_ODB=$(CURDIR)/$(PDAF_CORR_ODB) \
+  PARTITION_SDC=$(CURDIR)/constraints/pdaf_corr.sdc ABSTRACT_DIR=$(CURDIR)/build/pdaf_engine/abstract \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/pdaf_corr/config.mk WORK_HOME=$(CURDIR)/build/pdaf_engine/abstract/work \
+  PROJECT_ROOT=$(CURDIR) run RUN_SCRIPT=$(CURDIR)/flow/pdaf_engine/abstract.tcl
+
+build/pdaf_engine/keys/abstract.key: FORCE $(if $(filter $(PDAF_CORR_PLACED),$(PDAF_CORR_ODB)),build/pdaf_corr/stamps/place)
+	@flow/make/stamp.sh $@ '$(PDAF_CORR_ODB) $(STAMP_SETTINGS)' $(PDAF_CORR_ODB) constraints/pdaf_corr.sdc \
+	  flow/pdaf_corr/config.mk flow/pdaf_engine/abstract.tcl
+
+build/pdaf_engine/stamps/abstract: build/pdaf_engine/keys/abstract.key
+	@flow/make/run_stage.sh build/pdaf_engine abstract_slow $(ABSTRACT_pdaf_engine) CORNER=WC RUN_LOG_NAME_STEM=abstract_WC
+	@flow/make/run_stage.sh build/pdaf_engine abstract_fast $(ABSTRACT_pdaf_engine) CORNER=BC RUN_LOG_NAME_STEM=abstract_BC
+	@mkdir -p $(@D)
+	@cp $< $@
+
+.PHONY: pdaf_engine-abstract
+pdaf_engine-abstract: build/pdaf_engine/stamps/abstract
+
+# Stages from synthesis to the placed report, each restarted by its inputs
+$(eval $(call block_stage,pdaf_engine,synth,abstract,$(pdaf_engine_SOURCES) constraints/pdaf_engine.sdc \
+  flow/pdaf_engine/config.mk flow/pdaf_engine/synth.mk,do-yosys-canonicalize do-yosys do-1_synth))
+$(eval $(call block_stage,pdaf_engine,floorplan,synth,flow/pdaf_engine/floorplan.mk flow/pdaf_engine/pins.tcl \
+  flow/lib/floorplan.tcl flow/lib/scan_swap.tcl,do-2_1_floorplan))
+$(eval $(call block_stage,pdaf_engine,macros,floorplan,flow/pdaf_engine/macros.tcl,do-2_2_floorplan_macro))
+$(eval $(call block_stage,pdaf_engine,tapcell,macros,,do-2_3_floorplan_tapcell))
+$(eval $(call block_stage,pdaf_engine,pdn,tapcell,flow/pdaf_engine/pdn.tcl flow/lib/pdn.tcl,do-2_4_floorplan_pdn \
+  do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call block_stage,pdaf_engine,global_place,pdn,flow/pdaf_engine/place.mk flow/lib/global_connect.tcl,do-3_1_place_gp_skip_io \
+  do-3_2_place_iop do-3_3_place_gp))
+$(eval $(call block_stage,pdaf_engine,place,global_place,,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call block_stage,pdaf_engine,place_report,place,flow/pdaf_engine/report_place.tcl flow/lib/report_place.tcl \
+  flow/lib/timing.tcl,run RUN_SCRIPT=$(CURDIR)/flow/pdaf_engine/report_place.tcl RUN_LOG_NAME_STEM=3_report))
+
+# Top through detailed placement, with its placed timing and picture
+.PHONY: pdaf_engine
+pdaf_engine: pdaf_engine-place_report
+
+# Flow checks before routing, on the library's script
+.PHONY: pdaf_engine-ci-checks
+pdaf_engine-ci-checks: build/pdaf_engine/stamps/global_place
+	@flow/make/run_stage.sh build/pdaf_engine ci_checks $(ORFS_pdaf_engine) run RUN_SCRIPT=$(CURDIR)/flow/lib/ci_checks.tcl \
+	  RUN_LOG_NAME_STEM=ci_checks CHECK_ODB=$(CURDIR)/$(pdaf_engine_RESULTS)/3_3_place_gp.odb \
+	  CHECK_SDC=$(CURDIR)/constraints/pdaf_engine.sdc
+
+.PHONY: pdaf_engine-clean
+pdaf_engine-clean:
+	rm -rf build/pdaf_engine

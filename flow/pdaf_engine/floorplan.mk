@@ -1,0 +1,20 @@
+# Floorplan, pin, macro and power grid settings
+
+# Die 520 x 260 um, core inset by 2.16 um (40 sites, 8 rows)
+export DIE_AREA = 0 0 520 260
+export CORE_AREA = 2.16 2.16 517.84 257.84
+
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pdaf_engine/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/lib/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pdaf_engine/macros.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdaf_engine/pdn.tcl
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/pdaf_engine/layer_rc.tcl
+
+# Rows stop 2 um short of every macro, which keeps cells out of the halo
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Top signals up to M7, M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,14 @@
+# Placement settings
+
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+
+# The top's cells fill a seventh of the free area. With routability on, the
+# placer found 15% of its tiles overflowed in each of 24 rounds, unchanged by
+# cell inflation, and spent 8 of its 10 minutes there.
+export GPL_ROUTABILITY_DRIVEN = 0
+export SKIP_REPORT_METRICS = 1
+
+# Put the buffers that placement adds on the supply nets
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/global_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/global_connect.tcl
