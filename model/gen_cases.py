@@ -43,6 +43,7 @@ READY_RANDOM = 1
 READY_LOW = 2
 READY_STALL_FIRST = 3
 READY_PASS = 4
+READY_PERIODIC = 5
 
 RING_CYCLE = 10
 RING_LATENCY = 5
@@ -51,6 +52,13 @@ REQUEST_CROSSING = 16
 EARLY_MARGIN = 20
 PENDING_END_MARGIN = 400
 STATUS_MARGIN = 400
+
+# Cycles of result stall that fill the result FIFO, the fusion and the readout buffers in a full-width row,
+# and the extra stall that brings the reads of u_corr3 onto the ends of its windows. A result enters the
+# FIFO 92 cycles after the one that made room for it has left, two periods of DRAIN_PERIOD.
+SWEEP_FILL = 1024
+DWELL_PHASE = 39
+DRAIN_PERIOD = 46
 
 HOP_TOP = 0
 ALL_ONES = (1 << 28) - 1
@@ -573,10 +581,19 @@ def case_workload(shifts):
     case.wait_ring()
     case.read_status()
 
-    # Full width on the defaults: a bright window row, then a dark and noisy one
+    # Full width on the defaults: a bright window row, then a dark and noisy one. The readout of each row
+    # fills first, and then one result leaves in every 64 cycles in the bright row, which puts every read
+    # of u_corr3 on the last cycle of a window of its last line, and in every 65 cycles in the dark row,
+    # which moves the reads of each partition one cycle further through its read-modify-writes each time.
+    # The rest leaves at DRAIN_PERIOD, with new results entering the full FIFO as others leave it.
     case.ready(READY_RANDOM, 64)
-    window_row(case, bright_long, bright_short, 0, frame_start=True)
-    window_row(case, dark_long, dark_short, 0)
+    window_row(case, bright_long, bright_short, 0, frame_start=True,
+               at={31: lambda: case.ready(READY_PERIODIC, (SWEEP_FILL + DWELL_PHASE) << 12 | 64)})
+    window_row(case, dark_long, dark_short, 0,
+               at={0: lambda: case.ready(READY_RANDOM, 64),
+                   31: lambda: case.ready(READY_PERIODIC, SWEEP_FILL << 12 | 65)})
+    case.idle(200)
+    case.ready(READY_PERIODIC, DRAIN_PERIOD)
     case.wait_results(case.results_so_far())
     case.program.append(word(OP_FIGURE, f4=32))
     case.read(HOP_TOP, model.ADDR_COMMIT)
@@ -587,6 +604,43 @@ def case_workload(shifts):
     return case
 
 
+def threshold_pairs(config, count):
+    """Long and short levels (m, s) whose motion test 16 d d > K v falls within one step of 512 under the
+    threshold, alternating with pairs just over it. Their variances have bits 2 to 4 set, so the partial
+    products of K v carry into one another."""
+    under = []
+    over = []
+    for m in range(100, min(900, config["SAT_LEVEL"])):
+        v = ((config["NOISE_GAIN"] * m) >> 4) + config["NOISE_FLOOR"]
+        if v & 0x1C != 0x1C:
+            continue
+        for s in range(1024):
+            d = min(511, abs(m - model.scale(s, config["EXPOSURE_RATIO"])))
+            margin = config["MOTION_K"] * v - 16 * d * d
+            if 0 <= margin < 512 and len(under) < count:
+                under.append((m, s))
+            elif -512 < margin < 0 and len(over) < count:
+                over.append((m, s))
+    if len(under) < count or len(over) < count:
+        raise BuildError("no quads near the motion threshold")
+    return [pair for both in zip(under, over) for pair in both]
+
+
+def threshold_spots(case, longs, shorts, pairs, offsets):
+    """Put the pairs in every window at the offsets, alike in every copy so that co-siting keeps them."""
+    for index in longs + shorts:
+        row = case.rows[index]
+        level = 0
+        for base in range(0, case.store_quads - 63, 64):
+            for offset in offsets:
+                m, s = pairs[level % len(pairs)]
+                level += 1
+                if index in longs:
+                    spot(row, [base + offset], left=m, right=m)
+                else:
+                    spot(row, [base + offset], left=s, right=s)
+
+
 def case_config(shifts):
     rng = random.Random(202)
     case = Case("config", shifts, 320, "configuration changes across frame boundaries")
@@ -594,6 +648,9 @@ def case_config(shifts):
     config_a = model.make_config(**CONFIG_A)
     config_b = model.make_config(**CONFIG_B)
     config_c = model.make_config(**CONFIG_C)
+
+    # Motion tests on either side of the threshold of the last frame's setting
+    threshold_spots(case, longs, shorts, threshold_pairs(config_c, 5), (26, 36))
 
     case.write_config(config_a)
     case.commit()

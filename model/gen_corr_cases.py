@@ -21,6 +21,7 @@ BLANK = 5
 READY_LOW = 0
 READY_HIGH = 1
 READY_RANDOM = 2
+READY_BURST = 3
 
 # Ring operation kinds
 RING_FLIT = 0
@@ -32,6 +33,11 @@ STATUS = 0x10
 ID = 0x12
 
 DEFAULT_CLIPS = model.DEFAULT_CLIPS
+
+# The testbench's ring_clk rises 7.3 ns into every tenth cycle, and one status hand-over of a ring node
+# takes four ring_clk cycles
+RING_RISE = 7
+HAND_OVER = 40
 
 
 def flit(write, address, data=0, hop=0, ack=0, valid=1):
@@ -126,24 +132,30 @@ class Case:
     def event(self, cycle, kind, arg=0, arg2=0):
         self.events.append((cycle, kind, arg, arg2))
 
-    def ready(self, cycle, level):
-        self.event(cycle, READY, level)
+    def ready(self, cycle, level, period=0):
+        """Set cost_ready from cycle on; a burst is 17 cycles high at the start of every period."""
+        self.event(cycle, READY, level, period)
 
     def cfg_load(self, cycle):
         self.event(cycle, CFG_LOAD)
         self.loads.append((cycle, tuple(self.staged)))
 
-    def core_reset(self, cycle, low=12):
+    def core_reset(self, cycle, low=12, straggler=False):
         """Reset the core from cycle for low cycles. The chain is blanked from cycle to the end of the lines
-        in flight, and traffic may start again in the first cycle after the partition leaves reset."""
+        in flight, and traffic may start again in the first cycle after the partition leaves reset.
+
+        With straggler, the word of the first reset cycle is still driven, as the west neighbour sends its
+        last word in the cycle in which both see the reset pin fall. The partition must drop it.
+        """
         self.event(cycle, CORE_RESET, low)
         self.resets.append((cycle, low))
         release = cycle + low
         flight = max([self.end_of(line.start) for line in self.lines] + [cycle])
         if flight > release:
             raise ValueError(f"{self.name}: lines run past the core reset release at {release}")
-        self.blanks.append((cycle, release + 1 - cycle))
-        self.event(cycle, BLANK, release + 1 - cycle)
+        blank_from = cycle + 1 if straggler else cycle
+        self.blanks.append((blank_from, release + 1 - blank_from))
+        self.event(blank_from, BLANK, release + 1 - blank_from)
         self.cycle = release + 1
         return release
 
@@ -241,12 +253,15 @@ class Case:
             for index in range(cycle, min(length, cycle + count)):
                 words[index] = 0
 
-        # split at core resets
+        # split at core resets, where a word in the first reset cycle is dropped
         edges = [0] + [cycle for cycle, _ in self.resets] + [length]
+        taken = list(words)
+        for cycle, _ in self.resets:
+            taken[cycle] = 0
         curves = []
         beats_before = []
         for begin, end in zip(edges, edges[1:]):
-            segment = [0] * begin + words[begin:end]
+            segment = [0] * begin + taken[begin:end]
             lines = model.stream_to_lines(segment, self.k, self.shifts, drop_partial=end != length)
             clips = model.frame_clips(lines, self.loads, [reset for reset, _ in self.resets])
             found, _ = model.accumulate_windows(lines, self.k, self.shifts, clips)
@@ -295,7 +310,7 @@ class Case:
 
 # Scenarios
 
-def full_width(k, seed, shifts):
+def full_width(k, seed, shifts, fill):
     """Full-width window rows with textured and random data, clip changes and cost_ready back-pressure."""
     case = Case(f"full_p{k}", k, 64, seed, shifts)
     case.ready(0, READY_RANDOM)
@@ -318,7 +333,14 @@ def full_width(k, seed, shifts):
     case.window_row([(*case.extremes(), None), (*case.textured(mask_rate=0.2), None),
                      (*case.textured(noise=1, flat=True), None)], frame=1, gaps=[300, 64, 64])
 
-    end = case.last_row_end + case.readout_time(READY_HIGH)
+    # Hold the readout for fill cycles from the start of a last line, then let one curve leave in every 65
+    # cycles, so that each read falls one cycle later in the read-modify-writes of that line
+    case.advance(case.readout_time(READY_HIGH))
+    starts = case.window_row([(*case.textured(), None) for _ in range(2)])
+    case.ready(starts[-1], READY_LOW)
+    case.ready(starts[-1] + fill, READY_BURST, 65)
+
+    end = case.last_row_end + fill + 65 * case.windows + 600
     case.ring_read(end - 400, STATUS, 0)
     return case, end
 
@@ -480,30 +502,43 @@ def stall_kept(shifts):
 
 
 def core_reset(shifts):
-    """A core reset in the middle of a line, with ring accesses during it and traffic right after it."""
+    """Core resets in the middle of a line, with ring accesses during them and traffic right after them, and
+    a reset of the shortest length that cuts a line at its last quad."""
     case = Case("core_reset", 1, 8, 51, shifts)
     case.ready(0, READY_HIGH)
     load = case.set_clips(START, (100, 50))
     case.cycle = load + 100
 
-    # lose windows 1 to 7 to set STATUS
-    first = case.line(*case.textured(), first_row=1, frame=1)
-    case.ready(first + case.width, READY_LOW)
-    case.line(*case.textured(), last_row=1, gap=case.width)
-    case.lost_at[case.lines[-1].start] = set(range(1, case.windows))
-    next_first = case.line(*case.textured(), first_row=1)
-    case.ready(next_first + case.width + 200, READY_RANDOM)
-    case.line(*case.textured(), last_row=1)
-    case.advance(case.readout_time())
-    case.ring_read(case.cycle - 200, STATUS, 1)
+    def lose_windows(frame):
+        """Lose windows 1 to 7 of a window row to set STATUS."""
+        first = case.line(*case.textured(), first_row=1, frame=frame)
+        case.ready(first + case.width, READY_LOW)
+        case.line(*case.textured(), last_row=1, gap=case.width)
+        case.lost_at[case.lines[-1].start] = set(range(1, case.windows))
+        next_first = case.line(*case.textured(), first_row=1)
+        case.ready(next_first + case.width + 200, READY_RANDOM)
+        case.line(*case.textured(), last_row=1)
+        case.advance(case.readout_time())
+        case.ring_read(case.cycle - 200, STATUS, 1)
 
-    # reset the core during the second line of a row
-    case.line(*case.textured(), first_row=1)
-    middle = case.cycle + case.width // 2
-    case.line(*case.textured())
-    low = 400
-    release = case.core_reset(middle, low)
-    case.ring_read(middle + 150, STATUS, 0)
+    def reset_in_line(low, after=None, phase=0):
+        """Reset the core during the second line of a row. STATUS reads zero while the core is in reset.
+
+        With after, a reset release, the reset starts at a phase of the status hand-over, which starts again
+        two cycles after the release and then keeps step with the first ring_clk edge after that.
+        """
+        case.line(*case.textured(), first_row=1)
+        middle = case.cycle + case.width // 2
+        if after is not None:
+            edge = after + 2 + (RING_RISE - after - 2) % 10
+            middle += (phase - (middle - edge)) % HAND_OVER
+        case.line(*case.textured())
+        release = case.core_reset(middle, low)
+        case.ring_read(middle + 150, STATUS, 0)
+        return middle, release
+
+    lose_windows(1)
+    middle, release = reset_in_line(400)
     case.ring_read(middle + 200, CLIP_LONG, 100)
     case.ring_write(middle + 250, CLIP_SHORT, 77)
     case.ring_read(middle + 300, CLIP_SHORT, 77)
@@ -514,6 +549,23 @@ def core_reset(shifts):
     case.window_row([(*case.textured(), None) for _ in range(2)], frame=1)
     case.cfg_load(case.cycle)
     case.advance(50)
+    case.window_row([(*case.textured(), None) for _ in range(2)], frame=1)
+
+    # Resets late in the hand-over, where the ring side holds a copy that the reset did not clear
+    for phase in (28, 31, 34, 37):
+        case.advance(case.readout_time())
+        lose_windows(1)
+        _, release = reset_in_line(300, release, phase)
+        case.cycle = release + 1
+
+    # an 8-cycle reset from the last quad of a line, which is still driven in the first reset cycle, then
+    # a frame from the first cycle after the reset
+    case.advance(case.readout_time())
+    lose_windows(1)
+    case.line(*case.textured(), first_row=1)
+    start = case.line(*case.textured())
+    release = case.core_reset(start + case.width - 1, 8, straggler=True)
+    case.cycle = release + 1
     case.window_row([(*case.textured(), None) for _ in range(2)], frame=1)
     end = case.last_row_end + case.readout_time()
     case.ring_read(end - 300, STATUS, 0)
@@ -607,8 +659,8 @@ def ring_registers(shifts):
 
 
 SCENARIOS = {
-    "full_p0": lambda shifts: full_width(0, 1, shifts),
-    "full_p3": lambda shifts: full_width(3, 3, shifts),
+    "full_p0": lambda shifts: full_width(0, 1, shifts, 512),
+    "full_p3": lambda shifts: full_width(3, 3, shifts, 544),
     "rows": rows,
     "masks": masks,
     "stall_lost": stall_lost,

@@ -23,6 +23,7 @@ module pdaf_corr_tb;
   localparam int READY_LOW = 0;
   localparam int READY_HIGH = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_BURST = 3;
 
   localparam int RING_FLIT = 0;
   localparam int RING_RESET = 1;
@@ -233,6 +234,8 @@ module pdaf_corr_tb;
   int reset_at = 0;
   int release_at = CORE_RESET_CYCLES;
   int ready_mode = READY_LOW;
+  int ready_base = 0;
+  int ready_period = 1;
   int beat_index = 0;
   int event_index = 0;
   logic [271:0] bus_before = '0;
@@ -240,8 +243,9 @@ module pdaf_corr_tb;
   logic previous_ready = 1'b0;
   logic [63:0] previous_data = '0;
 
+  // Words before the end of the last core reset never come out, including one driven in its first cycle
   function automatic logic [60:0] driven(input int at);
-    if (at < 0 || at < reset_at || at > end_cycle) begin
+    if (at < 0 || at < release_at || at > end_cycle) begin
       return '0;
     end
     return stream[at];
@@ -333,7 +337,11 @@ module pdaf_corr_tb;
         fail($sformatf("event %0d is out of order", event_index));
       end
       case (kind)
-        READY: ready_mode = argument;
+        READY: begin
+          ready_mode = argument;
+          ready_base = cycle;
+          ready_period = argument2 > 0 ? argument2 : 1;
+        end
         CFG_LOAD: begin
           load_now = 1'b1;
           $display("cycle %0d: cfg_load", cycle);
@@ -388,6 +396,7 @@ module pdaf_corr_tb;
       case (ready_mode)
         READY_HIGH: ready = 1'b1;
         READY_RANDOM: ready = 1'(($urandom >> 7) & 1);
+        READY_BURST: ready = (cycle - ready_base) % ready_period < COST_BEATS;
         default: ready = 1'b0;
       endcase
 
@@ -400,7 +409,7 @@ module pdaf_corr_tb;
       for (int i = 0; i < 9; i++) begin
         bus_next[32 * i +: 32] = $urandom;
       end
-      if (cycle >= reset_at && cycle <= release_at && stream[cycle] != '0) begin
+      if (cycle > reset_at && cycle <= release_at && stream[cycle] != '0) begin
         fail("the case drives the chain during a core reset");
       end
       rst_n = !(cycle >= reset_at && cycle < release_at);

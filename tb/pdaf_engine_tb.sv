@@ -32,6 +32,7 @@ module pdaf_engine_tb;
   localparam int READY_LOW = 2;
   localparam int READY_STALL_FIRST = 3;
   localparam int READY_PASS = 4;
+  localparam int READY_PERIODIC = 5;
 
   localparam int BUS_LATENCY = 6;
   localparam longint RING_LATENCY = 5;
@@ -246,6 +247,20 @@ module pdaf_engine_tb;
         end
       end
       READY_PASS: result_ready <= (results_moved - ready_base < ready_parameter);
+      READY_PERIODIC: begin
+        // Low from the first valid result for 27:12 cycles, then high one cycle in every 11:0 cycles
+        if (!stall_started && result_valid === 1'b1) begin
+          stall_started = 1'b1;
+          ready_count = 0;
+          $display("progress: cycle %0d result stall of %0d cycles, then ready every %0d cycles", cycle,
+                   ready_parameter >> 12, ready_parameter & 'hfff);
+        end
+        if (stall_started) begin
+          ready_count++;
+        end
+        result_ready <= stall_started && ready_count > (ready_parameter >> 12)
+                        && (ready_count - (ready_parameter >> 12)) % (ready_parameter & 'hfff) == 0;
+      end
       default: result_ready <= 1'b1;
     endcase
   end
