@@ -15,6 +15,12 @@ name = "shift"
 sdc = ["constraints/pdaf_engine.shift.sdc"]
 
 [[macro]]
+name = "pdaf_corr"
+lef = "build/pdaf_engine/abstract/pdaf_corr.lef"
+gds = "build/pdaf_corr/results/asap7/pdaf_corr/base/6_final.gds"
+lib = { slow = "build/pdaf_engine/abstract/pdaf_corr_WC.lib", typical = "build/pdaf_engine/abstract/pdaf_corr_TC.lib", fast = "build/pdaf_engine/abstract/pdaf_corr_BC.lib" }
+
+[[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
