@@ -75,6 +75,7 @@
   "spec": "doc/interface.rst",
   "model": "model/pdaf_model.py",
   "macros": [
+    "pdaf_corr",
     "fakeram7_64x256",
     "fakeram_256x64",
     "fakeram7_256x32",
