@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is one run that decided something. Timing is at SS (0.63 V, 100 C)
+with 5% OCV, 10% on the memories and 30 ps of setup uncertainty, and hold is
+with ideal clocks before any hold repair. No run has been routed yet, so
+overflow and DRC counts do not exist. Area is the core area, with the placed
+utilization (standard cells, taps and memories over the core).
+
+====  ============  =========  ================  =======  ========  ========  =========  ========  =====  ================  =======
+Run   Level         SHIFTS     Stage             Cells    WNS       TNS       Hold       Overflow  DRC    Area, util        Commit
+====  ============  =========  ================  =======  ========  ========  =========  ========  =====  ================  =======
+1     pdaf_corr     16 to 32   synthesis         27,852   --        --        --         --        --     --                202904c
+2     pdaf_corr     24         placement         43,807   -85.7 ps  -9.4 ns   -22.5 ps   --        --     16,918 um2        6c4cbe6
+2     pdaf_corr     24         placement         38,304   0.0 ps    0.0       --         --        --     16,918 um2        b309a6f
+3     pdaf_corr     16         placement         30,244   0.0 ps    0.0       -22.3 ps   --        --     16,918 um2, 60%   202904c
+3     pdaf_corr     16         placement         30,448   0.0 ps    0.0       -21.9 ps   --        --     21,644 um2, 47%   059840d
+4     both          16         mutants           --       --        --        --         --        --     --                9ac86b8
+====  ============  =========  ================  =======  ========  ========  =========  ========  =====  ================  =======
+
+Each run has a record in this folder, titled with its number: the first
+synthesis and the choice of SHIFTS (1), the cost port paths (2), the partition
+outline (3) and the mutants (4).
