@@ -23,7 +23,7 @@ ABSTRACT_pdaf_engine = env PARTITION_ODB=$(CURDIR)/$(PDAF_CORR_ODB) \
   PARTITION_SDC=$(CURDIR)/constraints/pdaf_corr.sdc ABSTRACT_DIR=$(CURDIR)/build/pdaf_engine/abstract \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/pdaf_corr/config.mk WORK_HOME=$(CURDIR)/build/pdaf_engine/abstract/work \
-  PROJECT_ROOT=$(CURDIR) run RUN_SCRIPT=$(CURDIR)/flow/pdaf_engine/abstract.tcl
+  PROJECT_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(CURDIR)/flow/pdaf_engine/abstract.tcl
 
 build/pdaf_engine/keys/abstract.key: FORCE $(if $(filter $(PDAF_CORR_PLACED),$(PDAF_CORR_ODB)),build/pdaf_corr/stamps/place)
 	@flow/make/stamp.sh $@ '$(PDAF_CORR_ODB) $(STAMP_SETTINGS)' $(PDAF_CORR_ODB) constraints/pdaf_corr.sdc \
@@ -35,8 +35,14 @@ build/pdaf_engine/stamps/abstract: build/pdaf_engine/keys/abstract.key
 	@mkdir -p $(@D)
 	@cp $< $@
 
+# Typical view for sign-off only, as the flow runs at the slow corner
+build/pdaf_engine/stamps/abstract_typical: build/pdaf_engine/keys/abstract.key build/pdaf_engine/stamps/abstract
+	@flow/make/run_stage.sh build/pdaf_engine abstract_typical $(ABSTRACT_pdaf_engine) CORNER=TC RUN_LOG_NAME_STEM=abstract_TC
+	@mkdir -p $(@D)
+	@cp $< $@
+
 .PHONY: pdaf_engine-abstract
-pdaf_engine-abstract: build/pdaf_engine/stamps/abstract
+pdaf_engine-abstract: build/pdaf_engine/stamps/abstract build/pdaf_engine/stamps/abstract_typical
 
 # Stages from synthesis to the placed report, each restarted by its inputs
 $(eval $(call block_stage,pdaf_engine,synth,abstract,$(pdaf_engine_SOURCES) constraints/pdaf_engine.sdc \

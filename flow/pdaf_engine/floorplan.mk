@@ -1,8 +1,8 @@
 # Floorplan, pin, macro and power grid settings
 
-# Die 520 x 260 um, core inset by 2.16 um (40 sites, 8 rows)
-export DIE_AREA = 0 0 520 260
-export CORE_AREA = 2.16 2.16 517.84 257.84
+# Die 572 x 286 um, core inset by 9.72 um (180 sites, 36 rows)
+export DIE_AREA = 0 0 572 286
+export CORE_AREA = 9.72 9.72 562.28 276.28
 
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pdaf_engine/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/lib/scan_swap.tcl
