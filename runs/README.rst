@@ -16,8 +16,9 @@ Run   Level         SHIFTS     Stage             Cells    WNS       TNS       Ho
 3     pdaf_corr     16         placement         30,244   0.0 ps    0.0       -22.3 ps   --        --     16,918 um2, 60%   202904c
 3     pdaf_corr     16         placement         30,448   0.0 ps    0.0       -21.9 ps   --        --     21,644 um2, 47%   059840d
 4     both          16         mutants           --       --        --        --         --        --     --                9ac86b8
+5     pdaf_engine   16         placement         63,850   0.0 ps    0.0       15.5 ps    --        --     147,290 um2, 72%  22d8e0d
 ====  ============  =========  ================  =======  ========  ========  =========  ========  =====  ================  =======
 
 Each run has a record in this folder, titled with its number: the first
 synthesis and the choice of SHIFTS (1), the cost port paths (2), the partition
-outline (3) and the mutants (4).
+outline (3), the mutants (4) and the top placement (5).

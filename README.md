@@ -23,12 +23,12 @@ levels; clock trees, routing and a whole `signoff` run are still to come.
 
 | Target | Specified | Measured | Run, commit |
 |---|---|---|---|
-| Clock `clk` | 1.0 GHz at SS | partition placed, worst setup slack +51.8 ps (ideal clocks) | runs/ run 3, `059840d` |
+| Clock `clk` | 1.0 GHz at SS | placed, ideal clocks: partition worst setup slack +51.8 ps, top +10.8 ps (173.8 ps register to register) | runs/ runs 3 and 5, `059840d`, `22d8e0d` |
 | Line pair time | at most 8,600 cycles | 8,192 cycles (`FIGURE line_pair_cycles`) | engine bench, workload, `202904c` |
 | Bus latency | constant, at most 7 cycles | 6 cycles, checked every cycle by the engine bench | engine bench, `202904c` |
 | Partition size | 24,000 cells planned | 27,852 cells after synthesis at `SHIFTS` = 16 | runs/ run 1, `202904c` |
-| Top size | 14,000 cells of its own planned | 49,570 cells after synthesis | runs/ run 1, `202904c` |
-| SLVT share | at most 35% of cells | partition 17.9% placed | runs/ run 3, `059840d` |
+| Top size | 14,000 cells of its own planned; the size check allows 42,000 logic cells | 49,570 cells, 47,428 logic cells after synthesis (pending) | runs/ runs 1 and 5, `22d8e0d` |
+| SLVT share | at most 35% of cells | placed: partition 17.9%, top 19.4% | runs/ runs 3 and 5 |
 | Partition utilization | 54% routed | 47.3% placed | runs/ run 3, `059840d` |
 | Setup and hold uncertainty | 30 ps and 8 ps | in every SDC | constraints/ |
 | Skew, insertion delay, partition latency matching | 100 ps, 595 ps, 15 ps | not measured: no clock tree yet | |
@@ -45,7 +45,12 @@ The test command, which `.ci/run` calls:
 It runs the testbenches and the mutants of both levels through `signoff`,
 regenerates every test case and compares it with the committed one, and takes
 the partition through global placement with its flow checks, the floorplan
-check and an early sign-off of both levels.
+check and an early sign-off of both levels. Each of the project's own checks
+was seen to fail once on a bad input: the case comparison on one changed
+line, the flow checks on a misspelled port, missing output delays, an
+overlapping macro and an open supply pin, the floorplan check on an unmirrored
+memory column and on the 108 x 162 um outline, and the model's claims and
+case sensitivity checks on model variants.
 
 Other targets: `make pdaf_corr` (the partition through detailed placement and
 its placed timing report), `make pdaf_engine` (the top through detailed
@@ -76,15 +81,21 @@ its ASAP7 platform, and Python 3.11.
 ## Status
 
 Closed: the specification, the bit-exact models, the full-size RTL of both
-levels, both testbenches (partition 9 of 9 runs, engine 11 of 11 runs), the
-constraints of both levels and modes, and placement of the partition with its
-timing met at SS.
+levels at `SHIFTS` = 16, both testbenches (partition 9 of 9 runs, engine 11 of
+11 runs), mutants at both levels above the bars (engine 26 of 30, partition 28
+of 30), the constraints of both levels and modes, and placement of both levels
+on their floorplans with no setup violation at SS (ideal clocks).
 
 Open:
 - Clock trees, hold repair, routing, GDS and a whole `signoff` run at both
   levels, flat timing, coverage and the scan shift and four-state scripts.
-- The top has 49,570 cells of its own, above the 42,000 logic cells that the
-  size check allows for the specified 28,000 (signoff/pending).
+- The top has 47,428 logic cells of its own, above the 42,000 that the size
+  check allows for the specified 28,000 (signoff/pending). No synthesis mapping
+  tried closes the gap; the fusion and the aligner hold most of it.
+- The scan enable tree is the worst placed path of every top unit (10.8 ps of
+  slack) and needs a planned buffer tree before timing repair.
+- Three of the tests that answer mutants catch them only at the present
+  latencies (runs/ run 4). Survivors with no possible test are listed there.
 - A frame must hold an even number of window rows: with an odd number, a
   result stall at the frame boundary can overwrite window statistics before
   the fusion reads them (the interface description, Sensor stream).
