@@ -37,7 +37,8 @@ define block_flow
 $(1)_SOURCES ?= $$(shell flow/make/sources.py $(1))
 $(1)_RESULTS := build/$(1)/results/asap7/$(1)/base
 
-ORFS_$(1) = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+# The ORFS targets of one stage must run in order, so a caller's -j stops here
+ORFS_$(1) = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$(CURDIR)/build/$(1) \
   PROJECT_ROOT=$$(CURDIR) NUM_CORES=$$(NUM_CORES) \
   BLOCK_SOURCES="$$(addprefix $$(CURDIR)/,$$($(1)_SOURCES))" DONT_USE_CELLS="$$(DONT_USE_CELLS)"

@@ -11,7 +11,7 @@ pdaf_engine_OWN := rtl/pdaf_engine.sv $(foreach unit,$(pdaf_engine_UNITS),$(shel
 pdaf_engine_SOURCES := $(filter $(pdaf_engine_OWN),$(shell flow/make/sources.py pdaf_engine))
 pdaf_engine_RESULTS := build/pdaf_engine/results/asap7/pdaf_engine/base
 
-ORFS_pdaf_engine = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_pdaf_engine = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/pdaf_engine/config.mk WORK_HOME=$(CURDIR)/build/pdaf_engine \
   PROJECT_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES) \
   BLOCK_SOURCES="$(addprefix $(CURDIR)/,$(pdaf_engine_SOURCES))" DONT_USE_CELLS="$(DONT_USE_CELLS)"
@@ -21,7 +21,7 @@ ORFS_pdaf_engine = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # corners loaded every model gets the slow clock-to-output.
 ABSTRACT_pdaf_engine = env PARTITION_ODB=$(CURDIR)/$(PDAF_CORR_ODB) \
   PARTITION_SDC=$(CURDIR)/constraints/pdaf_corr.sdc ABSTRACT_DIR=$(CURDIR)/build/pdaf_engine/abstract \
-  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/pdaf_corr/config.mk WORK_HOME=$(CURDIR)/build/pdaf_engine/abstract/work \
   PROJECT_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(CURDIR)/flow/pdaf_engine/abstract.tcl
 
