@@ -1,13 +1,13 @@
 PDAF engine design review
 =========================
 
-The plan was reviewed before design work by reviewers who had no part in it and
-were given only the requirements and the plan. They worked concrete cases
-through it and reported only faults that they could show. A second review of
-the plan added cases S1 to S6. The plan was corrected for every finding. This
-table keeps the failing case, its severity, the fix, and the test or run that
-covers it. Bench runs are named as ``bench:RUN`` of the engine testbench and
-``corr:RUN`` of the partition testbench.
+The plan was reviewed before design work, from the requirements and the plan
+alone, by working concrete cases through it, and only faults that could be shown
+with a failing case were kept. A second review of the plan added cases S1 to
+S6. The plan was corrected for every finding. This table keeps the failing
+case, its severity, the fix, and the test or run that covers it. Bench runs are
+named as ``bench:RUN`` of the engine testbench and ``corr:RUN`` of the
+partition testbench.
 
 Findings
 --------
