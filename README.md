@@ -42,6 +42,10 @@ The test command, which `.ci/run` calls:
 
     make test
 
+`.ci/run` installs its packages, checks that the tools are present and runs
+`make -j2 test`. In a clean clone with an empty home folder it passed in 13 min
+47 s on 15 cores (commit `f36fc97`).
+
 It runs the testbenches and the mutants of both levels through `signoff`,
 regenerates every test case and compares it with the committed one, and takes
 the partition through global placement with its flow checks, the floorplan
