@@ -42,3 +42,8 @@ test-flow: ci-flow pdaf_corr-early pdaf_engine-early
 .PHONY: pdaf_engine-early
 pdaf_engine-early: build/pdaf_engine/stamps/synth build/pdaf_engine/stamps/abstract_typical
 	@flow/make/run_stage.sh build/pdaf_engine early signoff run signoff/pdaf_engine.toml --early $(pdaf_engine_RESULTS)/1_2_yosys.v
+
+# Power-up of the top in four-state simulation, with no traffic
+.PHONY: four-state
+four-state:
+	scripts/four_state.sh

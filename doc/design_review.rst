@@ -57,8 +57,10 @@ Findings
        unknown.
      - serious
      - ``pdaf_clock_gate`` ORs the synchronized reset into its enable.
-     - Core reset runs of both benches. The four-state run from power-up is not
-       written yet.
+     - Core reset runs of both benches, and the four-state power-up run
+       (``make four-state``). That run has no traffic, so it shows every top
+       output known after reset but does not yet open a gated lane after
+       power-up, which is where this fault showed.
    * - R5
      - At the most negative shift, edge windows summed fewer pairs than at shift
        0, so flat noisy windows put the minimum on the end of the range. Masked

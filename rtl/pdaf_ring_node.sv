@@ -111,14 +111,16 @@ module pdaf_ring_node
 
   // Commit and load
 
-  if (TOP) begin : g_commit
-    typedef enum logic [1:0] {
-      IDLE,
-      DRAIN,
-      REQUEST,
-      RELEASE
-    } commit_state_t;
+  // Declare the state type at module level, because Icarus cannot bind
+  // enum labels that are declared inside a generate block
+  typedef enum logic [1:0] {
+    IDLE,
+    DRAIN,
+    REQUEST,
+    RELEASE
+  } commit_state_t;
 
+  if (TOP) begin : g_commit
     commit_state_t state;
     logic [2:0]    drain_count;
     logic          request;

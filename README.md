@@ -71,13 +71,13 @@ its ASAP7 platform, and Python 3.11.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
-| `sim/` | behavioural models of the four fakeram macros |
-| `tb/` | the engine and partition testbenches |
+| `sim/` | behavioural models of the four fakeram macros, and of the clock gate cell for Icarus |
+| `tb/` | the engine and partition testbenches, and the four-state power-up bench |
 | `model/` | the bit-exact reference models and the case generators |
 | `tests/cases/` | cases written by the generators |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | the Tcl flow library, per-block setup, floorplan, power grid and placement scripts, and make rules |
-| `scripts/` | the floorplan check and the sizing script |
+| `scripts/` | the floorplan check, the four-state power-up check and the sizing script |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `doc/` | the plan, the interface description and the design review |
 | `runs/` | the run table and records |
@@ -92,7 +92,12 @@ on their floorplans with no setup violation at SS (ideal clocks).
 
 Open:
 - Clock trees, hold repair, routing, GDS and a whole `signoff` run at both
-  levels, flat timing, coverage and the scan shift and four-state scripts.
+  levels, flat timing, coverage and the scan shift script.
+- The four-state power-up check (`make four-state`, Icarus) passes with no
+  traffic, but it does not yet start a frame after power-up, so it does not
+  exercise the gated lanes of review finding R4. It is not part of `make test`
+  yet. result_data is unknown until the first result, which the interface
+  description allows.
 - The top has 47,428 logic cells of its own, above the 42,000 that the size
   check allows for the specified 28,000 (signoff/pending). No synthesis mapping
   tried closes the gap; the fusion and the aligner hold most of it.
