@@ -18,10 +18,10 @@ ci-flow: pdaf_corr-ci-checks pdaf_corr-check-floorplan
 -include flow/make/pdaf_engine.mk
 
 # Test command of the README: benches and mutants at both levels, the
-# committed cases against their generators, and the partition flow with its
-# checks and the early sign-off of both levels
+# committed cases against their generators, the partition flow with its
+# checks, the early sign-off of both levels and the four-state power-up run
 .PHONY: test test-function test-cases test-flow
-test: test-function test-cases test-flow
+test: test-function test-cases test-flow four-state
 
 test-function:
 	signoff run signoff/pdaf_corr.toml --only lock,design,bench,mutants --out build/test/pdaf_corr

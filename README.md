@@ -49,10 +49,12 @@ The test command, which `.ci/run` calls:
 It runs the testbenches and the mutants of both levels through `signoff`,
 regenerates every test case and compares it with the committed one, and takes
 the partition through global placement with its flow checks, the floorplan
-check and an early sign-off of both levels. Each of the project's own checks
+check and an early sign-off of both levels, and runs the four-state power-up
+check. Each of the project's own checks
 was seen to fail once on a bad input: the case comparison on one changed
 line, the flow checks on a misspelled port, missing output delays, an
-overlapping macro and an open supply pin, the floorplan check on an unmirrored
+overlapping macro and an open supply pin, the four-state check on a result
+register left without reset, the floorplan check on an unmirrored
 memory column and on the 108 x 162 um outline, and the model's claims and
 case sensitivity checks on model variants.
 
@@ -95,8 +97,7 @@ Open:
   levels, flat timing, coverage and the scan shift script.
 - The four-state power-up check (`make four-state`, Icarus) passes with no
   traffic, but it does not yet start a frame after power-up, so it does not
-  exercise the gated lanes of review finding R4. It is not part of `make test`
-  yet. result_data is unknown until the first result, which the interface
+  exercise the gated lanes of review finding R4. result_data is unknown until the first result, which the interface
   description allows.
 - The top has 47,428 logic cells of its own, above the 42,000 that the size
   check allows for the specified 28,000 (signoff/pending). No synthesis mapping
