@@ -42,21 +42,20 @@ The test command, which `.ci/run` calls:
 
     make test
 
+It runs the testbenches and the mutants of both levels through `signoff`,
+regenerates every test case and compares it with the committed one, takes the
+partition through global placement with its flow checks, the floorplan check
+and an early sign-off of both levels, and runs the four-state power-up check.
+Each of the project's own checks was seen to fail once on a bad input: the case
+comparison on one changed line, the flow checks on a misspelled port, missing
+output delays, an overlapping macro and an open supply pin, the four-state
+check on a result register left without reset, the floorplan check on an
+unmirrored memory column and on the 108 x 162 um outline, and the model's
+claims and case sensitivity checks on model variants.
+
 `.ci/run` installs its packages, checks that the tools are present and runs
 `make -j2 test`. In a clean clone with an empty home folder it passed in 13 min
 47 s on 15 cores (commit `f36fc97`).
-
-It runs the testbenches and the mutants of both levels through `signoff`,
-regenerates every test case and compares it with the committed one, and takes
-the partition through global placement with its flow checks, the floorplan
-check and an early sign-off of both levels, and runs the four-state power-up
-check. Each of the project's own checks
-was seen to fail once on a bad input: the case comparison on one changed
-line, the flow checks on a misspelled port, missing output delays, an
-overlapping macro and an open supply pin, the four-state check on a result
-register left without reset, the floorplan check on an unmirrored
-memory column and on the 108 x 162 um outline, and the model's claims and
-case sensitivity checks on model variants.
 
 Other targets: `make pdaf_corr` (the partition through detailed placement and
 its placed timing report), `make pdaf_engine` (the top through detailed
@@ -65,7 +64,7 @@ placement on the partition's abstract), `make pdaf_corr-image`, and
 
 The project needs these tools on the machine: `signoff` (the sign-off
 command, which judges everything that the project builds), OpenROAD, Yosys
-with read_slang, Verilator, KLayout, OpenROAD-flow-scripts in `$FLOW_HOME` with
+with read_slang, Verilator, Icarus Verilog, KLayout, OpenROAD-flow-scripts in `$FLOW_HOME` with
 its ASAP7 platform, and Python 3.11.
 
 ## Layout of the repository
@@ -97,8 +96,8 @@ Open:
   levels, flat timing, coverage and the scan shift script.
 - The four-state power-up check (`make four-state`, Icarus) passes with no
   traffic, but it does not yet start a frame after power-up, so it does not
-  exercise the gated lanes of review finding R4. result_data is unknown until the first result, which the interface
-  description allows.
+  exercise the gated lanes of review finding R4. result_data is unknown until
+  the first result, which the interface description allows.
 - The top has 47,428 logic cells of its own, above the 42,000 that the size
   check allows for the specified 28,000 (signoff/pending). No synthesis mapping
   tried closes the gap; the fusion and the aligner hold most of it.
