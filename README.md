@@ -54,8 +54,8 @@ unmirrored memory column and on the 108 x 162 um outline, and the model's
 claims and case sensitivity checks on model variants.
 
 `.ci/run` installs its packages, checks that the tools are present and runs
-`make -j2 test`. In a clean clone with an empty home folder it passed in 13 min
-47 s on 15 cores (commit `f36fc97`).
+`make -j2 test`. In a clean clone with an empty home folder it passed in 16 min
+27 s on 15 cores (commit `ac4bf16`).
 
 Other targets: `make pdaf_corr` (the partition through detailed placement and
 its placed timing report), `make pdaf_engine` (the top through detailed
