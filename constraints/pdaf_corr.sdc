@@ -68,19 +68,19 @@ set scan_enable_budget [expr {$sdc_mode eq "shift" ? 6000 : 0}]
 set_input_delay {*}$core_edge -max $scan_enable_budget [get_ports scan_en]
 set_input_delay {*}$core_edge -min $hold_budget [get_ports scan_en]
 
-# clk: scan chains 0 to 4
+# clk: scan chains 0 to 5
 set scan_budget [expr {$sdc_mode eq "shift" ? 6000 : 600}]
-set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set_input_delay {*}$core_edge -max $scan_budget $core_scan_inputs
 set_input_delay {*}$core_edge -min $hold_budget $core_scan_inputs
 set_output_delay {*}$core_edge -max $scan_budget $core_scan_outputs
 set_output_delay {*}$core_edge -min $hold_budget $core_scan_outputs
 
-# ring_clk: ring flits, ring reset and scan chain 5
+# ring_clk: ring flits, ring reset and scan chain 6
 set ring_budget 6000
-set ring_inputs [get_ports {ring_in[*] ring_rst_n scan_in[5]}]
-set ring_outputs [get_ports {ring_out[*] scan_out[5]}]
+set ring_inputs [get_ports {ring_in[*] ring_rst_n scan_in[6]}]
+set ring_outputs [get_ports {ring_out[*] scan_out[6]}]
 set_input_delay {*}$ring_edge -max $ring_budget $ring_inputs
 set_input_delay {*}$ring_edge -min $hold_budget $ring_inputs
 set_output_delay {*}$ring_edge -max $ring_budget $ring_outputs

@@ -37,13 +37,14 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set ring_edge [at_mean_arrival ring_clk]
 
-# Scan chains 5, 11, 17, 23 and 29 thread the ring nodes on ring_clk
-set ring_chains {5 11 17 23 29}
+# Chains 0 to 15 are the top's own and 16 to 43 the partitions', seven
+# each. Chains 15, 22, 29, 36 and 43 thread the ring nodes on ring_clk.
+set ring_chains {15 22 29 36 43}
 set core_scan_inputs {}
 set core_scan_outputs {}
 set ring_scan_inputs {}
 set ring_scan_outputs {}
-for {set chain 0} {$chain < 30} {incr chain} {
+for {set chain 0} {$chain < 44} {incr chain} {
   if {$chain in $ring_chains} {
     lappend ring_scan_inputs "scan_in\[$chain\]"
     lappend ring_scan_outputs "scan_out\[$chain\]"

@@ -55,13 +55,14 @@ Port                Dir   Width  Edge   Clock      Budget and use
 ``rst_n``           in    1      south             Core reset, asynchronous.
 ``ring_rst_n``      in    1      south             Ring reset, asynchronous.
 ``scan_en``         in    1      south             Scan shift enable, 4 ns in ``shift``.
-``scan_in``         in    30     south             Scan chain inputs.
-``scan_out``        out   30     south             Scan chain outputs, tied low in the RTL.
+``scan_in``         in    44     south             Scan chain inputs.
+``scan_out``        out   44     south             Scan chain outputs, tied low in the RTL.
 ==================  ====  =====  =====  =========  ===============================================
 
-Scan chains 0 to 5 are the top's own. Chains ``6 + 6k`` to ``11 + 6k`` belong to
-partition ``u_corrk`` and pass straight from the top pins to its ``scan_in`` and
-``scan_out``. The flow inserts the chains. In the RTL every ``scan_out`` is tied
+Scan chains 0 to 15 are the top's own (0 to 14 on ``clk``, 15 on ``ring_clk``).
+Chains ``16 + 7k`` to ``22 + 7k`` belong to partition ``u_corrk`` and pass
+straight from the top pins to its ``scan_in`` and ``scan_out``; the last of each
+seven runs on ``ring_clk``. The flow inserts the chains. In the RTL every ``scan_out`` is tied
 low and ``scan_en`` and ``scan_in`` are unread.
 
 Partition ports
@@ -85,8 +86,8 @@ Port                    Dir   Width  Edge   Clock      Use
 ``rst_n``               in    1      south  clk        Synchronous core reset, active low.
 ``ring_rst_n``          in    1      south  ring_clk   Synchronous ring reset, active low.
 ``scan_en``             in    1      south             Scan shift enable.
-``scan_in``             in    6      south             Scan chain inputs (5 on clk, 1 on ring_clk).
-``scan_out``            out   6      south             Scan chain outputs, tied low in the RTL.
+``scan_in``             in    7      south             Scan chain inputs (6 on clk, 1 on ring_clk).
+``scan_out``            out   7      south             Scan chain outputs, tied low in the RTL.
 ======================  ====  =====  =====  =========  ==========================================
 
 ``chain_out`` and ``bus_out`` leave the east edge at the heights at which

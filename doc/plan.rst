@@ -312,10 +312,10 @@ Ports                                        Clock     Edge   -max, func  -max, 
 ``chain_out``, ``bus_out``                   clk       east   600 ps      6,000 ps
 ``cost_ready``, ``cfg_load``, ``rst_n``      clk       south  700 ps      6,000 ps
 ``cost_valid``, ``cost_data``                clk       south  700 ps      6,000 ps
-``scan_in[4:0]``, ``scan_out[4:0]``          clk       south  600 ps      6,000 ps
+``scan_in[5:0]``, ``scan_out[5:0]``          clk       south  600 ps      6,000 ps
 ``scan_en``                                  clk       south  0 ps        6,000 ps
-``ring_in``, ``ring_rst_n``, ``scan_in[5]``  ring_clk  south  6,000 ps    6,000 ps
-``ring_out``, ``scan_out[5]``                ring_clk  south  6,000 ps    6,000 ps
+``ring_in``, ``ring_rst_n``, ``scan_in[6]``  ring_clk  south  6,000 ps    6,000 ps
+``ring_out``, ``scan_out[6]``                ring_clk  south  6,000 ps    6,000 ps
 ===========================================  ========  =====  ==========  ===========
 
 Every port has a -min of -32 ps in both modes. Each input is driven by
@@ -359,8 +359,8 @@ The scan ports pass straight between the top pins and the partition. At the top
 pins a scan input arrives 400 ps after the clock in ``func`` and 4 ns after it
 in ``shift``, and a straight route across the top takes at most 200 ps and 2 ns
 with its margin, which gives the partition 600 ps and 6,000 ps. Scan chains 0
-to 4 run on ``clk`` and chain 5 on ``ring_clk``, like the ring node that it
-threads. ``scan_en`` is held by case analysis in both sign-off modes, and its
+to 5 run on ``clk`` and chain 6 on ``ring_clk``, like the ring node that it
+threads (see Scan chains). ``scan_en`` is held by case analysis in both sign-off modes, and its
 budget serves only the implementation flow, which leaves it free so that shift
 paths get hold repair. It changes only before and after shifting, so its tree
 to every scan flop gets the whole cycle.
@@ -391,3 +391,25 @@ OCV on the unshared part of the tree and 20 ps of skew between the two port
 registers, 58 ps plus the hold time. The margin is 22 ps, and it is derived
 again from the measured unshared latency once the trees are built. The top
 keeps the same 40 ps on its own side of every boundary path.
+
+Scan chains
+-----------
+
+Full scan uses SDFH flops swapped in for every flop by the flow, in chains of at
+most 800 flops, each within one clock domain. The placed partition holds 4,646
+flops on ``clk`` and 59 on ``ring_clk``, and the top 11,599 and 142 (runs/,
+run 6). Five ``clk`` chains per partition would hold 930 flops each, so the
+chain length of the specification's scan rule sets the count instead:
+
+=========  ===============  ====================  ==========================
+Level      Chains on clk    Chains on ring_clk    Longest chain at that count
+=========  ===============  ====================  ==========================
+Partition  6 (0 to 5)       1 (6)                 775
+Top        15 (0 to 14)     1 (15)                774
+=========  ===============  ====================  ==========================
+
+The top has 16 chains of its own and passes the partitions' 28 straight to its
+pins, 44 in all. The flow stitches each chain by location after global
+placement, and no chain ends on the first stage of a synchronizer. SDFH has
+only an inverted output, so every second flop of a chain holds the inverse of
+the shifted bit; the scan shift simulation allows for that.

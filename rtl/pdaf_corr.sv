@@ -18,8 +18,8 @@ module pdaf_corr
   input  logic [FLIT_WIDTH-1:0]  ring_in,
   output logic [FLIT_WIDTH-1:0]  ring_out,
   input  logic                   scan_en,
-  input  logic [5:0]             scan_in,
-  output logic [5:0]             scan_out
+  input  logic [CORR_SCAN_CHAINS-1:0] scan_in,
+  output logic [CORR_SCAN_CHAINS-1:0] scan_out
 );
 
   // Scan chains are stitched by the flow

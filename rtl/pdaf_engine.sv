@@ -17,8 +17,8 @@ module pdaf_engine
   input  logic         rst_n,
   input  logic         ring_rst_n,
   input  logic         scan_en,
-  input  logic [29:0]  scan_in,
-  output logic [29:0]  scan_out
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out
 );
 
   // Top node registers 0x01 to 0x07
@@ -296,8 +296,8 @@ module pdaf_engine
     .rst_n     (core_reset_dist_n),
     .ring_rst_n(ring_reset_dist_n),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[11:6]),
-    .scan_out  (scan_out[11:6])
+    .scan_in   (scan_in[TOP_SCAN_CHAINS + 0 * CORR_SCAN_CHAINS +: CORR_SCAN_CHAINS]),
+    .scan_out  (scan_out[TOP_SCAN_CHAINS + 0 * CORR_SCAN_CHAINS +: CORR_SCAN_CHAINS])
   );
 
   pdaf_corr u_corr1 (
@@ -316,8 +316,8 @@ module pdaf_engine
     .rst_n     (core_reset_dist_n),
     .ring_rst_n(ring_reset_dist_n),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[17:12]),
-    .scan_out  (scan_out[17:12])
+    .scan_in   (scan_in[TOP_SCAN_CHAINS + 1 * CORR_SCAN_CHAINS +: CORR_SCAN_CHAINS]),
+    .scan_out  (scan_out[TOP_SCAN_CHAINS + 1 * CORR_SCAN_CHAINS +: CORR_SCAN_CHAINS])
   );
 
   pdaf_corr u_corr2 (
@@ -336,8 +336,8 @@ module pdaf_engine
     .rst_n     (core_reset_dist_n),
     .ring_rst_n(ring_reset_dist_n),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[23:18]),
-    .scan_out  (scan_out[23:18])
+    .scan_in   (scan_in[TOP_SCAN_CHAINS + 2 * CORR_SCAN_CHAINS +: CORR_SCAN_CHAINS]),
+    .scan_out  (scan_out[TOP_SCAN_CHAINS + 2 * CORR_SCAN_CHAINS +: CORR_SCAN_CHAINS])
   );
 
   pdaf_corr u_corr3 (
@@ -356,21 +356,21 @@ module pdaf_engine
     .rst_n     (core_reset_dist_n),
     .ring_rst_n(ring_reset_dist_n),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[29:24]),
-    .scan_out  (scan_out[29:24])
+    .scan_in   (scan_in[TOP_SCAN_CHAINS + 3 * CORR_SCAN_CHAINS +: CORR_SCAN_CHAINS]),
+    .scan_out  (scan_out[TOP_SCAN_CHAINS + 3 * CORR_SCAN_CHAINS +: CORR_SCAN_CHAINS])
   );
 
-  // The top's own chains 0 to 5 are inserted by the flow
-  assign scan_out[5:0] = '0;
+  // The top's own chains are inserted by the flow
+  assign scan_out[TOP_SCAN_CHAINS-1:0] = '0;
 
   // The chain ends at the east partition, and the top's own scan inputs
   // are connected by the flow
   /* verilator lint_off UNUSEDSIGNAL */
   logic [60:0] chain_end;
-  logic [5:0]  scan_in_top;
+  logic [TOP_SCAN_CHAINS-1:0] scan_in_top;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign chain_end = chain_hop[4];
-  assign scan_in_top = scan_in[5:0];
+  assign scan_in_top = scan_in[TOP_SCAN_CHAINS-1:0];
 
 endmodule

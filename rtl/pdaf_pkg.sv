@@ -7,6 +7,13 @@ package pdaf_pkg;
   // Half-quad shifts per partition and exposure
   localparam int SHIFTS = 16;
 
+  // Scan chains of at most 800 flops, one clock domain each: six on clk and
+  // the last on ring_clk in each partition, fifteen on clk and the last on
+  // ring_clk among the top's own flops, then the partitions' chains
+  localparam int CORR_SCAN_CHAINS = 7;
+  localparam int TOP_SCAN_CHAINS = 16;
+  localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + 4 * CORR_SCAN_CHAINS;
+
   // Lanes per cost memory word
   localparam int WORD_LANES = SHIFTS / 2;
 

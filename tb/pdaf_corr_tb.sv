@@ -44,8 +44,8 @@ module pdaf_corr_tb;
   logic [27:0] ring_in = '0;
   wire [27:0] ring_out;
   logic scan_en = 1'b0;
-  logic [5:0] scan_in = '0;
-  wire [5:0] scan_out;
+  logic [CORR_SCAN_CHAINS-1:0] scan_in = '0;
+  wire [CORR_SCAN_CHAINS-1:0] scan_out;
 
   pdaf_corr dut (
     .clk(clk),

@@ -56,8 +56,8 @@ module pdaf_engine_tb;
   logic [27:0] ring_in = '0;
   logic [27:0] ring_out;
   logic scan_en = 1'b0;
-  logic [29:0] scan_in = '0;
-  logic [29:0] scan_out;
+  logic [pdaf_pkg::SCAN_CHAINS-1:0] scan_in = '0;
+  logic [pdaf_pkg::SCAN_CHAINS-1:0] scan_out;
 
   pdaf_engine dut (
     .clk(clk),

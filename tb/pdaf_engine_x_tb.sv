@@ -22,8 +22,8 @@ module pdaf_engine_x_tb;
   logic [27:0] ring_in = '0;
   logic [27:0] ring_out;
   logic scan_en = 1'b0;
-  logic [29:0] scan_in = '0;
-  logic [29:0] scan_out;
+  logic [pdaf_pkg::SCAN_CHAINS-1:0] scan_in = '0;
+  logic [pdaf_pkg::SCAN_CHAINS-1:0] scan_out;
 
   pdaf_engine dut (
     .clk(clk),
@@ -117,7 +117,7 @@ module pdaf_engine_x_tb;
         $display("cycle %0d: note: result_data is X while result_valid is low", cycle);
       end
       if ($isunknown(scan_out)) begin
-        report("scan_out", scan_out, 30);
+        report("scan_out", scan_out, pdaf_pkg::SCAN_CHAINS);
       end
     end
 

@@ -15,8 +15,8 @@ place_pin_column $east_pins east M4 $hop_bottom $hop_pitch
 # South pins: ring from the west, resets, load and scan inputs, clocks in the
 # middle, then the cost port, scan outputs and the ring to the east
 set south_pins [concat [bus_bits ring_in 28] {ring_rst_n rst_n cfg_load scan_en} \
-  [bus_bits scan_in 6] {clk ring_clk cost_ready cost_valid} [bus_bits cost_data 64] \
-  [bus_bits scan_out 6] [bus_bits ring_out 28]]
+  [bus_bits scan_in 7] {clk ring_clk cost_ready cost_valid} [bus_bits cost_data 64] \
+  [bus_bits scan_out 7] [bus_bits ring_out 28]]
 # Eight M5 tracks apart, with clk on the track at the middle of the edge
 set south_pitch 0.384
 lassign [area_um die] x0 y0 x1 y1

@@ -56,9 +56,9 @@ foreach pin [bus_bits bus_out 272] {
 # South pins: ring input, resets and scan inputs, then the sensor stream in
 # the west half next to the row buffers, the clocks in the middle, then the
 # result stream, scan outputs and ring output in the east half
-set south_pins [concat [bus_bits ring_in 28] {ring_rst_n rst_n scan_en} [bus_bits scan_in 30] \
+set south_pins [concat [bus_bits ring_in 28] {ring_rst_n rst_n scan_en} [bus_bits scan_in 44] \
   sensor_valid [bus_bits sensor_data 24] {clk ring_clk result_ready result_valid} \
-  [bus_bits result_data 64] [bus_bits scan_out 30] [bus_bits ring_out 28]]
+  [bus_bits result_data 64] [bus_bits scan_out 44] [bus_bits ring_out 28]]
 set south_pitch 0.384
 set middle [expr {[snap_down [expr {($die_x0 + $die_x1) / 2}] 0.048] + 0.012}]
 set first_x [expr {$middle - [lsearch $south_pins clk] * $south_pitch}]
