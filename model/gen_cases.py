@@ -1020,7 +1020,8 @@ def case_stall_inside(shifts):
 def case_stall_outside(shifts):
     rng = random.Random(808)
     windows = 16
-    case = Case("stall_outside", shifts, 64 * windows, "result stall outside the readout tolerance")
+    case = Case("stall_outside", shifts, 64 * windows,
+                "result stalls outside the readout tolerance, over one and two window rows")
     scene = Scene(rng, 450, 200)
     longs, shorts = scene_rows(rng, 64 * windows, scene, by_window([-30, -5, 14, 37, 0, -19, 25, 8]), 16, 3.0, 2)
     long_index = store_all(case, longs)
@@ -1041,12 +1042,26 @@ def case_stall_outside(shifts):
     case.ring_reset(10)
     case.check_lost(clear=True, lost=True)
     case.wait_ring()
+
+    # Stall from the first result of a window row to past the last line of the next one. The first row
+    # loses what the buffers do not hold, and the second waits behind it in every partition and loses
+    # nothing, because no third row follows.
+    def arm_long():
+        case.ready(READY_STALL_FIRST, 32 * 128 * windows + 64 * windows + 512)
+
+    case.program.append(word(OP_ALLOW_LOST, f3=case.results_so_far() + windows, f4=1))
+    window_row(case, long_index, short_index, 0, frame_start=True, pairs=64, at={31: arm_long})
+    case.wait_results(case.results_so_far())
+    case.idle(2000)
+    case.check_lost(lost=True)
+    case.wait_ring()
     return case
 
 
 def case_masks(shifts):
     rng = random.Random(909)
-    case = Case("masks", shifts, 256, "saturation, motion and dilated masks")
+    case = Case("masks", shifts, 256,
+                "saturation, motion, dilated masks, clipped short samples and a black window")
     config = model.make_config(LINE_WINDOWS=4, EXPOSURE_RATIO=64, SAT_LEVEL=900, NOISE_GAIN=16, NOISE_FLOOR=64,
                                MOTION_K=64, DILATE_RADIUS=3, CLIP_LONG=(255, 255, 255, 255),
                                CLIP_SHORT=(200, 200, 200, 200))
@@ -1092,10 +1107,51 @@ def case_masks(shifts):
         case.pair(long_row, short_index[line % 4], 0, line == 0)
     for line in range(32):
         case.pair(empty_long_index[line % 4], empty_short_index[line % 4], 0, line == 0)
+
+    # Third frame: every short sample of window 0 clips on one side or the other, and the noise floor
+    # keeps motion out, so the window weighs the long curve alone
+    clip_config = model.make_config(LINE_WINDOWS=4, EXPOSURE_RATIO=320, NOISE_FLOOR=20000, MOTION_K=255,
+                                    CLIP_LONG=(255, 255, 255, 255), CLIP_SHORT=(200, 200, 200, 200))
+    clip_longs, clip_shorts = scene_rows(rng, 256, scene, by_window(PARTITION_SHIFTS), 320, 3.0, 2)
+    for short_row in clip_shorts:
+        spot(short_row, range(0, 64, 2), left=1000)
+        spot(short_row, range(1, 64, 2), right=1000)
+    window_checked(case, clip_config, clip_longs, clip_shorts, 0, lambda n: n[3] == 0 and n[2] > 0,
+                   "short quads of window 0 not all clipped")
+    case.write_config(clip_config)
+    case.commit()
+    case.wait_ring()
+    case.idle(300)
+    window_row(case, store_all(case, clip_longs), store_all(case, clip_shorts), 0, frame_start=True)
+
+    # Fourth frame: window 1 is black and the noise floor zero, so both of its variances are zero
+    dark_config = model.make_config(LINE_WINDOWS=4, NOISE_FLOOR=0, DILATE_RADIUS=2)
+    dark_longs, dark_shorts = scene_rows(rng, 256, scene, by_window(PARTITION_SHIFTS), 16, 3.0, 2)
+    for row in dark_longs + dark_shorts:
+        spot(row, range(64, 128), left=0, right=0)
+    window_checked(case, dark_config, dark_longs, dark_shorts, 1,
+                   lambda n: n[0] == 0 and n[1] == 0 and n[2] > 0 and n[3] > 0, "window 1 not dark and unmasked")
+    case.write_config(dark_config)
+    case.commit()
+    case.wait_ring()
+    case.idle(300)
+    window_row(case, store_all(case, dark_longs), store_all(case, dark_shorts), 0, frame_start=True)
     case.wait_results(case.results_so_far())
     case.read_status()
     case.wait_ring()
     return case
+
+
+def window_checked(case, config, longs, shorts, column, holds, message):
+    """Check the statistics of one window over a window row of the rows in turn."""
+    state = {}
+    totals = [0, 0, 0, 0]
+    for line in range(32):
+        _, _, stats = model.align_line(longs[line % len(longs)], shorts[line % len(shorts)], state, line == 0,
+                                       config, case.shifts)
+        totals = [total + value for total, value in zip(totals, stats[column])]
+    if not holds(totals):
+        raise BuildError("%s: %s, statistics %s" % (case.name, message, totals))
 
 
 def case_flat(shifts):

@@ -447,7 +447,8 @@ def masks(shifts):
 
 
 def stall_lost(shifts):
-    """cost_ready held low from before the last line of a row to past the next row's first line."""
+    """cost_ready held low from before the last line of a row to past the next row's first line, and then
+    across a whole row as well, so that two rows wait for readout."""
     case = Case("stall_lost", 0, 16, 31, shifts)
     case.ready(0, READY_HIGH)
     load = case.set_clips(START, (300, 200))
@@ -467,6 +468,21 @@ def stall_lost(shifts):
     case.ring_read(release + 100, 0x02, 0)
     case.ring_read(release + model.BEATS * case.windows + 300, STATUS, 1)
     case.line(*case.textured(), last_row=1, gap=case.width)
+
+    # Hold the readout from the first row's window 1 to past the first line of the third row. The second
+    # row waits behind the first, and the third row's first line overwrites all of it. The readout drains
+    # before the third row's last line, which would otherwise push out the first row.
+    case.advance(case.readout_time(READY_HIGH))
+    first = case.line(*case.textured(), first_row=1)
+    case.ready(first + case.width, READY_LOW)
+    case.line(*case.textured(), last_row=1, gap=case.width)
+    case.lost_at[case.lines[-1].start] = set(range(1, case.windows))
+    case.line(*case.textured(), first_row=1)
+    case.line(*case.textured(), last_row=1, gap=case.width)
+    case.lost_at[case.lines[-1].start] = set(range(case.windows))
+    third_first = case.line(*case.textured(), first_row=1, gap=case.width + 2 * model.BEATS * case.windows)
+    case.ready(third_first + case.width + 100, READY_HIGH)
+    case.line(*case.textured(), last_row=1)
 
     # clear the sticky bit
     case.ring_write(case.cycle + 100, STATUS, 1)

@@ -66,3 +66,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+[[coverage.exclude]]
+module = "pdaf_window_acc"
+text = ["end else if (head_next.valid) begin"]
+reason = "window 0 of a last line queues its row, and only the row's own last window can retire it, so a later window of that line always finds the row in the head or the tail"

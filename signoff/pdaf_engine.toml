@@ -41,3 +41,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+[[coverage.exclude]]
+module = "pdaf_window_acc"
+text = ["end else if (head_next.valid) begin"]
+reason = "window 0 of a last line queues its row, and only the row's own last window can retire it, so a later window of that line always finds the row in the head or the tail"
+
+[[coverage.exclude]]
+module = "pdaf_fusion"
+text = ["24'hffffff"]
+reason = "a window cost is at most 2,048 pairs of 1,023 (2,095,104, below 2^21), and the fused cost is at most the larger curve, so min_cost never reaches 2^24"
+
+[[coverage.exclude]]
+module = "pdaf_ring_node"
+text = ["end else if (!ack_sync) begin"]
+reason = "load_ack falls within three clk cycles of the request, which is low in IDLE and DRAIN, and a commit ends DRAIN at least five ring_clk cycles after RELEASE saw the acknowledge low or a ring reset cleared the request, so ack_sync is always low there"

@@ -120,6 +120,7 @@ module pdaf_engine_tb;
   int mismatches = 0;
   int mismatch_limit = 1;
   bit allow_lost = 1'b0;
+  int lost_limit = 0;
   int results_moved = 0;
   logic previous_valid = 1'b0;
   logic previous_ready = 1'b0;
@@ -194,7 +195,7 @@ module pdaf_engine_tb;
         expected = (expected & PLACE_BITS) | 64'h8000_0000_0000_0000;
         lost_seen = lost_seen + 1;
         lost_total = lost_total + 1;
-        if (!allow_lost) begin
+        if (!allow_lost || (lost_limit > 0 && result_index >= lost_limit)) begin
           fail($sformatf("result %0d flagged lost where no stall allows it: %s", result_index, describe(result_data)));
         end
       end
@@ -679,7 +680,11 @@ module pdaf_engine_tb;
           end
         end
         OP_FILLER: filler = op[0];
-        OP_ALLOW_LOST: allow_lost = op[0];
+        // Accept lost results below the result index in f3, or anywhere when it is zero
+        OP_ALLOW_LOST: begin
+          allow_lost = op[0];
+          lost_limit = int'(op[55:28]);
+        end
         default: fail($sformatf("program step %0d has operation %h", index, op[95:88]));
       endcase
     end
