@@ -6,9 +6,9 @@ include flow/make/block.mk
 
 $(eval $(call block_flow,pdaf_corr))
 
-# Partition through detailed placement, with its placed timing
+# Partition to GDS
 .PHONY: pdaf_corr
-pdaf_corr: pdaf_corr-place_report
+pdaf_corr: pdaf_corr-gds
 
 # Continuous integration: the partition through global placement and its checks
 .PHONY: ci-flow
@@ -37,13 +37,50 @@ test-cases:
 
 test-flow: ci-flow pdaf_corr-early pdaf_engine-early
 
-# Early sign-off of the top on its synthesized netlist, with the partition's
-# views of every corner
+# Early sign-off of the top on its synthesized netlist, with the placed
+# partition's views of every corner
 .PHONY: pdaf_engine-early
-pdaf_engine-early: build/pdaf_engine/stamps/synth build/pdaf_engine/stamps/abstract_typical
-	@flow/make/run_stage.sh build/pdaf_engine early signoff run signoff/pdaf_engine.toml --early $(pdaf_engine_RESULTS)/1_2_yosys.v
+pdaf_engine-early: build/pdaf_engine/stamps/synth
+	@flow/make/run_stage.sh build/pdaf_engine early signoff run signoff/pdaf_engine.toml --early $(pdaf_engine_RESULTS)/1_2_yosys.v \
+	  -D partition_views=build/pdaf_engine/abstract_place
 
 # Power-up of the top in four-state simulation, with no traffic
 .PHONY: four-state
 four-state:
 	scripts/four_state.sh
+
+# Sign-off of both levels from a clean checkout: each level to GDS and its
+# views, the whole sign-off run of each, the scan shift simulation and flat
+# timing with the targets. Every step runs whatever an earlier one gave, and
+# the target fails at the end if any step failed.
+SIGNOFF_LOGS := build/signoff_logs
+PDAF_CORR_FINAL_DIR := build/pdaf_corr/results/asap7/pdaf_corr/base
+PDAF_ENGINE_FINAL_DIR := build/pdaf_engine/results/asap7/pdaf_engine/base
+
+# $(1) step name, $(2) command
+define signoff_step
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "[$$(date +%H:%M:%S)] $(1): started, log in $(SIGNOFF_LOGS)/$(1).log"
+	@$(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).status; \
+	  echo "[$$(date +%H:%M:%S)] $(1): exit $$(cat $(SIGNOFF_LOGS)/$(1).status)"; tail -n 3 $(SIGNOFF_LOGS)/$(1).log
+endef
+
+.PHONY: signoff signoff-pdaf_corr signoff-pdaf_engine scan-shift
+signoff: signoff-pdaf_corr signoff-pdaf_engine scan-shift flat-timing
+	@failed=0; for step in $^; do \
+	  status=$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null || echo missing); \
+	  echo "$$step: $$status"; [ "$$status" = 0 ] || failed=1; done; exit $$failed
+
+signoff-pdaf_corr: pdaf_corr-gds
+	$(call signoff_step,signoff-pdaf_corr,signoff run signoff/pdaf_corr.toml)
+
+signoff-pdaf_engine: pdaf_engine-gds pdaf_engine-abstract | signoff-pdaf_corr
+	$(call signoff_step,signoff-pdaf_engine,signoff run signoff/pdaf_engine.toml)
+
+scan-shift: pdaf_corr-gds pdaf_engine-gds
+	$(call signoff_step,scan-shift,scripts/scan_shift.sh --level pdaf_corr \
+	  --netlist $(PDAF_CORR_FINAL_DIR)/6_final.v --chains $(PDAF_CORR_FINAL_DIR)/scan_chains.txt \
+	  --out build/scan_shift/pdaf_corr && scripts/scan_shift.sh --level pdaf_engine \
+	  --netlist $(PDAF_ENGINE_FINAL_DIR)/6_final.v --chains $(PDAF_ENGINE_FINAL_DIR)/scan_chains.txt \
+	  --partition-netlist $(PDAF_CORR_FINAL_DIR)/6_final.v --partition-chains $(PDAF_CORR_FINAL_DIR)/scan_chains.txt \
+	  --out build/scan_shift/pdaf_engine)

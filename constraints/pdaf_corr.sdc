@@ -11,6 +11,10 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock pins within the specification's 60 ps of slew at typical, which the
+# tree builder and repair then hold at every corner
+set_max_transition -clock_path 60 [all_clocks]
+
 # Scan enable
 if {[info exists scan_enable]} {
   # Hold the scan enable at the mode's value. The implementation flow leaves it

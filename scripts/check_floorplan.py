@@ -218,36 +218,88 @@ class Checker:
                 self.fail(f"net {net.getName()} is routed on {layer.getName()}")
                 return
 
+    @staticmethod
+    def is_buffer(inst):
+        """Whether a cell passes its one input through uninverted, as a buffer or delay cell."""
+        master = inst.getMaster()
+        if not master.getName().startswith(("BUF", "HB")) or master.isSequential() or master.isBlock():
+            return False
+        inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+        outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+        return len(inputs) == 1 and len(outputs) == 1
+
+    def reach(self, net):
+        """Scan inputs, scan output ports and macro scan pins that a net reaches through buffers."""
+        found, nets, seen = [], [net], set()
+        while nets:
+            net = nets.pop()
+            if net is None or net.getName() in seen:
+                continue
+            seen.add(net.getName())
+            for term in net.getBTerms():
+                if term.getName().startswith("scan_out["):
+                    found.append(("port", term.getName()))
+            for iterm in net.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                pin = iterm.getMTerm().getName()
+                if pin == "SI" and inst.getMaster().getName().startswith("SDFH"):
+                    found.append(("flop", inst))
+                elif inst.getMaster().isBlock() and pin.startswith("scan_in["):
+                    found.append(("macro", f"{inst.getName()}/{pin}"))
+                elif self.is_buffer(inst):
+                    nets.append(next(out for out in inst.getITerms() if out.isOutputSignal()).getNet())
+        return found
+
+    def trace(self, term, limit):
+        """Flops in order from a scan input, with the scan output or macro pin where the trace ends."""
+        chain, net = [], term.getNet()
+        while net is not None and len(chain) <= limit:
+            found = self.reach(net)
+            loads = [inst for kind, inst in found if kind == "flop"]
+            if len(loads) > 1:
+                return chain, f"a fork to {len(loads)} flops"
+            if not loads:
+                ends = [name for kind, name in found if kind in ("port", "macro")]
+                return chain, ends[0] if len(ends) == 1 else None
+            chain.append(loads[0])
+            net = loads[0].findITerm("QN").getNet()
+        return chain, None
+
     def chains(self):
         print("Scan chains")
         flops = [inst for inst in self.block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
-        outputs = {inst.findITerm("QN").getNet().getName() for inst in flops if inst.findITerm("QN").getNet()}
-        outputs |= {term.getNet().getName() for term in self.block.getBTerms()
-                    if term.getName().startswith("scan_in[") and term.getNet()}
-        stitched = [inst for inst in flops
-                    if inst.findITerm("SI").getNet() and inst.findITerm("SI").getNet().getName() in outputs]
         plain = [inst for inst in self.block.getInsts()
                  if inst.getMaster().isSequential() and not inst.getMaster().getName().startswith(("SDFH", "ICG"))
                  and not inst.getMaster().isBlock()]
-        print(f"  {len(flops)} scan flops, {len(stitched)} on a chain, {len(plain)} other registers")
         if plain:
             self.fail(f"{len(plain)} registers have no scan flop, such as {plain[0].getName()}")
-        if not stitched:
+
+        # Follow each chain from its scan input, through any buffers
+        terms = sorted((term for term in self.block.getBTerms() if term.getName().startswith("scan_in[")),
+                       key=lambda term: int(term.getName()[len("scan_in["):-1]))
+        traces = {term.getName(): self.trace(term, len(flops)) for term in terms}
+        on_chain = {inst.getName() for chain, end in traces.values() for inst in chain}
+        print(f"  {len(flops)} scan flops, {len(on_chain)} on a chain, {len(plain)} other registers")
+        if not on_chain:
             print("  note: no chain is stitched yet, so chain lengths are not judged")
             return
-        for term in self.block.getBTerms():
-            if not term.getName().startswith("scan_in["):
+
+        for name, (chain, end) in traces.items():
+            wanted = name.replace("scan_in", "scan_out")
+
+            # A top scan input that feeds a partition is judged in the partition
+            if not chain and end and "/" in end:
+                print(f"  {name}: passes to {end}")
                 continue
-            length, net = 0, term.getNet()
-            while net is not None and length <= len(flops):
-                loads = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"]
-                if not loads:
-                    break
-                length += 1
-                net = loads[0].getInst().findITerm("QN").getNet()
-            print(f"  {term.getName()}: {length} flops")
-            if length > MAX_CHAIN:
-                self.fail(f"chain from {term.getName()} holds {length} flops, more than {MAX_CHAIN}")
+            print(f"  {name}: {len(chain)} flops to {end or 'nowhere'}")
+            if len(chain) > MAX_CHAIN:
+                self.fail(f"chain from {name} holds {len(chain)} flops, more than {MAX_CHAIN}")
+            if end != wanted:
+                self.fail(f"chain from {name} ends at {end or 'no scan output'}, not {wanted}")
+        if len(on_chain) < len(flops):
+            self.fail(f"{len(flops) - len(on_chain)} scan flops are on no chain")
 
 
 def main():

@@ -1,6 +1,10 @@
 include = "signoff/pdaf_engine.limits.toml"
 design = "designs/pdaf_engine.json"
 
+# Views of the finished partition; the early check reads the placed one's
+[vars]
+partition_views = "build/pdaf_engine/abstract"
+
 [files]
 synth = "build/pdaf_engine/results/asap7/pdaf_engine/base/1_2_yosys.v"
 odb = "build/pdaf_engine/results/asap7/pdaf_engine/base/6_final.odb"
@@ -16,9 +20,9 @@ sdc = ["constraints/pdaf_engine.shift.sdc"]
 
 [[macro]]
 name = "pdaf_corr"
-lef = "build/pdaf_engine/abstract/pdaf_corr.lef"
+lef = "$partition_views/pdaf_corr.lef"
 gds = "build/pdaf_corr/results/asap7/pdaf_corr/base/6_final.gds"
-lib = { slow = "build/pdaf_engine/abstract/pdaf_corr_WC.lib", typical = "build/pdaf_engine/abstract/pdaf_corr_TC.lib", fast = "build/pdaf_engine/abstract/pdaf_corr_BC.lib" }
+lib = { slow = "$partition_views/pdaf_corr_WC.lib", typical = "$partition_views/pdaf_corr_TC.lib", fast = "$partition_views/pdaf_corr_BC.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"

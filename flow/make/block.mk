@@ -1,11 +1,14 @@
 # Block flow on the ORFS engine, restarted by content
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES := 4
+NUM_CORES := 8
 
 # DFFHQx4 has no scan twin, and the platform overwrites a setting in the
-# design's configuration, so the list goes on the command line.
-DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# design's configuration, so the list goes on the command line. The weak xp
+# cells stay barred as the platform has them, except the HB delay cells,
+# which serve hold repair with a fraction of the buffers.
+DONT_USE_CELLS := *x1p*_ASAP7* A*xp*_ASAP7* HAxp5_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Settings outside the design's files that every stage key holds
 STAMP_SETTINGS = $(FLOW_HOME) $(NUM_CORES) $(DONT_USE_CELLS)
@@ -48,9 +51,14 @@ $$(eval $$(call block_stage,$(1),floorplan,synth,flow/$(1)/floorplan.mk flow/$(1
 $$(eval $$(call block_stage,$(1),macros,floorplan,flow/$(1)/macros.tcl flow/lib/floorplan.tcl,do-2_2_floorplan_macro))
 $$(eval $$(call block_stage,$(1),tapcell,macros,,do-2_3_floorplan_tapcell))
 $$(eval $$(call block_stage,$(1),pdn,tapcell,flow/$(1)/pdn.tcl flow/lib/pdn.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
-$$(eval $$(call block_stage,$(1),global_place,pdn,flow/$(1)/place.mk flow/lib/global_connect.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
+$$(eval $$(call block_stage,$(1),global_place,pdn,flow/$(1)/place.mk flow/lib/global_connect.tcl flow/lib/post_global_place.tcl flow/lib/scan_stitch.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
 $$(eval $$(call block_stage,$(1),place,global_place,,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 $$(eval $$(call block_stage,$(1),place_report,place,flow/lib/report_place.tcl flow/lib/timing.tcl,run RUN_SCRIPT=flow/lib/report_place.tcl RUN_LOG_NAME_STEM=3_report))
+$$(eval $$(call block_stage,$(1),cts,place,flow/$(1)/cts.mk flow/lib/pre_cts.tcl flow/lib/post_cts.tcl,do-4_1_cts do-4_cts))
+$$(eval $$(call block_stage,$(1),grt,cts,flow/$(1)/route.mk flow/lib/constraints_after_cts.tcl,do-5_1_grt))
+$$(eval $$(call block_stage,$(1),route,grt,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$$(eval $$(call block_stage,$(1),final,route,,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+$$(eval $$(call block_stage,$(1),gds,final,,do-gds))
 
 # Checks of the placed block
 .PHONY: $(1)-ci-checks

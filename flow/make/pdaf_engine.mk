@@ -1,8 +1,11 @@
 # PDAF engine top level flow, included by the root Makefile after block.mk
 
-# Placed correlator partition that the abstract is taken from
-PDAF_CORR_PLACED := build/pdaf_corr/results/asap7/pdaf_corr/base/3_place.odb
-PDAF_CORR_ODB ?= $(PDAF_CORR_PLACED)
+# Correlator partition databases that the abstracts are taken from: the
+# top's placement reads the placed partition, and the top's tree, routing
+# and sign-off read the finished partition
+PDAF_CORR_DIR := build/pdaf_corr/results/asap7/pdaf_corr/base
+PDAF_CORR_FINAL := $(PDAF_CORR_DIR)/6_final.odb
+PDAF_CORR_PLACED := $(PDAF_CORR_DIR)/3_place.odb
 
 # The top's own units. The partitions are hardened, so their RTL stays out
 # of the top's synthesis, which would otherwise elaborate their memories.
@@ -19,25 +22,40 @@ ORFS_pdaf_engine = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Partition abstract and timing models, read in the partition's own setup.
 # Each corner is written in a session of its own, because with several
 # corners loaded every model gets the slow clock-to-output.
-ABSTRACT_pdaf_engine = env PARTITION_ODB=$(CURDIR)/$(PDAF_CORR_ODB) \
-  PARTITION_SDC=$(CURDIR)/constraints/pdaf_corr.sdc ABSTRACT_DIR=$(CURDIR)/build/pdaf_engine/abstract \
+# $(1) partition database, $(2) abstract folder
+abstract_pdaf_engine = env PARTITION_ODB=$(CURDIR)/$(1) \
+  PARTITION_SDC=$(CURDIR)/constraints/pdaf_corr.sdc ABSTRACT_DIR=$(CURDIR)/$(2) \
   $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/pdaf_corr/config.mk WORK_HOME=$(CURDIR)/build/pdaf_engine/abstract/work \
+  DESIGN_CONFIG=$(CURDIR)/flow/pdaf_corr/config.mk WORK_HOME=$(CURDIR)/$(2)/work \
   PROJECT_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(CURDIR)/flow/pdaf_engine/abstract.tcl
 
-build/pdaf_engine/keys/abstract.key: FORCE $(if $(filter $(PDAF_CORR_PLACED),$(PDAF_CORR_ODB)),build/pdaf_corr/stamps/place)
-	@flow/make/stamp.sh $@ '$(PDAF_CORR_ODB) $(STAMP_SETTINGS)' $(PDAF_CORR_ODB) constraints/pdaf_corr.sdc \
+build/pdaf_engine/keys/abstract_place.key: FORCE build/pdaf_corr/stamps/place
+	@flow/make/stamp.sh $@ '$(PDAF_CORR_PLACED) $(STAMP_SETTINGS)' $(PDAF_CORR_PLACED) constraints/pdaf_corr.sdc \
 	  flow/pdaf_corr/config.mk flow/pdaf_engine/abstract.tcl
 
-build/pdaf_engine/stamps/abstract: build/pdaf_engine/keys/abstract.key
-	@flow/make/run_stage.sh build/pdaf_engine abstract_slow $(ABSTRACT_pdaf_engine) CORNER=WC RUN_LOG_NAME_STEM=abstract_WC
-	@flow/make/run_stage.sh build/pdaf_engine abstract_fast $(ABSTRACT_pdaf_engine) CORNER=BC RUN_LOG_NAME_STEM=abstract_BC
+build/pdaf_engine/stamps/abstract_place: build/pdaf_engine/keys/abstract_place.key
+	@for corner in WC BC TC; do flow/make/run_stage.sh build/pdaf_engine abstract_place_$$corner \
+	  $(call abstract_pdaf_engine,$(PDAF_CORR_PLACED),build/pdaf_engine/abstract_place) CORNER=$$corner \
+	  RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; done
 	@mkdir -p $(@D)
 	@cp $< $@
 
-# Typical view for sign-off only, as the flow runs at the slow corner
+build/pdaf_engine/keys/abstract.key: FORCE build/pdaf_corr/stamps/gds
+	@flow/make/stamp.sh $@ '$(PDAF_CORR_FINAL) $(STAMP_SETTINGS)' $(PDAF_CORR_FINAL) constraints/pdaf_corr.sdc \
+	  flow/pdaf_corr/config.mk flow/pdaf_engine/abstract.tcl
+
+build/pdaf_engine/stamps/abstract: build/pdaf_engine/keys/abstract.key
+	@flow/make/run_stage.sh build/pdaf_engine abstract_slow \
+	  $(call abstract_pdaf_engine,$(PDAF_CORR_FINAL),build/pdaf_engine/abstract) CORNER=WC RUN_LOG_NAME_STEM=abstract_WC
+	@flow/make/run_stage.sh build/pdaf_engine abstract_fast \
+	  $(call abstract_pdaf_engine,$(PDAF_CORR_FINAL),build/pdaf_engine/abstract) CORNER=BC RUN_LOG_NAME_STEM=abstract_BC
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# Typical view for sign-off only, as the flow runs at the slow and fast corners
 build/pdaf_engine/stamps/abstract_typical: build/pdaf_engine/keys/abstract.key build/pdaf_engine/stamps/abstract
-	@flow/make/run_stage.sh build/pdaf_engine abstract_typical $(ABSTRACT_pdaf_engine) CORNER=TC RUN_LOG_NAME_STEM=abstract_TC
+	@flow/make/run_stage.sh build/pdaf_engine abstract_typical \
+	  $(call abstract_pdaf_engine,$(PDAF_CORR_FINAL),build/pdaf_engine/abstract) CORNER=TC RUN_LOG_NAME_STEM=abstract_TC
 	@mkdir -p $(@D)
 	@cp $< $@
 
@@ -45,7 +63,7 @@ build/pdaf_engine/stamps/abstract_typical: build/pdaf_engine/keys/abstract.key b
 pdaf_engine-abstract: build/pdaf_engine/stamps/abstract build/pdaf_engine/stamps/abstract_typical
 
 # Stages from synthesis to the placed report, each restarted by its inputs
-$(eval $(call block_stage,pdaf_engine,synth,abstract,$(pdaf_engine_SOURCES) constraints/pdaf_engine.sdc \
+$(eval $(call block_stage,pdaf_engine,synth,abstract_place,$(pdaf_engine_SOURCES) constraints/pdaf_engine.sdc \
   flow/pdaf_engine/config.mk flow/pdaf_engine/synth.mk,do-yosys-canonicalize do-yosys do-1_synth))
 $(eval $(call block_stage,pdaf_engine,floorplan,synth,flow/pdaf_engine/floorplan.mk flow/pdaf_engine/pins.tcl \
   flow/lib/floorplan.tcl flow/lib/scan_swap.tcl,do-2_1_floorplan))
@@ -53,15 +71,26 @@ $(eval $(call block_stage,pdaf_engine,macros,floorplan,flow/pdaf_engine/macros.t
 $(eval $(call block_stage,pdaf_engine,tapcell,macros,,do-2_3_floorplan_tapcell))
 $(eval $(call block_stage,pdaf_engine,pdn,tapcell,flow/pdaf_engine/pdn.tcl flow/lib/pdn.tcl,do-2_4_floorplan_pdn \
   do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call block_stage,pdaf_engine,global_place,pdn,flow/pdaf_engine/place.mk flow/lib/global_connect.tcl,do-3_1_place_gp_skip_io \
-  do-3_2_place_iop do-3_3_place_gp))
+$(eval $(call block_stage,pdaf_engine,global_place,pdn,flow/pdaf_engine/place.mk flow/lib/global_connect.tcl \
+  flow/lib/post_global_place.tcl flow/lib/scan_stitch.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
 $(eval $(call block_stage,pdaf_engine,place,global_place,,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 $(eval $(call block_stage,pdaf_engine,place_report,place,flow/pdaf_engine/report_place.tcl flow/lib/report_place.tcl \
   flow/lib/timing.tcl,run RUN_SCRIPT=$(CURDIR)/flow/pdaf_engine/report_place.tcl RUN_LOG_NAME_STEM=3_report))
 
-# Top through detailed placement, with its placed timing and picture
+$(eval $(call block_stage,pdaf_engine,cts,place,flow/pdaf_engine/cts.mk flow/lib/pre_cts.tcl flow/lib/post_cts.tcl \
+  build/pdaf_engine/keys/abstract.key,do-4_1_cts do-4_cts))
+
+# The tree and every later stage read the finished partition's views
+build/pdaf_engine/keys/cts.key: build/pdaf_engine/keys/abstract.key
+build/pdaf_engine/stamps/cts: build/pdaf_engine/stamps/abstract
+$(eval $(call block_stage,pdaf_engine,grt,cts,flow/pdaf_engine/route.mk flow/lib/constraints_after_cts.tcl,do-5_1_grt))
+$(eval $(call block_stage,pdaf_engine,route,grt,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call block_stage,pdaf_engine,final,route,flow/pdaf_engine/layer_rc.tcl flow/pdaf_engine/final_report.tcl,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+$(eval $(call block_stage,pdaf_engine,gds,final,build/pdaf_corr/stamps/gds,do-gds))
+
+# Top to GDS
 .PHONY: pdaf_engine
-pdaf_engine: pdaf_engine-place_report
+pdaf_engine: pdaf_engine-gds
 
 # Flow checks before routing, on the library's script
 .PHONY: pdaf_engine-ci-checks

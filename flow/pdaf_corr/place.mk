@@ -7,6 +7,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
-# Connect the supplies of the buffers that each step adds
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/global_connect.tcl
+# Chains: six on clk and the last on ring_clk
+export SCAN_CLK_CHAINS = 0 1 2 3 4 5
+export SCAN_RING_CHAINS = 6
+
+# Stitch the chains by location, and connect the supplies of the buffers that
+# each step adds
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/global_connect.tcl

@@ -12,6 +12,12 @@ foreach file $::env(LIB_FILES) {
 read_db $::env(PARTITION_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Port budgets of a partition with a built tree count from its registers
+regexp {^([0-9])_} [file tail $::env(PARTITION_ODB)] -> stage
+if {[info exists stage] && $stage >= 4} {
+  set ::clock_tree_built 1
+}
+
 # Read the constraints without set_driving_cell. write_timing_model counts
 # the driving cell of the clock port into every arc (25 ps), which the top's
 # own driver would then count again.
@@ -22,7 +28,6 @@ rename set_driving_cell {}
 rename kept_set_driving_cell set_driving_cell
 
 # Time a partition with a built tree (stage 4 on) with propagated clocks
-regexp {^([0-9])_} [file tail $::env(PARTITION_ODB)] -> stage
 if {[info exists stage] && $stage >= 4} {
   set_propagated_clock [all_clocks]
 } else {

@@ -8,7 +8,6 @@ export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pdaf_engine/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/lib/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pdaf_engine/macros.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdaf_engine/pdn.tcl
-export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/pdaf_engine/layer_rc.tcl
 
 # Rows stop 2 um short of every macro, which keeps cells out of the halo
 export MACRO_PLACE_HALO = 2 2

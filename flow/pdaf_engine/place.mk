@@ -9,6 +9,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
 
-# Put the buffers that placement adds on the supply nets
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/global_connect.tcl
+# The top's own chains: fifteen on clk and the last on ring_clk
+export SCAN_CLK_CHAINS = 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14
+export SCAN_RING_CHAINS = 15
+
+# Stitch the chains by location, and put the buffers that placement adds on
+# the supply nets
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/global_connect.tcl
