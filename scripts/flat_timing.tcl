@@ -5,9 +5,6 @@ proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
   }
-  if {$default eq ""} {
-    error "$name is not set"
-  }
   return $default
 }
 
@@ -61,10 +58,6 @@ proc captured {command} {
     error $result
   }
   return $text
-}
-
-proc names {objects} {
-  return [lmap object $objects { get_full_name $object }]
 }
 
 # Level of an instance name: a partition copy or the top
@@ -228,30 +221,9 @@ if {[catch {
   }
   close $checks_file
   set unclocked_count [expr {$no_clock eq {} ? 0 : [llength [lindex $no_clock 0]] - 1}]
+  set unconstrained_count [expr {$unconstrained eq {} ? 0 : [llength [lindex $unconstrained 0]] - 1}]
   set loop_count [llength $loops]
   record checks.unclocked_registers $unclocked_count
-
-  # Count unconstrained endpoints. With scan_en held high, the data pin of
-  # every scan flop has no check, so those are counted apart.
-  set held_off {}
-  if {[info exists ::scan_enable] && $::scan_enable} {
-    foreach pin [all_registers -data_pins] {
-      if {[get_property $pin lib_pin_name] eq "D" &&
-          [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name==SE"] ne {}} {
-        dict set held_off [get_full_name $pin] 1
-      }
-    }
-  }
-  set unconstrained_count 0
-  set scan_data_count 0
-  foreach name [lrange [lindex $unconstrained 0] 1 end] {
-    if {[dict exists $held_off $name]} {
-      incr scan_data_count
-    } else {
-      incr unconstrained_count
-    }
-  }
-  record checks.unconstrained_scan_data_pins $scan_data_count
   record checks.unconstrained_endpoints $unconstrained_count
   record checks.combinational_loops $loop_count
   if {$unclocked_count > 0} {
@@ -394,7 +366,7 @@ if {[catch {
         break
       }
       if {[llength $next] != 1} {
-        error "bus_in\[$bit\] reaches [llength $next] registers after [llength $registers] stages: [lrange [names $next] 0 3]"
+        error "bus_in\[$bit\] reaches [llength $next] registers after [llength $registers] stages: [lmap cell [lrange $next 0 3] { get_full_name $cell }]"
       }
       lappend registers [get_full_name [lindex $next 0]]
       set frontier [get_pins -of_objects [lindex $next 0] -filter "direction==output"]

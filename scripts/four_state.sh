@@ -4,11 +4,11 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/four_state
+out=${OUT_DIR:-build/four_state}
 design=designs/pdaf_engine.json
 bench=tb/pdaf_engine_x_tb.sv
 rtl_root=${RTL_ROOT:-.}
-time_limit=${TIME_LIMIT:-600}
+time_limit=${TIME_LIMIT:-300}
 
 fail() {
   echo "four-state: $1"
@@ -22,14 +22,20 @@ command -v vvp > /dev/null || fail "vvp not found"
 [ -f "$design" ] || fail "missing $design"
 [ -f "$bench" ] || fail "missing $bench"
 
-# List the sources: the bench first, so its timescale covers the RTL
+# List the sources: packages, then the bench, so that its port widths can
+# use the package and its timescale covers the RTL
 rtl_files=$(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "$design") ||
   fail "cannot read the file list of $design"
-sources=("$bench")
+packages=()
+modules=()
 for file in $rtl_files; do
   [ -f "$rtl_root/$file" ] || fail "missing $rtl_root/$file"
-  sources+=("$rtl_root/$file")
+  case "$file" in
+    *_pkg.sv) packages+=("$rtl_root/$file") ;;
+    *) modules+=("$rtl_root/$file") ;;
+  esac
 done
+sources=("${packages[@]}" "$bench" "${modules[@]}")
 models=(sim/*.sv)
 [ -f sim/ICGx1_ASAP7_75t_R.sv ] || fail "missing sim/ICGx1_ASAP7_75t_R.sv"
 sources+=("${models[@]}")
@@ -53,5 +59,5 @@ echo "four-state: $(($(date +%s) - start)) s"
 
 [ "$status" -eq 124 ] && fail "simulation timed out after $time_limit s"
 [ "$status" -eq 0 ] || fail "simulation exited with status $status"
-grep -q "^FOUR-STATE PASS" "$out/sim.log" || fail "X or Z on an output, or no verdict"
+grep -q "^FOUR-STATE PASS" "$out/sim.log" || fail "X or Z on an output, missing results, or no verdict"
 echo "PASS"

@@ -160,10 +160,10 @@ def main():
         last = max(late, key=late.get)
         skew = late[last] - late[first]
         judge(f"clock_skew/{corner}", skew <= SKEW_PS,
-              f"{skew:.1f} ps over {len(late)} flops of both levels (limit {SKEW_PS:g}); "
+              f"{skew:.1f} ps between late clock arrivals at {len(late)} flops of both levels (limit {SKEW_PS:g}); "
               f"earliest {first} {late[first]:.1f}, latest {last} {late[last]:.1f}")
         judge(f"insertion_delay/{corner}", late[last] <= INSERTION_PS,
-              f"{late[last]:.1f} ps at {last} (limit {INSERTION_PS:g})")
+              f"{late[last]:.1f} ps from the clk port to {last} (limit {INSERTION_PS:g})")
 
         means = {}
         for partition in PARTITIONS:

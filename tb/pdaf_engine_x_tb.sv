@@ -6,6 +6,12 @@ module pdaf_engine_x_tb;
 
   localparam int BUS_LATENCY = 6;
   localparam int RESET_DEPTH = 5;
+  localparam int LINE_WINDOWS = 4;
+  localparam int LINE_QUADS = 64 * LINE_WINDOWS;
+  localparam int WINDOW_LINES = 32;
+  localparam int RING_LATENCY = 5;
+  localparam int LOAD_DELAY = 200;
+  localparam int RESULT_TIMEOUT = 4000;
 
   // Ports
   logic clk = 1'b0;
@@ -47,12 +53,14 @@ module pdaf_engine_x_tb;
   // Run settings
   int core_reset_cycles = 16;
   int ring_reset_cycles = 8;
-  int run_cycles = 1000;
+  int idle_cycles = 1000;
+  int drain_cycles = 500;
 
   initial begin
     void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
     void'($value$plusargs("ring_reset_cycles=%d", ring_reset_cycles));
-    void'($value$plusargs("run_cycles=%d", run_cycles));
+    void'($value$plusargs("idle_cycles=%d", idle_cycles));
+    void'($value$plusargs("drain_cycles=%d", drain_cycles));
   end
 
   // Start both clocks at power-up
@@ -84,8 +92,8 @@ module pdaf_engine_x_tb;
 
   // Check the outputs every cycle
   int errors = 0;
+  int results = 0;
   bit data_note = 1'b0;
-  longint end_cycle = -1;
 
   task automatic report(input string name, input logic [271:0] value, input int width);
     errors++;
@@ -93,6 +101,25 @@ module pdaf_engine_x_tb;
       $display("ERROR: cycle %0d: %s has X or Z: %0h", cycle, name, value[271:0] & ((272'd1 << width) - 1));
     end
   endtask
+
+  // Lane window markers. They have no reset and load on the lane clock, so
+  // a lane gate left closed through the power-up reset keeps them unknown.
+  localparam int TAPS = pdaf_pkg::WORD_LANES;
+
+  `define LANE_MARKERS(corr, i) { \
+    dut.corr.g_tap[i].u_even_lane.window_first_local, dut.corr.g_tap[i].u_even_lane.window_last_local, \
+    dut.corr.g_tap[i].u_odd_lane.window_first_local, dut.corr.g_tap[i].u_odd_lane.window_last_local}
+
+  logic [4*TAPS-1:0][3:0] lane_markers;
+
+  for (genvar i = 0; i < TAPS; i++) begin : g_tap
+    assign lane_markers[0 * TAPS + i] = `LANE_MARKERS(u_corr0, i);
+    assign lane_markers[1 * TAPS + i] = `LANE_MARKERS(u_corr1, i);
+    assign lane_markers[2 * TAPS + i] = `LANE_MARKERS(u_corr2, i);
+    assign lane_markers[3 * TAPS + i] = `LANE_MARKERS(u_corr3, i);
+  end
+
+  `undef LANE_MARKERS
 
   // Sample at the clk edge, before the outputs take their new values.
   // A clock domain is checked once its reset has been released and has
@@ -119,6 +146,13 @@ module pdaf_engine_x_tb;
       if ($isunknown(scan_out)) begin
         report("scan_out", scan_out, pdaf_pkg::SCAN_CHAINS);
       end
+      if ($isunknown(lane_markers)) begin
+        report("lane window markers", lane_markers, 16 * TAPS);
+      end
+      if (result_valid === 1'b1 && result_ready) begin
+        results++;
+        $display("cycle %0d: result %0d: %016h", cycle, results, result_data);
+      end
     end
 
     if (ring_rst_n && ring_cycle > RESET_DEPTH) begin
@@ -128,24 +162,106 @@ module pdaf_engine_x_tb;
         report("ring_out", ring_out, 28);
       end
     end
+  end
 
-    if (rst_n && ring_rst_n && end_cycle < 0) begin
-      end_cycle <= cycle + run_cycles;
-    end
+  // Count the returned flits, which must all have been taken
+  int flits_sent = 0;
+  int flits_returned = 0;
 
-    if (end_cycle >= 0 && (cycle - end_cycle) % 250 == 0 && cycle < end_cycle) begin
-      $display("cycle %0d: %0d cycles left, %0d errors", cycle, end_cycle - cycle, errors);
-    end
-
-    if (end_cycle >= 0 && cycle >= end_cycle) begin
-      $display("cycle %0d: result_valid %b, ring_out %07h, bus_out %0h", cycle, result_valid, ring_out, bus_out);
-      if (errors == 0) begin
-        $display("FOUR-STATE PASS");
-      end else begin
-        $display("FOUR-STATE FAIL: %0d output samples with X or Z", errors);
+  always @(posedge ring_clk) begin
+    if (ring_rst_n && ring_out[27] === 1'b1) begin
+      flits_returned++;
+      if (ring_out[25] !== 1'b1) begin
+        errors++;
+        $display("ERROR: cycle %0d: ring flit %07h returned without ack", cycle, ring_out);
       end
-      $finish;
     end
+  end
+
+  task automatic ring_write(input int hop, input int address, input int data);
+    @(negedge ring_clk);
+    ring_in <= {1'b1, 1'b1, 1'b0, 3'(hop), 6'(address), 16'(data)};
+    flits_sent++;
+  endtask
+
+  task automatic wait_ring();
+    @(negedge ring_clk);
+    ring_in <= '0;
+    repeat (RING_LATENCY + 2) @(negedge ring_clk);
+    if (flits_returned != flits_sent) begin
+      finish($sformatf("%0d of %0d ring flits returned", flits_returned, flits_sent));
+    end
+  endtask
+
+  // Texture along the line, the right subpixel 5 quads ahead of the left
+  function automatic logic [9:0] texture(input int x);
+    return 10'(200 + (x * 37) % 301);
+  endfunction
+
+  task automatic send_row(input bit frame, input bit short_row);
+    for (int x = 0; x < LINE_QUADS; x++) begin
+      @(negedge clk);
+      sensor_valid <= 1'b1;
+      sensor_data <= {frame && x == 0, x == LINE_QUADS - 1, x == 0, short_row, texture(x + 5), texture(x)};
+    end
+  endtask
+
+  task automatic finish(input string message);
+    if (message != "") begin
+      errors++;
+      $display("ERROR: cycle %0d: %s", cycle, message);
+    end
+    $display("cycle %0d: result_valid %b, ring_out %07h, %0d results, %0d errors", cycle, result_valid, ring_out,
+             results, errors);
+    if (errors == 0) begin
+      $display("FOUR-STATE PASS");
+    end else begin
+      $display("FOUR-STATE FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    int waited;
+
+    // Idle after power-up
+    wait (rst_n && ring_rst_n);
+    repeat (idle_cycles) @(negedge clk);
+    $display("cycle %0d: idle phase done, %0d errors", cycle, errors);
+
+    // Narrow the line and load it at the next frame start
+    ring_write(0, 'h01, LINE_WINDOWS);
+    ring_write(0, 'h00, 1);
+    wait_ring();
+    repeat (LOAD_DELAY) @(negedge clk);
+    $display("cycle %0d: LINE_WINDOWS %0d and COMMIT written", cycle, LINE_WINDOWS);
+
+    // Send one window row as a frame
+    for (int line = 0; line < WINDOW_LINES; line++) begin
+      send_row(line == 0, 1'b0);
+      send_row(1'b0, 1'b1);
+      if (line % 8 == 7) begin
+        $display("cycle %0d: %0d line pairs sent, %0d errors", cycle, line + 1, errors);
+      end
+    end
+    @(negedge clk);
+    sensor_valid <= 1'b0;
+    sensor_data <= '0;
+
+    // Wait for the results of every window of the row
+    waited = 0;
+    while (results < LINE_WINDOWS) begin
+      @(negedge clk);
+      waited++;
+      if (waited > RESULT_TIMEOUT) begin
+        finish($sformatf("%0d of %0d results within %0d cycles of the last quad", results, LINE_WINDOWS,
+                         RESULT_TIMEOUT));
+      end
+    end
+    $display("cycle %0d: %0d results, %0d cycles after the last quad", cycle, results, waited);
+
+    repeat (drain_cycles) @(negedge clk);
+    finish("");
   end
 
 endmodule

@@ -44,7 +44,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -e
   if {[catch {get_cells -quiet -of_objects $pin} cell]} {
     set cell ""
   }
-  if {$cell ne "" && [get_property $cell ref_name] eq "pdaf_corr"} {
+  if {$cell ne "" && ![catch {get_property -object_type cell $cell ref_name} ref] && $ref eq "pdaf_corr"} {
     set unit [get_full_name $cell]
   }
   set slack [sta::time_sta_ui [$path_end slack]]
