@@ -44,7 +44,7 @@ pdaf_engine-early: build/pdaf_engine/stamps/synth
 	@flow/make/run_stage.sh build/pdaf_engine early signoff run signoff/pdaf_engine.toml --early $(pdaf_engine_RESULTS)/1_2_yosys.v \
 	  -D partition_views=build/pdaf_engine/abstract_place
 
-# Power-up of the top in four-state simulation, with no traffic
+# Power-up of the top in four-state simulation, idle and then one short frame
 .PHONY: four-state
 four-state:
 	scripts/four_state.sh

@@ -58,9 +58,10 @@ Findings
      - serious
      - ``pdaf_clock_gate`` ORs the synchronized reset into its enable.
      - Core reset runs of both benches, and the four-state power-up run
-       (``make four-state``). That run has no traffic, so it shows every top
-       output known after reset but does not yet open a gated lane after
-       power-up, which is where this fault showed.
+       (``make four-state``): after an idle power-up it requires every lane's
+       window markers known, then sends one short frame and requires four
+       results with no unknown bit. With the reset taken out of the clock gate
+       enable, the marker check fails from the first cycle after reset.
    * - R5
      - At the most negative shift, edge windows summed fewer pairs than at shift
        0, so flat noisy windows put the minimum on the end of the range. Masked

@@ -59,5 +59,5 @@ echo "four-state: $(($(date +%s) - start)) s"
 
 [ "$status" -eq 124 ] && fail "simulation timed out after $time_limit s"
 [ "$status" -eq 0 ] || fail "simulation exited with status $status"
-grep -q "^FOUR-STATE PASS" "$out/sim.log" || fail "X or Z on an output, missing results, or no verdict"
+grep -q "^FOUR-STATE PASS" "$out/sim.log" || fail "errors in the run, or no verdict"
 echo "PASS"

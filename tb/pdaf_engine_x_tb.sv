@@ -228,6 +228,9 @@ module pdaf_engine_x_tb;
     wait (rst_n && ring_rst_n);
     repeat (idle_cycles) @(negedge clk);
     $display("cycle %0d: idle phase done, %0d errors", cycle, errors);
+    if (results != 0) begin
+      finish($sformatf("%0d results without traffic", results));
+    end
 
     // Narrow the line and load it at the next frame start
     ring_write(0, 'h01, LINE_WINDOWS);
