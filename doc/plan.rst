@@ -396,16 +396,16 @@ Scan chains
 -----------
 
 Full scan uses SDFH flops swapped in for every flop by the flow, in chains of at
-most 800 flops, each within one clock domain. The placed partition holds 4,646
-flops on ``clk`` and 59 on ``ring_clk``, and the top 11,599 and 142 (runs/,
-run 6). Five ``clk`` chains per partition would hold 930 flops each, so the
+most 800 flops, each within one clock domain. The placed partition holds 4,642
+flops on ``clk`` and 59 on ``ring_clk``, and the top 11,583 and 138 (runs/,
+run 6). Five ``clk`` chains per partition would hold 929 flops each, so the
 chain length of the specification's scan rule sets the count instead:
 
 =========  ===============  ====================  ==========================
 Level      Chains on clk    Chains on ring_clk    Longest chain at that count
 =========  ===============  ====================  ==========================
-Partition  6 (0 to 5)       1 (6)                 775
-Top        15 (0 to 14)     1 (15)                774
+Partition  6 (0 to 5)       1 (6)                 774
+Top        15 (0 to 14)     1 (15)                773
 =========  ===============  ====================  ==========================
 
 The top has 16 chains of its own and passes the partitions' 28 straight to its

@@ -71,3 +71,33 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 module = "pdaf_window_acc"
 text = ["end else if (head_next.valid) begin"]
 reason = "window 0 of a last line queues its row, and only the row's own last window can retire it, so a later window of that line always finds the row in the head or the tail"
+
+# Crossings between clk and ring_clk, all in the ring node (the interface
+# description, Ring). Each hand-over is a four-phase level handshake.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.clear_request", "u_ring_node.hold_request", "u_ring_node.u_clear_request_sync.q", "u_ring_node.u_hold_request_sync.q"]
+reason = "request and acknowledge levels of the status and clear hand-overs, each held until the other side answers, into two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_n"]
+reason = "the registered core reset enters the ring domain only through its two-flop synchronizer, which clears the status copy"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.holding[0]"]
+to = ["u_ring_node.status_copy"]
+reason = "the holding register is loaded only while no hand-over is open and is copied when the synchronized hold request is seen, so it is stable when sampled"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.clear_bits[0]"]
+to = ["u_ring_node.status"]
+reason = "the clear bits are loaded when a hand-over opens and read in the clk domain only in the cycle after the synchronized clear request rises"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.staged"]
+to = ["u_ring_node.cfg_working"]
+reason = "the working registers copy the staged ones on cfg_load, which the top raises only while a commit is pending and every ring write is turned away, five ring cycles after the last accepted write"

@@ -270,9 +270,17 @@ foreach index [lsort -integer $indices] {
   if {$tie_net ne "NULL"} {
     scan_release_net $tie_net
   }
-  $terms(scan_out,$index) connect $net
-
+  # A buffer of its own at the pin keeps the port off the last flop's
+  # functional net
   lassign $pin(scan_out,$index) out_x out_y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] "scan_out_buffer_$index"]
+  $buffer setLocation $out_x [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block "scan_out_$index"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $terms(scan_out,$index) connect $port_net
+
   set length [expr {$length + abs($out_x - $last_x) + abs($out_y - $last_y)}]
   set order $chain_order($index)
   puts [format "Scan stitch: chain %2d on %-8s %4d flops, %6.0f um, from %s to %s" $index $chain_clock($index) \

@@ -10,6 +10,9 @@ NUM_CORES := 8
 DONT_USE_CELLS := *x1p*_ASAP7* A*xp*_ASAP7* HAxp5_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
   O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# Buffer that the ECO puts between an output port and logic
+ECO_SETTINGS := ECO_PORT_BUFFER=BUFx4_ASAP7_75t_L
+
 # Settings outside the design's files that every stage key holds
 STAMP_SETTINGS = $(FLOW_HOME) $(NUM_CORES) $(DONT_USE_CELLS)
 
@@ -59,6 +62,28 @@ $$(eval $$(call block_stage,$(1),grt,cts,flow/$(1)/route.mk flow/lib/constraints
 $$(eval $$(call block_stage,$(1),route,grt,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $$(eval $$(call block_stage,$(1),final,route,,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 $$(eval $$(call block_stage,$(1),gds,final,,do-gds))
+
+# ECO on the routed block, as a flow variant of its own: repair of the last
+# timing and electrical misses and of routing violations, then the final
+# report and the GDS again
+$(1)_ECO_RESULTS := build/$(1)/results/asap7/$(1)/eco
+build/$(1)/keys/eco.key: build/$(1)/keys/gds.key FORCE
+	@flow/make/stamp.sh $$@ '$$(ECO_SETTINGS) $$(STAMP_SETTINGS)' build/$(1)/keys/gds.key flow/lib/eco.tcl
+
+build/$(1)/stamps/eco: build/$(1)/keys/eco.key build/$(1)/stamps/gds
+	@mkdir -p $$($(1)_ECO_RESULTS)
+	@cp $$($(1)_RESULTS)/6_final.odb $$($(1)_ECO_RESULTS)/eco_input.odb
+	@cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_ECO_RESULTS)/eco_input.sdc
+	@cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_ECO_RESULTS)/5_route.sdc
+	@flow/make/run_stage.sh build/$(1) eco $$(ORFS_$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$$(CURDIR)/flow/lib/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco $$(ECO_SETTINGS) ECO_ROUTE_REPORT=$$(CURDIR)/build/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt
+	@flow/make/run_stage.sh build/$(1) eco_final $$(ORFS_$(1)) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	@flow/make/run_stage.sh build/$(1) eco_gds $$(ORFS_$(1)) FLOW_VARIANT=eco do-gds
+	@mkdir -p $$(@D)
+	@cp $$< $$@
+
+.PHONY: $(1)-eco
+$(1)-eco: build/$(1)/stamps/eco
 
 # Checks of the placed block
 .PHONY: $(1)-ci-checks
