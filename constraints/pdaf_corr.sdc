@@ -55,8 +55,11 @@ set_output_delay {*}$core_edge -max $hop_budget $hop_outputs
 set_output_delay {*}$core_edge -min $hold_budget $hop_outputs
 
 # clk: cost readout port
+# cost_ready enables the clock gates of the readout registers, which the tree
+# clocks about 90 ps ahead of the flops, so it keeps 100 ps more inside
 set south_budget [expr {$sdc_mode eq "shift" ? 6000 : 700}]
-set_input_delay {*}$core_edge -max $south_budget [get_ports cost_ready]
+set ready_budget [expr {$sdc_mode eq "shift" ? 6000 : 600}]
+set_input_delay {*}$core_edge -max $ready_budget [get_ports cost_ready]
 set_input_delay {*}$core_edge -min $hold_budget [get_ports cost_ready]
 set_output_delay {*}$core_edge -max $south_budget [get_ports {cost_valid cost_data[*]}]
 set_output_delay {*}$core_edge -min $hold_budget [get_ports {cost_valid cost_data[*]}]

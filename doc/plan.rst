@@ -310,7 +310,8 @@ Ports                                        Clock     Edge   -max, func  -max, 
 ===========================================  ========  =====  ==========  ===========
 ``chain_in``, ``bus_in``                     clk       west   600 ps      6,000 ps
 ``chain_out``, ``bus_out``                   clk       east   600 ps      6,000 ps
-``cost_ready``, ``cfg_load``, ``rst_n``      clk       south  700 ps      6,000 ps
+``cost_ready``                               clk       south  600 ps      6,000 ps
+``cfg_load``, ``rst_n``                      clk       south  700 ps      6,000 ps
 ``cost_valid``, ``cost_data``                clk       south  700 ps      6,000 ps
 ``scan_in[5:0]``, ``scan_out[5:0]``          clk       south  600 ps      6,000 ps
 ``scan_en``                                  clk       south  0 ps        6,000 ps
@@ -348,9 +349,13 @@ the south edge) and the top gets 700 ps for a buffered route of up to 350 um
 (about 210 ps at SS), its setup time, the 30 ps uncertainty and the skew.
 
 The 300 ps serve a port register at the edge, as the interface description
-asks for ``cost_ready``, ``cfg_load`` and ``rst_n``, or a clock gate enable near
-the edge. They do not serve a ``cost_ready`` that steers the 64 readout
-multiplexers directly, which took about 470 ps in a placed trial.
+asks for ``cfg_load`` and ``rst_n``. They do not serve a ``cost_ready`` that
+steers the 64 readout multiplexers directly, which took about 470 ps in a
+placed trial. ``cost_ready`` enables the clock gates of the readout
+registers, and a gate is clocked ahead of its flops by the depth of the tree
+below it, about 90 ps in the routed partition. The routed partition missed
+setup there by 47 ps with 300 ps inside (runs/, run 7), so ``cost_ready``
+keeps 400 ps inside and the top 600 ps, which still covers its 350 um route.
 
 Scan and ring
 ~~~~~~~~~~~~~

@@ -32,7 +32,12 @@ modes = ["func"]
 output_ns = [-0.032, 0.6]
 
 [[timing.port]]
-name = ["cost_ready", "cfg_load", "rst_n"]
+name = ["cost_ready"]
+modes = ["func"]
+input_ns = [-0.032, 0.6]
+
+[[timing.port]]
+name = ["cfg_load", "rst_n"]
 modes = ["func"]
 input_ns = [-0.032, 0.7]
 

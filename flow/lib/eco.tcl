@@ -78,7 +78,11 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_master [[[$driver getInst] getMaster] getName]
+  if {([string match BUF* $driver_master] || [string match HB* $driver_master]) && [llength [$net getITerms]] == 1} {
     continue
   }
   set name [$bterm getName]

@@ -1,6 +1,7 @@
 # Layout picture from a DEF
 #
 # klayout -zz -r flow/lib/layout_image.py -rd def_file=IN.def -rd lefs="A.lef B.lef" -rd lyp=L.lyp -rd png=OUT.png
+#   [-rd size=WIDTHxHEIGHT]
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -24,5 +25,6 @@ for layer in view.each_layer():
         layer.visible = False
 
 view.zoom_fit()
-view.save_image(png, 1200, 1800)
+width, height = (int(value) for value in globals().get("size", "1200x1800").split("x"))
+view.save_image(png, width, height)
 print(f"layout_image: wrote {png}")

@@ -113,6 +113,15 @@ build/$(1)/$(1)_placed.png: build/$(1)/stamps/place flow/lib/layout_image.py
 .PHONY: $(1)-image
 $(1)-image: build/$(1)/$(1)_placed.png
 
+# Picture of the routed block, after the ECO when there is one
+build/$(1)/$(1)_routed.png: flow/lib/layout_image.py FORCE
+	@klayout -zz -r flow/lib/layout_image.py -rd def_file=$$(or $$(IMAGE_DEF),$$($(1)_RESULTS)/6_final.def) \
+	  -rd lefs="$$(LAYOUT_LEFS) $$(IMAGE_LEFS)" -rd lyp=$$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd size=$$(or $$(IMAGE_SIZE),1200x1800) -rd png=$$@ > build/$(1)/stage_logs/routed_image.log 2>&1
+
+.PHONY: $(1)-routed-image
+$(1)-routed-image: build/$(1)/$(1)_routed.png
+
 .PHONY: $(1)-clean
 $(1)-clean:
 	rm -rf build/$(1)
