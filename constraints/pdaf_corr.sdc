@@ -15,6 +15,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # tree builder and repair then hold at every corner
 set_max_transition -clock_path 60 [all_clocks]
 
+# Clock latency budget of the partition at SS, from its clk pin to the mean
+# register, which the top's tree allows for through the timing views
+set clock_latency_budget 320
+
 # Scan enable
 if {[info exists scan_enable]} {
   # Hold the scan enable at the mode's value. The implementation flow leaves it

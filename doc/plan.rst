@@ -278,8 +278,15 @@ within 20 ps of the partition port registers. ``ring_clk`` has its own small
 tree. Skew is at most 100 ps over all core flops of both levels and insertion
 delay at most 595 ps.
 
-Partition clock latency budget: not measured yet, because no clock tree has
-been built.
+Partition clock latency budget: the mean register clock arrival from the
+partition's ``clk`` pin is 306 ps at SS, 222 ps at TT and 175 ps at FF on the
+routed partition, with 91 ps of skew (runs/, run 7). The budget allows 320 ps
+at SS, and the partition SDC states it. The tree builder starts the register
+tree with four delay buffers (about 110 ps at SS) to meet the clock gates'
+estimated insertion, so most of the latency is balancing, not distance. The
+top's tree starts the partition clock pins that much ahead of its own
+registers, through the partitions' timing views, which carry the latency as
+their clock tree path.
 
 Power
 -----

@@ -53,8 +53,22 @@ if {[file exists $spef]} {
 }
 puts "Partition [file tail $::env(PARTITION_ODB)] at $corner, [llength [get_cells *]] cells"
 
-# Write the timing model of this corner
+# Hold the built tree to the partition's clock latency budget at SS
 set_clock_latency -source 0 [all_clocks]
+if {[info exists stage] && $stage >= 4 && $corner eq "WC"} {
+  set budget [expr {[info exists ::env(LATENCY_BUDGET)] ? $::env(LATENCY_BUDGET) : $clock_latency_budget}]
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock clk -edge_triggered] {
+    lappend arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  }
+  set latency [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "Partition clock latency at SS: %.1f ps over %d registers, budget %.0f ps" $latency [llength $arrivals] $budget]
+  if {$latency > $budget} {
+    error "the partition's clock latency exceeds its budget"
+  }
+}
+
+# Write the timing model of this corner
 write_timing_model -library_name pdaf_corr_$corner -cell_name pdaf_corr $output_dir/pdaf_corr_$corner.lib
 puts "Wrote $output_dir/pdaf_corr_$corner.lib"
 
