@@ -95,14 +95,18 @@ Findings
      - Top boundary registers within 20 ps of the partition port registers,
        40 ps of minimum delay on each side, and the margin derived from the
        measured unshared latency.
-     - Partition port budgets in the constraints. The flat-timing run comes
-       after routing and is not run yet.
+     - Partition port budgets in the constraints, and the flat-timing script
+       (``scripts/flat_timing.tcl``, ``scripts/targets.py``) with its boundary
+       skew target. Its first results are in runs/.
    * - R9
      - With macros clocked with their flops, every macro input needed about
        28 ps of padding, which broke the 10% hold-buffer limit at the top.
      - serious
      - Macro clock pins on taps of the register tree, 30 to 50 ps early.
-     - Not run yet: it needs the clock tree.
+     - The tree stages of both levels (``flow/lib/post_cts.tcl``), runs/ runs
+       7 and 9. The taps are not yet all in the window: two of the four
+       partition memories are 18 and 20 ps ahead, and five top memories are
+       behind their flops.
    * - R10
      - The die and the partition were sized with no room for scan and routing
        growth.
@@ -110,7 +114,8 @@ Findings
      - Utilization is held on the routed design. The partition is sized from
        the scan netlist with a growth allowance, and the die keeps 10 to 20 um of
        margin until the outline is locked.
-     - The floorplan check in CI. The routed utilization is not measured yet.
+     - The floorplan check in CI, and the routed partition (runs/, run 7):
+       49.6% of the 122 x 183 um outline.
    * - R11
      - A mask on the last line of frame N masked the first line of frame N+1,
        and after power-up the memory showed unknown values.
@@ -122,8 +127,8 @@ Findings
        cross.
      - minor
      - M5 straps over each macro as a macro grid.
-     - The power grid scripts of both levels. The grid check of a whole
-       sign-off run is not run yet.
+     - The power grid scripts of both levels, and the grid check of the
+       partition's whole sign-off run (runs/, run 7).
    * - S1
      - The fusion read "the other bank" of the window statistics. On the last
        line of a window row the aligner has not swapped banks yet, so the other
@@ -147,7 +152,8 @@ Findings
      - serious
      - The top's power analysis takes each partition's power from its own
        workload run at its M6 supply pins, and the top grid is sized for it.
-     - Not run yet: it needs both levels routed.
+     - The ir check of the top's whole sign-off run, which counts each
+       partition copy at its own run's power (runs/, run 9).
    * - S4
      - A write to ``u_corr3`` sent one ring cycle before a commit reached it
        after the load, if a frame started in between, so one partition ran on
@@ -172,3 +178,34 @@ Findings
      - The aligner discards the sensor until the first long row of a frame, and
        no result is sent for the interrupted frame.
      - ``bench:workload``, ``bench:core_reset_odd``, ``bench:core_reset_even``
+
+Findings after the review
+-------------------------
+
+Coverage work on the finished RTL found two cases in which the readout breaks
+the interface description. Neither has a fix yet, and no committed test
+reaches them, so they stand here and in the README as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 42
+
+   * - Id
+     - Failing case
+     - Severity
+     - Status
+   * - C1
+     - With ``cost_ready`` held low across three window rows at the
+       partition, a third queued row pushes out the oldest one, and windows 1
+       to 15 of that row are never sent, not even as lost. The interface
+       description asks for one result per window, a lost window still sent.
+     - serious
+     - Open. Either the third row waits for the readout or the oldest row's
+       remaining windows are sent as lost.
+   * - C2
+     - At the top, a result stall past the first line of the second window row
+       after the stalled row gives the window held in the readout buffer a
+       wrong minimum cost (69,327 for 66,883), not flagged lost. Its
+       statistics bank has been written again by then.
+     - serious
+     - Open. The window must be flagged lost, or the bank kept.

@@ -2,10 +2,12 @@ Runs
 ====
 
 Each row is one run that decided something. Timing is at SS (0.63 V, 100 C)
-with 5% OCV, 10% on the memories and 30 ps of setup uncertainty, and hold is
-with ideal clocks before any hold repair. No run has been routed yet, so
-overflow and DRC counts do not exist. Area is the core area, with the placed
-utilization (standard cells, taps and memories over the core).
+with 5% OCV, 10% on the memories and 30 ps of setup uncertainty. Hold is at
+FF with the tree built for routed runs, and with ideal clocks before any hold
+repair for placed runs. Routed figures are those of the whole sign-off run
+(``signoff run``), whose parasitics are extracted afresh. Overflow is that of
+global routing, and DRC counts the router checker's markers. Area is the core
+area, with the utilization (standard cells, taps and memories over the core).
 
 ====  ============  =========  ================  =======  ========  ========  =========  ========  =====  ================  =======
 Run   Level         SHIFTS     Stage             Cells    WNS       TNS       Hold       Overflow  DRC    Area, util        Commit
@@ -17,8 +19,15 @@ Run   Level         SHIFTS     Stage             Cells    WNS       TNS       Ho
 3     pdaf_corr     16         placement         30,448   0.0 ps    0.0       -21.9 ps   --        --     21,644 um2, 47%   059840d
 4     both          16         mutants           --       --        --        --         --        --     --                9ac86b8
 5     pdaf_engine   16         placement         63,850   0.0 ps    0.0       15.5 ps    --        --     147,290 um2, 72%  22d8e0d
+6     both          16         scan stitch       --       --        --        --         --        --     --                fa3b69d
+7     pdaf_corr     16         GDS, sign-off     32,580   -47.1 ps  -60.7 ps  -18.2 ps   0         2      21,644 um2, 50%   fa3b69d
+8     pdaf_corr     16         GDS, sign-off     --       0.0 ps    0.0       -25.0 ps   0         2      21,644 um2        b4c77c1
+9     pdaf_engine   16         GDS, sign-off     59,135   0.0 ps    0.0       -2.7 ps    0         0      147,290 um2       fa3b69d
+9     both (flat)   16         flat timing       91,715   0.0 ps    0.0       -43.8 ps   --        --     --                fa3b69d
 ====  ============  =========  ================  =======  ========  ========  =========  ========  =====  ================  =======
 
 Each run has a record in this folder, titled with its number: the first
 synthesis and the choice of SHIFTS (1), the cost port paths (2), the partition
-outline (3), the mutants (4) and the top placement (5).
+outline (3), the mutants (4), the top placement (5), the scan chain count (6),
+the partition's first pass to GDS and sign-off (7), its second pass and the
+ECO attempt (8), and the top's first pass with flat timing (9).

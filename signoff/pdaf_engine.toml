@@ -60,3 +60,46 @@ reason = "a window cost is at most 2,048 pairs of 1,023 (2,095,104, below 2^21),
 module = "pdaf_ring_node"
 text = ["end else if (!ack_sync) begin"]
 reason = "load_ack falls within three clk cycles of the request, which is low in IDLE and DRAIN, and a commit ends DRAIN at least five ring_clk cycles after RELEASE saw the acknowledge low or a ring reset cleared the request, so ack_sync is always low there"
+
+# Crossings of the top: the top ring node's hand-overs, which work as in
+# every partition, the commit's load request, and the two reset synchronizers
+# at the pins (the interface description, Ring and Resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["load_ack", "u_node.clear_request", "u_node.g_commit.request", "u_node.hold_request", "u_node.u_clear_request_sync.q", "u_node.u_hold_request_sync.q"]
+reason = "request and acknowledge levels of the load, status and clear hand-overs, each held until the other side answers, into two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.meta"]
+reason = "the asynchronous ring reset pin enters only its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta"]
+reason = "the asynchronous core reset pin enters only its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_n"]
+reason = "the registered core reset enters the ring domain only through the node's two-flop synchronizer, which clears the status copy"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_node.clear_bits"]
+to = ["u_node.lost_count", "u_node.status"]
+reason = "the clear bits are loaded when a hand-over opens and read in the clk domain only in the cycle after the synchronized clear request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_node.holding"]
+to = ["u_node.lost_copy", "u_node.status_copy"]
+reason = "the holding register is loaded only while no hand-over is open and is copied when the synchronized hold request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_node.staged"]
+to = ["u_node.cfg_working"]
+reason = "the working registers copy the staged ones on the load, which follows the synchronized commit request while every ring write is turned away"
