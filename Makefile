@@ -61,7 +61,7 @@ PDAF_ENGINE_FINAL_DIR := build/pdaf_engine/results/asap7/pdaf_engine/base
 define signoff_step
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "[$$(date +%H:%M:%S)] $(1): started, log in $(SIGNOFF_LOGS)/$(1).log"
-	@$(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).status; \
+	@( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).status; \
 	  echo "[$$(date +%H:%M:%S)] $(1): exit $$(cat $(SIGNOFF_LOGS)/$(1).status)"; tail -n 3 $(SIGNOFF_LOGS)/$(1).log
 endef
 
@@ -84,3 +84,9 @@ scan-shift: pdaf_corr-gds pdaf_engine-gds
 	  --netlist $(PDAF_ENGINE_FINAL_DIR)/6_final.v --chains $(PDAF_ENGINE_FINAL_DIR)/scan_chains.txt \
 	  --partition-netlist $(PDAF_CORR_FINAL_DIR)/6_final.v --partition-chains $(PDAF_CORR_FINAL_DIR)/scan_chains.txt \
 	  --out build/scan_shift/pdaf_engine)
+
+# Flat timing across both levels on the sign-off runs' netlists and
+# parasitics, then the targets that sign-off does not measure
+.PHONY: flat-timing
+flat-timing: | signoff-pdaf_engine
+	$(call signoff_step,flat-timing,scripts/flat_timing.sh --out build/flat && python3 scripts/targets.py --flat build/flat)

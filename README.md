@@ -10,31 +10,42 @@ hardened correlator partitions (`pdaf_corr`, `u_corr0` to `u_corr3`) under a
 shared top (`pdaf_engine`) with twelve SRAM macros of its own and sixteen in
 the partitions.
 
-<img src="runs/images/pdaf_corr_placed_small.png" alt="Placed correlator partition" width="240">
+<img src="runs/images/pdaf_corr_routed.png" alt="Routed correlator partition" width="240">
 
-The placed correlator partition (122 x 183 um): the four cost memories in two
+The routed correlator partition (122 x 183 um): the four cost memories in two
 columns against the north edge, the read-modify-write logic in the channel
 between them, and the lanes, chain and bus stations in the south.
 
-This design is not signed off. It has been taken through placement at both
-levels; clock trees, routing and a whole `signoff` run are still to come.
+This design is not signed off. Both levels have been taken through clock
+trees, routing and GDS, and through a whole `signoff` run; the misses are
+listed below and in signoff/pending.
 
 ## Targets
 
+Figures from the whole `signoff` runs and from flat timing across both levels
+(scripts/flat_timing.sh and scripts/targets.py on the netlists and extracted
+parasitics of the sign-off runs). Runs are those of runs/.
+
 | Target | Specified | Measured | Run, commit |
 |---|---|---|---|
-| Clock `clk` | 1.0 GHz at SS | placed, ideal clocks: partition worst setup slack +51.8 ps, top +10.8 ps (173.8 ps register to register) | runs/ runs 3 and 5, `059840d`, `22d8e0d` |
-| Line pair time | at most 8,600 cycles | 8,192 cycles (`FIGURE line_pair_cycles`) | engine bench, workload, `202904c` |
-| Bus latency | constant, at most 7 cycles | 6 cycles, checked every cycle by the engine bench | engine bench, `202904c` |
-| Partition size | 24,000 cells planned | 27,852 cells after synthesis at `SHIFTS` = 16 | runs/ run 1, `202904c` |
-| Top size | 14,000 cells of its own planned; the size check allows 42,000 logic cells | 49,570 cells, 47,428 logic cells after synthesis (pending) | runs/ runs 1 and 5, `22d8e0d` |
-| SLVT share | at most 35% of cells | placed: partition 17.9%, top 19.4% | runs/ runs 3 and 5 |
-| Partition utilization | 54% routed | 47.3% placed | runs/ run 3, `059840d` |
-| Setup and hold uncertainty | 30 ps and 8 ps | in every SDC | constraints/ |
-| Skew, insertion delay, partition latency matching | 100 ps, 595 ps, 15 ps | not measured: no clock tree yet | |
-| Hold buffers | under 10% of cell area | not measured: no hold repair yet | |
-| Static IR drop | at most 3% per rail | not measured: not routed | |
-| Mask state update | one cycle | the dilation counter is a single-cycle recurrence in `pdaf_aligner` | by construction, not measured |
+| Clock `clk` | 1.0 GHz, setup met at SS | setup met at every corner in both modes: top on its partition views, flat across both levels, partition of run 8; run 7's partition missed by 47 ps | runs 7, 8, 9; `fa3b69d`, `b4c77c1` |
+| Hold | met at FF | missed: flat -43.8 ps at FF (402 endpoints), partition -25.0 ps (run 8), top alone -2.7 ps | runs 8, 9 |
+| Skew over all core flops | at most 100 ps | 182.3 ps at SS, 136.6 ps at FF (flat) | run 9, `fa3b69d` |
+| Insertion delay | at most 595 ps | 645.9 ps at SS, 407.8 ps at FF (flat) | run 9 |
+| Partition latency matching | within 15 ps | 21.9 ps at SS, 10.9 ps at FF (flat) | run 9 |
+| Top boundary registers against partition port registers | within 20 ps | up to 104.2 ps at SS (cost port receivers) | run 9 |
+| Memory clock taps | 30 to 50 ps ahead of their flops at FF | partition: 18 to 45 ps; top: 11 ps behind to 39 ps ahead | runs 7, 9 |
+| Clock pin slew | at most 60 ps at TT | partition one pin at 76 ps (run 8), top five pins up to 89 ps | runs 8, 9 |
+| Line pair time | at most 8,600 cycles | 8,192 cycles (`FIGURE line_pair_cycles`) | engine bench, `202904c` |
+| Bus latency | constant, at most 7 cycles | 6 register stages on the flat netlist; 6 cycles in the engine bench | run 9 |
+| Partition size | 24,000 cells planned | 27,852 cells after synthesis at `SHIFTS` = 16 | run 1 |
+| Top size | 28,000 cells of its own (size check: 42,000 logic cells) | 47,428 logic cells (pending) | runs 1, 5, 9 |
+| SLVT share | at most 35% of cells | partition 20.5%, top 20.9% | run 9 |
+| Hold buffers | under 10% of cell area | partition 6.7%, top 4.2% | run 9 |
+| Partition utilization | 54% routed | 49.6% of the 122 x 183 um outline | run 7 |
+| Static IR drop | 1% partition, 2% top | partition 0.38% (sign-off) | run 7 |
+| Scan | chains of at most 800 flops | 7 chains per partition (774 longest), 16 of the top's own (773); the shift simulation flushes all 44 chains of the routed netlists | runs 6, 9 |
+| Setup and hold uncertainty, OCV | 30 ps and 8 ps, 5% | in every SDC | constraints/ |
 
 ## Use
 
@@ -57,9 +68,12 @@ claims and case sensitivity checks on model variants.
 `make -j2 test`. In a clean clone with an empty home folder it passed in 16 min
 27 s on 15 cores (commit `ac4bf16`).
 
-Other targets: `make pdaf_corr` (the partition through detailed placement and
-its placed timing report), `make pdaf_engine` (the top through detailed
-placement on the partition's abstract), `make pdaf_corr-image`, and
+Other targets: `make pdaf_corr` and `make pdaf_engine` (each level to GDS),
+`make signoff` (both levels from a clean checkout to GDS, both whole sign-off
+runs, the scan shift simulation and flat timing with the targets; it runs
+outside CI and its failures are the next work), `make pdaf_corr-eco` (the
+routed ECO stage, which has not yet produced a database), `make
+pdaf_corr-image` and `make pdaf_corr-routed-image`, and
 `scripts/size_shifts.sh` (the partition's cell count at each `SHIFTS`).
 
 The project needs these tools on the machine: `signoff` (the sign-off
@@ -78,7 +92,7 @@ its ASAP7 platform, and Python 3.11.
 | `tests/cases/` | cases written by the generators |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | the Tcl flow library, per-block setup, floorplan, power grid and placement scripts, and make rules |
-| `scripts/` | the floorplan check, the four-state power-up check and the sizing script |
+| `scripts/` | the floorplan check, the four-state power-up check, the scan shift simulation, flat timing and its targets, and the sizing script |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `doc/` | the plan, the interface description and the design review |
 | `runs/` | the run table and records |
@@ -87,22 +101,34 @@ its ASAP7 platform, and Python 3.11.
 
 Closed: the specification, the bit-exact models, the full-size RTL of both
 levels at `SHIFTS` = 16, both testbenches (partition 9 of 9 runs, engine 11 of
-11 runs), mutants at both levels above the bars (engine 26 of 30, partition 28
-of 30), the constraints of both levels and modes, and placement of both levels
-on their floorplans with no setup violation at SS (ideal clocks).
+11 runs), coverage at both levels (partition 98.8% of lines and 99.3% of
+branches, top 99.4% and 99.6%), mutants above the bars, the constraints of
+both levels and modes, scan stitching with 44 chains, both levels routed to
+GDS, whole sign-off runs of both levels, the scan shift simulation of both
+levels, flat timing with its targets, and the four-state power-up run with a
+frame after an idle power-up.
 
-Open:
-- Clock trees, hold repair, routing, GDS and a whole `signoff` run at both
-  levels, flat timing, coverage and the scan shift script.
-- The four-state power-up check (`make four-state`, Icarus) passes with no
-  traffic, but it does not yet start a frame after power-up, so it does not
-  exercise the gated lanes of review finding R4. result_data is unknown until
-  the first result, which the interface description allows.
+Open (signoff/pending holds each miss with its figure):
+- Clock structure: skew, insertion delay, partition latency matching and the
+  boundary registers miss their targets on flat timing (run 9). The tree
+  builder balances the partition's registers against its clock gates with
+  delay buffers, and the top's tree has no planned trunk; the memory taps are
+  not all 30 to 50 ps ahead. This needs the tree built to the plan before RTL
+  freeze, so freeze is not declared.
+- Hold misses at FF: the partition's scan input paths (run 8) and 402
+  endpoints on flat timing; the routed ECO stage restarted every net in
+  detailed routing and was stopped (run 8).
+- The top's scan enable has no buffer tree (157 SE pins over the slew limit),
+  and its six top-level scan outputs lack the buffer that the stitch now
+  places (the top has not been rebuilt since).
+- Two M4 spacing markers at partition memory pins remain after detailed
+  routing in both partition passes.
+- Readout faults C1 and C2 of the design review: a result stall over three
+  window rows loses the oldest row's windows without sending them as lost,
+  and a long stall can fuse a held window with rewritten statistics. No
+  committed test reaches them.
 - The top has 47,428 logic cells of its own, above the 42,000 that the size
-  check allows for the specified 28,000 (signoff/pending). No synthesis mapping
-  tried closes the gap; the fusion and the aligner hold most of it.
-- The scan enable tree is the worst placed path of every top unit (10.8 ps of
-  slack) and needs a planned buffer tree before timing repair.
+  check allows for the specified 28,000.
 - Three of the tests that answer mutants catch them only at the present
   latencies (runs/ run 4). Survivors with no possible test are listed there.
 - A frame must hold an even number of window rows: with an odd number, a
