@@ -43,7 +43,10 @@ command -v sta > /dev/null || fail "sta not found"
 for level in "$top" "$partition"; do
   [ -f "$level/layout/final.v" ] || fail "missing $level/layout/final.v"
   for corner in $corners; do
-    [ -f "$level/parasitics/$corner.spef" ] || fail "missing $level/parasitics/$corner.spef"
+    tag=$(case $corner in slow) echo SS ;; fast) echo FF ;; typical) echo TT ;; *) echo none ;; esac)
+    [ "$tag" != none ] || fail "unknown corner $corner"
+    [ -f "$level/parasitics/$tag.spef" ] || [ -f "$level/parasitics/$corner.spef" ] ||
+      fail "missing $level/parasitics/$tag.spef"
   done
 done
 if [ "$test_run" = 1 ]; then
@@ -89,7 +92,7 @@ for session in "${sessions[@]}"; do
   sed "s/^/$name./" "$session/summary.txt" >> "$summary"
   status=$(awk '$1 == "status" { print $2 }' "$session/summary.txt")
   case "$status/$code" in
-    pass/0) ;;
+    pass/0 | reported/0) ;;
     fail/1) [ "$verdict" = ERROR ] || verdict=FAIL ;;
     *) verdict=ERROR
        echo "flat-timing: $name: status $status, exit code $code: $(grep '^error ' "$session/summary.txt" | cut -d' ' -f2-)" ;;
@@ -99,8 +102,10 @@ done
 # Print the judged figures
 for mode in $modes; do
   for corner in $corners; do
-    for key in setup.wns_ps setup.tns_ps setup.violating_endpoints hold.wns_ps hold.tns_ps hold.violating_endpoints \
-        boundary.setup.worst_slack_ps boundary.hold.worst_slack_ps; do
+    for key in registers.setup.wns_ps registers.setup.tns_ps registers.setup.violating_endpoints \
+        registers.hold.wns_ps registers.hold.tns_ps registers.hold.violating_endpoints \
+        setup.wns_ps setup.violating_endpoints hold.wns_ps hold.violating_endpoints \
+        boundary.setup.worst_slack_ps boundary.hold.worst_slack_ps boundary.hold.violating_endpoints; do
       awk -v key="$mode.$corner.$key" '$1 == key { printf "flat-timing: %-44s %s\n", $1, $2 }' "$summary"
     done
   done

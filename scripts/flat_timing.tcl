@@ -1,6 +1,6 @@
 # Flat timing of pdaf_engine and its partitions
 
-# Settings of the session, from the environment
+# Read the settings from the environment
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -60,6 +60,15 @@ proc captured {command} {
   return $text
 }
 
+# Sign-off names parasitics by the Liberty corner (SS.spef), and older
+# layouts by the corner's role (slow.spef)
+proc parasitics_of {dir tag corner} {
+  if {![file exists $dir/parasitics/$tag.spef] && [file exists $dir/parasitics/$corner.spef]} {
+    return $dir/parasitics/$corner.spef
+  }
+  return $dir/parasitics/$tag.spef
+}
+
 # Level of an instance name: a partition copy or the top
 proc level_of {name} {
   set head [lindex [split $name /] 0]
@@ -79,8 +88,8 @@ if {[catch {
   set library_tag [dict get {slow SS fast FF typical TT} $corner]
   set top_netlist $top_dir/layout/final.v
   set partition_netlist $partition_dir/layout/final.v
-  set top_spef $top_dir/parasitics/$corner.spef
-  set partition_spef $partition_dir/parasitics/$corner.spef
+  set top_spef [parasitics_of $top_dir $library_tag $corner]
+  set partition_spef [parasitics_of $partition_dir $library_tag $corner]
   set sdc $root/constraints/pdaf_engine.$mode.sdc
   set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   set libraries {}
@@ -131,10 +140,19 @@ if {[catch {
 
   # Link both levels
   step "linking pdaf_engine"
-  read_verilog $partition_netlist
-  read_verilog $top_netlist
-  if {![link_design pdaf_engine]} {
+  set link_messages [captured {
+    read_verilog $partition_netlist
+    read_verilog $top_netlist
+    set linked [link_design pdaf_engine]
+  }]
+  puts -nonewline $link_messages
+  if {!$linked} {
     error "pdaf_engine did not link"
+  }
+  set link_warnings [regexp -all -line -inline {^Warning.*$} $link_messages]
+  record link.warnings [llength $link_warnings]
+  if {$link_warnings ne {} && !$test_run} {
+    error "[llength $link_warnings] warnings from linking, first: [lindex $link_warnings 0]"
   }
   foreach partition $partitions {
     set instance [get_cells -quiet $partition]
@@ -167,18 +185,41 @@ if {[catch {
 
   # Read parasitics of the top and of each partition copy
   step "reading parasitics"
-  read_spef $top_spef
-  foreach partition $partitions {
-    read_spef -path $partition $partition_spef
+  set spef_messages [captured {
+    read_spef $top_spef
+    foreach partition $partitions {
+      read_spef -path $partition $partition_spef
+    }
+  }]
+  puts -nonewline $spef_messages
+  set spef_warnings [regexp -all -line -inline {^Warning.*$} $spef_messages]
+  record parasitics.read_warnings [llength $spef_warnings]
+  if {$spef_warnings ne {} && !$test_run} {
+    error "[llength $spef_warnings] warnings from reading parasitics, first: [lindex $spef_warnings 0]"
   }
   set annotation [captured { report_parasitic_annotation -report_unannotated }]
   set annotation_file [open $out/annotation.rpt w]
   puts $annotation_file $annotation
   close $annotation_file
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-      ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation -> \
+      unannotated listing partial]} {
     error "report_parasitic_annotation gave no counts"
   }
+
+  # Discount drivers left open, such as the tree builder's dummy clock loads,
+  # which have no net to annotate. A count past 50,000 means a failed read,
+  # and skips the lookup.
+  set open_drivers 0
+  if {$unannotated <= 50000} {
+    foreach name [split [string trim $listing] \n] {
+      set pin [get_pins -quiet [string trim $name]]
+      if {[llength $pin] == 1 && [$pin net] eq "NULL"} {
+        incr open_drivers
+      }
+    }
+  }
+  set unannotated [expr {$unannotated - $open_drivers}]
+  record parasitics.open_drivers $open_drivers
   record parasitics.unannotated_drivers $unannotated
   record parasitics.partial_drivers $partial
   if {$unannotated + $partial > $max_unannotated} {
@@ -245,6 +286,38 @@ if {[catch {
       -fields {slew cap fanout} -digits 1 > $out/$check.rpt
   }
 
+  # Summarize register-to-register paths, which are judged here. Port paths
+  # count from the mean clock arrival over both levels in this session, and
+  # from the top's own registers in the top's sign-off run, so they are
+  # reported but judged there.
+  step "timing between registers"
+  set launch_pins [all_registers -clock_pins]
+  set capture_pins [all_registers -data_pins]
+  foreach {check side} {setup max hold min} {
+    set ends [find_timing_paths -from $launch_pins -to $capture_pins -path_delay $side -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max 0]
+    set total 0.0
+    foreach path_end $ends {
+      set total [expr {$total + [$path_end slack]}]
+    }
+    set worst ""
+    foreach path_end [find_timing_paths -from $launch_pins -to $capture_pins -path_delay $side -group_path_count 1 \
+        -endpoint_path_count 1] {
+      if {$worst eq "" || [$path_end slack] < $worst} {
+        set worst [$path_end slack]
+      }
+    }
+    if {$worst eq ""} {
+      error "no $check path between registers"
+    }
+    record registers.$check.worst_slack_ps [ps $worst]
+    record registers.$check.wns_ps [ps [expr {min(0.0, $worst)}]]
+    record registers.$check.tns_ps [ps $total]
+    record registers.$check.violating_endpoints [llength $ends]
+    report_checks -from $launch_pins -to $capture_pins -path_delay $side -group_path_count $path_count \
+      -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $out/registers_$check.rpt
+  }
+
   # Summarize paths through a partition boundary
   step "timing paths through the partition pins"
   set boundary_pins [get_pins [lmap partition $partitions { string cat $partition /* }]]
@@ -295,7 +368,7 @@ if {[catch {
   # Pair the registers on each side of every clk data pin of the partitions
   step "pairing boundary registers"
   set pair_file [open $out/boundary_pairs.tsv w]
-  puts $pair_file "port\tlaunch\tcapture\tlaunch_late_ps\tcapture_late_ps"
+  puts $pair_file "port\tlaunch\tcapture\tlaunch_cell\tcapture_cell\tlaunch_late_ps\tcapture_late_ps"
   set paired {}
   foreach partition $partitions {
     foreach pin [get_pins $partition/*] {
@@ -331,8 +404,10 @@ if {[catch {
             continue
           }
           dict set paired $key 1
-          puts $pair_file [format "%s\t%s\t%s\t%.2f\t%.2f" [get_full_name $pin] [get_full_name $launch] \
-            [get_full_name $capture] [get_property $launch arrival_max_rise] [get_property $capture arrival_max_rise]]
+          puts $pair_file [format "%s\t%s\t%s\t%s\t%s\t%.2f\t%.2f" [get_full_name $pin] [get_full_name $launch] \
+            [get_full_name $capture] [get_property [get_cells -of_objects $launch] ref_name] \
+            [get_property [get_cells -of_objects $capture] ref_name] [get_property $launch arrival_max_rise] \
+            [get_property $capture arrival_max_rise]]
         }
       }
     }
@@ -379,13 +454,16 @@ if {[catch {
   }
   close $stage_file
 
-  # Judge setup at the slow corner and hold at the fast one
+  # Judge setup at the slow corner and hold at the fast one, between registers
   set judged [dict get {slow setup fast hold typical ""} $corner]
-  if {$judged ne ""} {
-    set violations [dict get $summary $judged.violating_endpoints]
+  if {$judged eq ""} {
+    set status reported
+  } else {
+    set violations [dict get $summary registers.$judged.violating_endpoints]
     if {$violations > 0} {
       set status fail
-      puts "flat: FAIL $judged at $corner in $mode: $violations violating endpoints, WNS [dict get $summary $judged.wns_ps] ps"
+      puts "flat: FAIL $judged between registers at $corner in $mode: $violations violating endpoints,\
+        WNS [dict get $summary registers.$judged.wns_ps] ps"
     }
   }
 } message]} {
@@ -398,4 +476,4 @@ if {[catch {
 
 record status $status
 write_summary
-exit [expr {$status eq "pass" ? 0 : 1}]
+exit [expr {$status eq "fail" ? 1 : 0}]

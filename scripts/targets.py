@@ -101,7 +101,7 @@ def check_session(flat, corner, top_netlist, partition_netlist):
     if not summary_path.is_file():
         return None, f"no flat timing session {session}"
     summary = read_summary(summary_path)
-    if summary.get("status") not in ("pass", "fail"):
+    if summary.get("status") not in ("pass", "fail", "reported"):
         return None, f"flat timing {session} ended with status {summary.get('status')}: {summary.get('error', '')}"
     for key, path in (("input.top_netlist", top_netlist), ("input.partition_netlist", partition_netlist)):
         recorded = summary.get(key, "").split(" ")
@@ -138,7 +138,7 @@ def main():
         unmeasured("inputs", f"no LEF master found in {lef_dir}")
         return 1
 
-    # Clock figures at each corner
+    # Judge the clock figures at each corner
     test_run = False
     bus_session = None
     for corner in args.corners.split():
@@ -179,30 +179,43 @@ def main():
             judge(f"partition_latency/{corner}", spread <= LATENCY_MATCH_PS,
                   f"{spread:.1f} ps between mean flop arrivals ({listing}; limit {LATENCY_MATCH_PS:g})")
 
-        # Pairs of a top register and a partition port register
+        # Compare each top flop with the partition port flops it talks to.
+        # Clock gates that take cost_ready sit ahead of their own tree, so
+        # their pairs are listed apart.
         pairs = read_tsv(session / "boundary_pairs.tsv")
-        crossing = []
-        hops = []
+        groups = {"crossing": [], "hop": [], "gate": []}
         for row in pairs:
             levels = {row[side].split("/")[0] if row[side].split("/")[0] in PARTITIONS else "top"
                       for side in ("launch", "capture")}
             difference = float(row["capture_late_ps"]) - float(row["launch_late_ps"])
-            (crossing if "top" in levels else hops).append((abs(difference), difference, row))
+            if not all(re.match(r"(SDF|DFF)", row[cell]) for cell in ("launch_cell", "capture_cell")):
+                group = "gate"
+            else:
+                group = "crossing" if "top" in levels else "hop"
+            groups[group].append((abs(difference), difference, row))
+        crossing = sorted(groups["crossing"], key=lambda item: item[0], reverse=True)
         if not crossing:
-            unmeasured(f"boundary_skew/{corner}", "no pair of a top and a partition register in boundary_pairs.tsv")
+            unmeasured(f"boundary_skew/{corner}", "no pair of a top and a partition flop in boundary_pairs.tsv")
         else:
-            crossing.sort(key=lambda item: item[0], reverse=True)
             worst, difference, row = crossing[0]
             over = sum(1 for item in crossing if item[0] > BOUNDARY_SKEW_PS)
             judge(f"boundary_skew/{corner}", over == 0,
                   f"worst {difference:+.1f} ps from {row['launch']} to {row['capture']} through {row['port']}; "
-                  f"{over} of {len(crossing)} top-partition pairs over {BOUNDARY_SKEW_PS:g} ps")
-        if hops:
-            worst, difference, row = max(hops, key=lambda item: item[0])
-            print(f"note boundary_skew/{corner}: partition-to-partition hops ({len(hops)} pairs) worst {difference:+.1f} ps "
-                  f"from {row['launch']} to {row['capture']}", flush=True)
+                  f"{over} of {len(crossing)} top-partition flop pairs over {BOUNDARY_SKEW_PS:g} ps")
+            by_port = {}
+            for worst, difference, row in crossing:
+                port = re.sub(r"\[\d+\]$", "", row["port"].split("/", 1)[1])
+                by_port.setdefault(port, []).append(difference)
+            for port, differences in sorted(by_port.items()):
+                print(f"note boundary_skew/{corner}: {port:<10} {len(differences):4d} pairs, "
+                      f"capture minus launch {min(differences):+.1f} to {max(differences):+.1f} ps", flush=True)
+        for group, text in (("hop", "partition-to-partition hops"), ("gate", "pairs with a clock gate")):
+            if groups[group]:
+                worst, difference, row = max(groups[group], key=lambda item: item[0])
+                print(f"note boundary_skew/{corner}: {text} ({len(groups[group])}) worst {difference:+.1f} ps "
+                      f"from {row['launch']} to {row['capture']}", flush=True)
 
-    # Bus register stages
+    # Count the bus register stages
     if bus_session is None:
         unmeasured("bus_latency", "no flat timing session with a bus trace")
     else:
@@ -219,7 +232,7 @@ def main():
                 print(f"note bus_latency: the interface description gives {BUS_STAGES_ARCHITECTURE} cycles from bus_in to bus_out",
                       flush=True)
 
-    # Cell mix of each level's netlist
+    # Count threshold flavours and hold buffers at each level
     for level, path, module in (("top", top_netlist, "pdaf_engine"), ("partition", partition_netlist, "pdaf_corr")):
         try:
             instances = read_netlist(path, module)
@@ -247,7 +260,7 @@ def main():
               f"{100.0 * hold_area / total:.2f}% ({len(hold)} cells named hold<N>, {hold_area:.1f} of {total:.1f} um2 "
               f"of standard cells; limit {HOLD_AREA_PCT:g}%; cells {', '.join(hold_cells[:6]) or 'none'})")
 
-    # Utilization of the routed partition
+    # Measure the utilization of the routed partition
     text = partition_def.read_text()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
     rows = re.findall(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M)
