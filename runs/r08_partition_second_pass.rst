@@ -25,15 +25,16 @@ whole sign-off run gave:
 =================  ======================  ============================================
 Check              Run 7                   Run 8
 =================  ======================  ============================================
-setup, SS          -47.1 ps (staging gate) met
+setup, SS          -47.1 ps (staging gate) +14.6 ps
 hold, FF           -18.2 ps, 118 endpoints -25.0 ps, 57 endpoints (scan inputs to SI)
 clock pin slew     92.0 ps, 1 pin          76.0 ps, 1 pin (limit 60 ps at TT)
 port buffers       5 scan outputs          passed
 crossings          27 unlisted             passed
-routing            2 M4 spacing markers    see the sign-off report of the run
+routing            2 M4 spacing markers    the same 2 markers, at the same places
 =================  ======================  ============================================
 
-The memory taps came out as in run 7 (18.6, 43.9, 18.1 and 42.7 ps ahead of
+The verdict was FAIL on routing, slack (hold), clocks and record; everything
+else passed, with 4,429 um2 of cells and 37.2 mW. The memory taps came out as in run 7 (18.6, 43.9, 18.1 and 42.7 ps ahead of
 their flops at FF), so two memories are still outside the planned 30 to 50 ps.
 The remaining hold misses are on paths from the scan inputs, which repair at
 15 ps of margin on estimated parasitics left short on the extracted ones.
