@@ -89,4 +89,5 @@ scan-shift: pdaf_corr-gds pdaf_engine-gds
 # parasitics, then the targets that sign-off does not measure
 .PHONY: flat-timing
 flat-timing: | signoff-pdaf_engine
-	$(call signoff_step,flat-timing,scripts/flat_timing.sh --out build/flat && python3 scripts/targets.py --flat build/flat)
+	$(call signoff_step,flat-timing,scripts/flat_timing.sh --out build/flat; status=$$?; \
+	  python3 scripts/targets.py --flat build/flat || status=1; exit $$status)
