@@ -43,12 +43,19 @@ the partition's SPEF read for each copy) and the targets
 Figure                                 SS        FF        Target
 =====================================  ========  ========  =========
 Setup WNS, func and shift              0.0 ps    0.0 ps    0
-Hold WNS, func                         -61.9 ps  -43.8 ps  0
+Hold WNS, register to register        -38.8 ps  -38.8 ps  0
 Skew over all clk flops, both levels   182.3 ps  136.6 ps  100 ps
 Insertion delay                        645.9 ps  407.8 ps  595 ps
 Partition latency matching             21.9 ps   10.9 ps   15 ps
 Boundary registers against partition   104.2 ps  77.1 ps   20 ps
 =====================================  ========  ========  =========
+
+Of the 133 register-to-register hold misses at FF, 128 cross a partition
+boundary, the worst from ``u_corr3``'s bus station into the top's east bus
+registers, which are clocked 71 ps later at FF. With the port paths counted
+the flat hold WNS is -43.8 ps (402 endpoints); their budgets count from the
+mean of both levels' registers there, earlier than the top's own mean, so they
+read worse than in the top's own run.
 
 SLVT is 20.9% of the top's cells and 20.5% of the partition's, hold buffers
 4.2% and 6.7% of the cell area, the routed partition fills 49.6% of its core,

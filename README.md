@@ -29,7 +29,7 @@ parasitics of the sign-off runs). Runs are those of runs/.
 | Target | Specified | Measured | Run, commit |
 |---|---|---|---|
 | Clock `clk` | 1.0 GHz, setup met at SS | setup met at every corner in both modes: top on its partition views, flat across both levels, partition of run 8; run 7's partition missed by 47 ps | runs 7, 8, 9; `fa3b69d`, `b4c77c1` |
-| Hold | met at FF | missed: flat -43.8 ps at FF (402 endpoints), partition -25.0 ps (run 8), top alone -2.7 ps | runs 8, 9 |
+| Hold | met at FF | missed: flat register to register -38.8 ps at FF (133 endpoints, 128 of them across a partition boundary, worst into the east bus registers), partition -25.0 ps (run 8), top alone -2.7 ps | runs 8, 9 |
 | Skew over all core flops | at most 100 ps | 182.3 ps at SS, 136.6 ps at FF (flat) | run 9, `fa3b69d` |
 | Insertion delay | at most 595 ps | 645.9 ps at SS, 407.8 ps at FF (flat) | run 9 |
 | Partition latency matching | within 15 ps | 21.9 ps at SS, 10.9 ps at FF (flat) | run 9 |
