@@ -23,7 +23,7 @@ Run   Level         SHIFTS     Stage             Cells    WNS       TNS       Ho
 7     pdaf_corr     16         GDS, sign-off     32,580   -47.1 ps  -60.7 ps  -18.2 ps   0         2      21,644 um2, 50%   fa3b69d
 8     pdaf_corr     16         GDS, sign-off     --       0.0 ps    0.0       -25.0 ps   0         2      21,644 um2        b4c77c1
 9     pdaf_engine   16         GDS, sign-off     59,135   0.0 ps    0.0       -2.7 ps    0         0      147,290 um2       fa3b69d
-9     both (flat)   16         flat timing       91,715   0.0 ps    0.0       -43.8 ps   --        --     --                fa3b69d
+9     both (flat)   16         flat timing       91,715   0.0 ps    0.0       -38.8 ps   --        --     --                fa3b69d
 ====  ============  =========  ================  =======  ========  ========  =========  ========  =====  ================  =======
 
 Each run has a record in this folder, titled with its number: the first

@@ -115,9 +115,10 @@ Open (signoff/pending holds each miss with its figure):
   delay buffers, and the top's tree has no planned trunk; the memory taps are
   not all 30 to 50 ps ahead. This needs the tree built to the plan before RTL
   freeze, so freeze is not declared.
-- Hold misses at FF: the partition's scan input paths (run 8) and 402
-  endpoints on flat timing; the routed ECO stage restarted every net in
-  detailed routing and was stopped (run 8).
+- Hold misses at FF: the partition's scan input paths (run 8), and 133
+  register paths on flat timing, most of them from the partition's bus
+  stations into the top's east bus registers; the routed ECO stage restarted
+  every net in detailed routing and was stopped (run 8).
 - The top's scan enable has no buffer tree (157 SE pins over the slew limit),
   and its six top-level scan outputs lack the buffer that the stitch now
   places (the top has not been rebuilt since).
