@@ -20,8 +20,15 @@ partition's run at its figures, gave::
    FAIL  electrical   fail slew/func/SS: 157 pins over; worst u_window_stats/u_noise_weight/scaled_slice2[10]$_DFF_P_/SE 0.6185 ns (at most 0.32)
                       fail port_buffers: 6 ports meet logic with no buffer or pad between: scan_out[10], scan_out[5], ...
    FAIL  slack        fail hold/func/FF: -0.002726 ns (at least 0), scan_in[7] to u_fusion/u_result_fifo/g_entry[2].word[19]$_DFF_P_/SI; 4 of 25624 endpoints miss
+   FAIL  clocks       fail slew/func/TT: 88.564 ps (at most 60), u_fusion/beat_q[69]$_DFF_P_/CLK; 5 of 11721 pins over
+   FAIL  rtl          fail registers: 80 of 11758 registers' next states differ from the RTL: u_aligner.chain_left[30], ...
+                      note: 123 registers of the RTL have no partner: u_aligner.right_q[1][27], ...
 
-Setup was met at every corner in both modes, on the partitions' views. Lock,
+The verdict was FAIL on rtl, slack, clocks, electrical and levels (the
+partition's own run of the same layout says FAIL), with size open; drc passed
+on 337 of the die's 1,682 windows with the memories as black boxes, and took
+58 of the run's 60 minutes. Setup was met at every corner in both modes, on
+the partitions' views (+50.3 ps). Lock,
 placement, design, structure, bench, equiv, coverage, grid, parasitics,
 corners, crossings (after the top's entries were listed), gatesim, macros,
 power and mutants passed. The first attempt of the run crashed in the timing
@@ -29,6 +36,13 @@ sessions, because the partition's typical view was still the one written
 before the scan ports were widened (``pdaf_corr_TC.lib lacks scan_in[6]``);
 the top's flow builds only the slow and fast views, so the typical one is now
 a prerequisite of the sign-off target.
+
+The rtl check compares the final netlist with the RTL register by register;
+synthesis merged 123 equal registers of the aligner under other names, and
+every difference comes through them. Equivalence with the synthesized
+netlist passes. Synthesis must keep their names, or they must be listed as
+retimed. The top's static IR check passed with the supplies ideal over its
+26 M9 pin shapes, not at bump positions.
 
 The scan enable reaches 157 SE pins of the top with up to 0.62 ns of slew: the
 flow leaves ``scan_en`` free and no stage rebuffers it, so it needs a planned
