@@ -65,11 +65,11 @@ unmirrored memory column and on the 108 x 162 um outline, and the model's
 claims and case sensitivity checks on model variants.
 
 `.ci/run` installs its packages, checks that the tools are present and runs
-`make -j2 test`. In a clean clone with an empty home folder it passed in 25 min
-55 s at commit `13150a5`, while a whole sign-off run of the top shared the
-machine; the partition now runs through detailed placement in CI, since the
-top's early check reads the placed partition's views. It passed in 16 min 27 s
-at `ac4bf16`, before the scan stitch and those views were added.
+`make -j2 test`. In a clean clone with an empty home folder it passed in 18 min
+38 s at commit `c3be7b6` on an otherwise idle machine (25 min 55 s at
+`13150a5` while a whole sign-off run of the top shared it). The partition now
+runs through detailed placement in CI, since the top's early check reads the
+placed partition's views.
 
 Other targets: `make pdaf_corr` and `make pdaf_engine` (each level to GDS),
 `make signoff` (both levels from a clean checkout to GDS, both whole sign-off
