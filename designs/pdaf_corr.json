@@ -52,6 +52,7 @@
       "+test=rows",
       "+test=masks",
       "+test=stall_lost",
+      "+test=stall_rows",
       "+test=stall_kept",
       "+test=core_reset",
       "+test=ring_reset",

@@ -471,7 +471,7 @@ def stall_lost(shifts):
 
     # Hold the readout from the first row's window 1 to past the first line of the third row. The second
     # row waits behind the first, and the third row's first line overwrites all of it. The readout drains
-    # before the third row's last line, which would otherwise push out the first row.
+    # before the third row's last line.
     case.advance(case.readout_time(READY_HIGH))
     first = case.line(*case.textured(), first_row=1)
     case.ready(first + case.width, READY_LOW)
@@ -491,6 +491,47 @@ def stall_lost(shifts):
     case.window_row([(*case.textured(), None) for _ in range(2)])
     end = case.last_row_end + case.readout_time(READY_HIGH)
     case.ring_read(end - 300, STATUS, 0)
+    return case, end
+
+
+def stall_rows(shifts):
+    """cost_ready held low across three window rows, and then across four window rows of which the third
+    starts a frame, so that older rows wait behind the live one."""
+    case = Case("stall_rows", 1, 8, 81, shifts)
+    case.ready(0, READY_HIGH)
+    load = case.set_clips(START, (400, 150))
+    case.cycle = load + 100
+    case.window_row([(*case.textured(), None) for _ in range(2)], frame=1)
+    case.advance(case.readout_time(READY_HIGH))
+
+    def stall(frames):
+        """Hold the readout from window 1 of the first row to the end of the last row. Every row but the
+        last is overwritten while it waits, and window 0 of the first row waits in the readout buffer."""
+        first = case.line(*case.textured(), first_row=1, frame=frames[0])
+        case.ready(first + case.width, READY_LOW)
+        case.line(*case.textured(), last_row=1)
+        case.lost_at[case.lines[-1].start] = set(range(1, case.windows))
+        for index, frame in enumerate(frames[1:]):
+            case.line(*case.textured(), first_row=1, frame=frame)
+            case.line(*case.textured(), last_row=1)
+            if index < len(frames) - 2:
+                case.lost_at[case.lines[-1].start] = set(range(case.windows))
+        release = case.last_row_end + 100
+        case.ready(release, READY_HIGH)
+        case.cycle = release + model.BEATS * case.windows * len(frames) + 600
+        return release
+
+    # clear the sticky bit once the lost curves are out
+    release = stall([0, 0, 0])
+    case.ring_read(release + 400, STATUS, 1)
+    case.ring_write(case.cycle, STATUS, 1)
+    case.ring_read(case.cycle + 500, STATUS, 0)
+    case.advance(600)
+
+    stall([0, 0, 1, 0])
+    case.window_row([(*case.textured(), None) for _ in range(2)])
+    end = case.last_row_end + case.readout_time(READY_HIGH)
+    case.ring_read(end - 300, STATUS, 1)
     return case, end
 
 
@@ -680,6 +721,7 @@ SCENARIOS = {
     "rows": rows,
     "masks": masks,
     "stall_lost": stall_lost,
+    "stall_rows": stall_rows,
     "stall_kept": stall_kept,
     "core_reset": core_reset,
     "ring_reset": ring_reset,

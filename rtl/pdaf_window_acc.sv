@@ -160,6 +160,10 @@ module pdaf_window_acc
   end
 
   // Readout order
+  //
+  // A row can carry whole rows behind it whose windows are all lost, counted
+  // in lost_rows. frame_step counts the steps to the one of them that starts
+  // a frame, and row_after is the row that follows the last of them.
 
   typedef struct packed {
     logic       valid;
@@ -169,6 +173,9 @@ module pdaf_window_acc
     logic [6:0] total;
     logic       ended;
     logic [6:0] overwritten;
+    logic [6:0] lost_rows;
+    logic [6:0] frame_step;
+    logic [6:0] row_after;
   } readout_row_t;
 
   readout_row_t head;
@@ -184,17 +191,35 @@ module pdaf_window_acc
   logic         read_go;
   logic         lost_go;
   logic         drop;
+  logic         row_finished;
   logic         retire;
+  logic         step_row;
   logic         head_behind;
   logic         tail_behind;
+  logic         row_follows;
+  logic         frame_follows;
+  logic         tail_joins;
 
   assign eligible = head.valid && read_column < head.done && !buffer_busy;
   assign read_lost = read_column < head.overwritten;
   assign read_go = eligible && !read_lost && !rmw_busy;
   assign lost_go = eligible && read_lost;
-  assign retire = (read_go || lost_go) && head.ended && read_column + 7'd1 == head.total;
+  assign row_finished = (read_go || lost_go) && head.ended && read_column + 7'd1 == head.total;
+  assign retire = row_finished && head.lost_rows == '0;
+  assign step_row = row_finished && head.lost_rows != '0;
   assign head_behind = head.overwritten < event_count;
   assign tail_behind = tail.overwritten < event_count;
+
+  // Check whether the tail can join the head as one more lost row. Only the
+  // registered rows are compared, to keep this off the readout decision. The
+  // row after the head's last row does not move when the head steps to its
+  // next row.
+  assign row_follows = tail.row == head.row_after;
+  assign frame_follows = tail.row == '0 && head.frame_step == '0;
+  assign tail_joins = head.ended && tail.ended
+                      && head.overwritten >= head.total && tail.overwritten >= tail.total
+                      && tail.total == head.total && head.lost_rows != '1
+                      && (row_follows || frame_follows);
 
   always_comb begin
     fresh = '0;
@@ -204,6 +229,7 @@ module pdaf_window_acc
     fresh.done = 7'd1;
     fresh.total = 7'd1;
     fresh.ended = event_end;
+    fresh.row_after = event_row + 7'd1;
   end
 
   // Update the rows waiting for readout
@@ -213,23 +239,41 @@ module pdaf_window_acc
     read_column_next = read_column;
     drop = 1'b0;
 
-    // Step to the next window and retire a finished row
+    // Step to the next window, to the next lost row of the head, or retire
+    // the head
     if (retire) begin
       head_next = tail;
       tail_next = '0;
+      read_column_next = '0;
+    end else if (step_row) begin
+      head_next.row = head.frame_step == 7'd1 ? '0 : head.row + 7'd1;
+      head_next.lost_rows = head.lost_rows - 7'd1;
+      if (head.frame_step != '0) begin
+        head_next.frame_step = head.frame_step - 7'd1;
+      end
       read_column_next = '0;
     end else if (read_go || lost_go) begin
       read_column_next = read_column + 7'd1;
     end
 
-    // Count a window whose last line is written. A third row pushes out
-    // the oldest, whose unsent windows have all been overwritten by then.
+    // Count a window whose last line is written. By the time a third row
+    // comes, the head and the tail have been overwritten, so the tail joins
+    // the head as lost rows that are still sent. A tail that cannot join, at
+    // a change of line width or at a second frame start in the head, pushes
+    // out the head.
     if (phase[9] && event_last) begin
       if (event_column == 6'd0) begin
         if (!head_next.valid) begin
           head_next = fresh;
           read_column_next = '0;
         end else if (!tail_next.valid) begin
+          tail_next = fresh;
+        end else if (tail_joins) begin
+          head_next.lost_rows = step_row ? head.lost_rows : head.lost_rows + 7'd1;
+          head_next.row_after = tail.row_after;
+          if (!row_follows) begin
+            head_next.frame_step = head_next.lost_rows;
+          end
           tail_next = fresh;
         end else begin
           drop = 1'b1;
