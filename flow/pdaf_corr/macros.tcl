@@ -16,8 +16,13 @@ set height [ord::dbu_to_microns [$master getHeight]]
 lassign [area_um core] x0 y0 x1 y1
 set west_x $x0
 set east_x [expr {$x0 + [snap_down [expr {$x1 - $x0 - $width}] 0.054]}]
-set lower_y [expr {$y0 + [snap_down [expr {$y1 - $y0 - 2 * $height}] 0.27]}]
-set upper_y [expr {$lower_y + $height}]
+set upper_y [expr {$y0 + [snap_down [expr {$y1 - $y0 - $height}] 0.27]}]
+
+# Leave four rows between the stacked memories. The first read data pin sits
+# 48 nm above a memory's lower edge, and abutted memories left an M4 spacing
+# marker there that detailed routing could not clear.
+set stack_gap 1.08
+set lower_y [expr {$y0 + [snap_down [expr {$upper_y - $y0 - $height - $stack_gap}] 0.27]}]
 
 # Place memories 0 and 1 in the west column, 2 and 3 in the east
 place_macro -macro_name [lindex $memories 0] -location [list $west_x $upper_y] -orientation MY
