@@ -1021,7 +1021,7 @@ def case_stall_outside(shifts):
     rng = random.Random(808)
     windows = 16
     case = Case("stall_outside", shifts, 64 * windows,
-                "result stalls outside the readout tolerance, over one and two window rows")
+                "result stalls outside the readout tolerance, over one and two window rows and past a bank write")
     scene = Scene(rng, 450, 200)
     longs, shorts = scene_rows(rng, 64 * windows, scene, by_window([-30, -5, 14, 37, 0, -19, 25, 8]), 16, 3.0, 2)
     long_index = store_all(case, longs)
@@ -1051,6 +1051,19 @@ def case_stall_outside(shifts):
 
     case.program.append(word(OP_ALLOW_LOST, f3=case.results_so_far() + windows, f4=1))
     window_row(case, long_index, short_index, 0, frame_start=True, pairs=64, at={31: arm_long})
+    case.wait_results(case.results_so_far())
+    case.idle(2000)
+    case.check_lost(clear=True, lost=True)
+    case.wait_ring()
+
+    # Stall from the first result of window row 0 to past the first line of row 2. The window that waits
+    # in the readout buffers keeps its costs while row 2 writes its statistics bank again, so it must
+    # come out with the statistics of row 0 or flagged lost. Rows 2 and 3 lose nothing.
+    def arm_bank():
+        case.ready(READY_STALL_FIRST, 33 * 128 * windows + 512)
+
+    case.program.append(word(OP_ALLOW_LOST, f3=case.results_so_far() + 2 * windows, f4=1))
+    window_row(case, long_index, short_index, 0, frame_start=True, pairs=128, at={31: arm_bank})
     case.wait_results(case.results_so_far())
     case.idle(2000)
     case.check_lost(lost=True)

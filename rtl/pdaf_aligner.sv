@@ -648,7 +648,7 @@ module pdaf_aligner
   // mask is taken 7 - r stages later, where the data of quad x waits
   wire [1:0] spread14 = {count_short != 4'd0, count_long != 4'd0};
 
-  logic [1:0] spread_q [1:7];
+  logic [1:7][1:0] spread_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -787,7 +787,7 @@ module pdaf_aligner
 
   // The right group trails the left by SHIFTS / 2 quads
   logic [31:0] chain_left;
-  logic [28:0] right_q [1:HALF+1];
+  logic [1:HALF+1][28:0] right_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

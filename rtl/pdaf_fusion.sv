@@ -647,7 +647,7 @@ module pdaf_fusion
     end
   end
 
-  // Take a header only while the FIFO can hold every window in flight
+  // Windows from their header to their push, against the FIFO space
   logic [3:0] fifo_level;
   logic [3:0] in_flight;
 
@@ -673,13 +673,16 @@ module pdaf_fusion
     end
   end
 
-  wire credit = (fifo_level + in_flight) < 4'd8;
+  wire credit = (fifo_level + in_flight) <= 4'd8;
 
   // ------------------------------------------------------------ beat pacing
 
+  // Take a header as soon as it is offered and wait for FIFO space at the
+  // first cost beat. The weight is then read before a long result stall
+  // can hold the window past the next write of its statistics bank.
   logic want_beat;
   always_comb begin
-    if (beat_count == 5'd0) begin
+    if (beat_count == 5'd1) begin
       want_beat = credit;
     end else if (beat_count >= 5'd9) begin
       want_beat = weight_ready;
