@@ -53,23 +53,68 @@ if {[file exists $spef]} {
 }
 puts "Partition [file tail $::env(PARTITION_ODB)] at $corner, [llength [get_cells *]] cells"
 
-# Hold the built tree to the partition's clock latency budget at SS
-set_clock_latency -source 0 [all_clocks]
-if {[info exists stage] && $stage >= 4 && $corner eq "WC"} {
-  set budget [expr {[info exists ::env(LATENCY_BUDGET)] ? $::env(LATENCY_BUDGET) : $clock_latency_budget}]
+# Mean register arrival of each clock at this corner
+proc mean_arrival {clock} {
   set arrivals {}
-  foreach pin [all_registers -clock_pins -clock clk -edge_triggered] {
+  foreach pin [all_registers -clock_pins -clock $clock -edge_triggered] {
     lappend arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
   }
-  set latency [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  puts [format "Partition clock latency at SS: %.1f ps over %d registers, budget %.0f ps" $latency [llength $arrivals] $budget]
-  if {$latency > $budget} {
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set_clock_latency -source 0 [all_clocks]
+set built [expr {[info exists stage] && $stage >= 4}]
+set means {}
+if {$built} {
+  foreach clock {clk ring_clk} {
+    dict set means $clock [mean_arrival $clock]
+    puts [format "Partition %s latency at %s: %.1f ps to the mean register" $clock $corner [dict get $means $clock]]
+  }
+}
+
+# Hold the built tree to the partition's clock latency budget at SS
+if {$built && $corner eq "WC"} {
+  set budget [expr {[info exists ::env(LATENCY_BUDGET)] ? $::env(LATENCY_BUDGET) : $clock_latency_budget}]
+  puts [format "Partition clock latency budget at SS: %.0f ps" $budget]
+  if {[dict get $means clk] > $budget} {
     error "the partition's clock latency exceeds its budget"
   }
 }
 
 # Write the timing model of this corner
 write_timing_model -library_name pdaf_corr_$corner -cell_name pdaf_corr $output_dir/pdaf_corr_$corner.lib
+
+# Give each clock pin's tree path the mean register latency. The model takes
+# the earliest and the latest sink, memory taps included, and the top's tree
+# builder starts the partition pin by the latest of them, which left the
+# partitions' registers about 40 ps ahead of the top's at SS.
+if {$built} {
+  set file [open $output_dir/pdaf_corr_$corner.lib]
+  set lines [split [read $file] \n]
+  close $file
+  set pin ""
+  set tree_path 0
+  set edited 0
+  set out {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+      set pin $name
+      set tree_path 0
+    } elseif {[regexp {timing_type : (min|max)_clock_tree_path} $line]} {
+      set tree_path [dict exists $means $pin]
+    } elseif {$tree_path && [regexp {^(\s*values\(")[-0-9.]+("\);.*)$} $line -> head tail]} {
+      set line [format "%s%.5f%s" $head [dict get $means $pin] $tail]
+      incr edited
+    }
+    lappend out $line
+  }
+  if {$edited != 8} {
+    error "expected 8 clock tree path values in the model, edited $edited"
+  }
+  set file [open $output_dir/pdaf_corr_$corner.lib w]
+  puts -nonewline $file [join $out \n]
+  close $file
+}
 puts "Wrote $output_dir/pdaf_corr_$corner.lib"
 
 # Write the abstract, every used layer blocked over the whole outline
