@@ -182,30 +182,39 @@ Findings
 Findings after the review
 -------------------------
 
-Coverage work on the finished RTL found two cases in which the readout breaks
-the interface description. Neither has a fix yet, and no committed test
-reaches them, so they stand here and in the README as open.
+Coverage work on the finished RTL found two cases in which the readout broke
+the interface description. Both are fixed, each with a directed test that
+fails on the earlier RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 44 8 42
+   :widths: 6 36 8 30 20
 
    * - Id
      - Failing case
      - Severity
-     - Status
+     - Fix
+     - Test
    * - C1
      - With ``cost_ready`` held low across three window rows at the
        partition, a third queued row pushes out the oldest one, and windows 1
        to 15 of that row are never sent, not even as lost. The interface
        description asks for one result per window, a lost window still sent.
      - serious
-     - Open. Either the third row waits for the readout or the oldest row's
-       remaining windows are sent as lost.
+     - A fully overwritten tail row joins the queued head as further lost
+       rows, and the readout sends each of their windows in order, flagged
+       lost with costs zero. A tail that cannot join (a width change or a
+       second frame start inside the backlog, or 128 rows of backlog) still
+       pushes the head out, and no test reaches that branch.
+     - ``corr:stall_rows``
    * - C2
      - At the top, a result stall past the first line of the second window row
        after the stalled row gives the window held in the readout buffer a
        wrong minimum cost (69,327 for 66,883), not flagged lost. Its
        statistics bank has been written again by then.
      - serious
-     - Open. The window must be flagged lost, or the bank kept.
+     - The fusion takes a window's header, and so its statistics, as soon as
+       the partitions offer it, and waits for result FIFO space at the first
+       cost beat. A held window keeps its own window row's statistics and
+       comes out with valid results.
+     - ``bench:stall_outside``

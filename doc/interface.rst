@@ -182,7 +182,11 @@ the first line of the next window row overwrites them, one line pair period
 ``P`` later (8,192 cycles at full width and full rate). Each partition reads a
 window out as soon as its last write is done and holds one window in its readout
 buffer. The fusion takes the four cost ports in parallel, one window per 64
-cycles, and puts results into the 8-entry result FIFO. A stall of ``result_ready``
+cycles, and puts results into the 8-entry result FIFO. The fusion takes a
+window's header, and reads its window statistics, as soon as the partitions
+offer it, and waits for space in the result FIFO at the first cost beat, so a
+window that waits in the readout buffers through a stall keeps the statistics
+of its own window row. A stall of ``result_ready``
 therefore costs nothing until the FIFO, the fusion and the readout buffers are
 full, and then delays the readout of the rest of the window row.
 

@@ -127,10 +127,10 @@ Open (signoff/pending holds each miss with its figure):
   places (the top has not been rebuilt since).
 - Two M4 spacing markers at partition memory pins remain after detailed
   routing in both partition passes.
-- Readout faults C1 and C2 of the design review: a result stall over three
-  window rows loses the oldest row's windows without sending them as lost,
-  and a long stall can fuse a held window with rewritten statistics. No
-  committed test reaches them.
+- The partition's readout sends a backlog of up to 127 overwritten rows as
+  lost windows (design review C1), but a tail row that cannot join the
+  backlog (a line width change or a second frame start inside it) still
+  pushes out the oldest row unsent. No test reaches that branch.
 - The top has 47,428 logic cells of its own, above the 42,000 that the size
   check allows for the specified 28,000.
 - Three of the tests that answer mutants catch them only at the present
