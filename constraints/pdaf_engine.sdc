@@ -20,6 +20,11 @@ if {[info exists scan_enable]} {
   # Hold the scan enable at the mode's value. The implementation flow leaves it
   # free so that shift paths get hold repair together with the functional ones.
   set_case_analysis $scan_enable [get_ports scan_en]
+} else {
+  # Limit fanout in the implementation flow only, so that repair builds a
+  # proper tree for the scan enable. Left to slew alone, it kept a leaf of
+  # 158 SE pins that reached 0.62 ns at SS once routed.
+  set_max_fanout 40 [current_design]
 }
 
 # On-chip variation

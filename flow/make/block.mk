@@ -58,7 +58,7 @@ $$(eval $$(call block_stage,$(1),global_place,pdn,flow/$(1)/place.mk flow/lib/gl
 $$(eval $$(call block_stage,$(1),place,global_place,,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 $$(eval $$(call block_stage,$(1),place_report,place,flow/lib/report_place.tcl flow/lib/timing.tcl,run RUN_SCRIPT=flow/lib/report_place.tcl RUN_LOG_NAME_STEM=3_report))
 $$(eval $$(call block_stage,$(1),cts,place,flow/$(1)/cts.mk flow/lib/pre_cts.tcl flow/lib/post_cts.tcl,do-4_1_cts do-4_cts))
-$$(eval $$(call block_stage,$(1),grt,cts,flow/$(1)/route.mk flow/lib/constraints_after_cts.tcl,do-5_1_grt))
+$$(eval $$(call block_stage,$(1),grt,cts,flow/$(1)/route.mk flow/lib/constraints_after_cts.tcl flow/lib/hold_fix.tcl,do-5_1_grt))
 $$(eval $$(call block_stage,$(1),route,grt,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $$(eval $$(call block_stage,$(1),final,route,,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 $$(eval $$(call block_stage,$(1),gds,final,,do-gds))
