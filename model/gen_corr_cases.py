@@ -495,8 +495,8 @@ def stall_lost(shifts):
 
 
 def stall_rows(shifts):
-    """cost_ready held low across three window rows, and then across four window rows of which the third
-    starts a frame, so that older rows wait behind the live one."""
+    """cost_ready held low across three window rows, across four window rows of which the third starts a
+    frame, and across window rows 63 to 66, so that older rows wait behind the live one."""
     case = Case("stall_rows", 1, 8, 81, shifts)
     case.ready(0, READY_HIGH)
     load = case.set_clips(START, (400, 150))
@@ -529,6 +529,17 @@ def stall_rows(shifts):
     case.advance(600)
 
     stall([0, 0, 1, 0])
+    case.window_row([(*case.textured(), None) for _ in range(2)])
+    case.ring_write(case.cycle + 100, STATUS, 1)
+    case.ring_read(case.cycle + 600, STATUS, 0)
+    case.advance(800)
+
+    # Run single-line window rows 3 to 62, then stall across rows 63 to 66, so that the rows waiting
+    # behind the live one cross row 64
+    pool = [(*case.textured(), f"filler{index}") for index in range(4)]
+    for row in range(3, 63):
+        case.window_row([pool[row % 4]])
+    stall([0, 0, 0, 0])
     case.window_row([(*case.textured(), None) for _ in range(2)])
     end = case.last_row_end + case.readout_time(READY_HIGH)
     case.ring_read(end - 300, STATUS, 1)
