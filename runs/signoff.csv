@@ -1,17 +1,17 @@
 name,figure,value
-pdaf_corr,cell_area_um2,4450.78
+pdaf_corr,cell_area_um2,4505.5
 pdaf_corr,core_area_um2,21644.2
 pdaf_corr,die_area_um2,22326
 pdaf_corr,excepted_endpoints,108
 pdaf_corr,exceptions,5
-pdaf_corr,hold_slack_ns,-0.018189
+pdaf_corr,hold_slack_ns,-0.014446
 pdaf_corr,max_delays_ns,2
 pdaf_corr,period_ns,1
-pdaf_corr,power_mw,37.503
-pdaf_corr,setup_slack_ns,-0.005674
-pdaf_corr,synth_cells,27852
-pdaf_corr,timed_endpoints,21866
-pdaf_corr,wire_length_um,262201
+pdaf_corr,power_mw,37.3031
+pdaf_corr,setup_slack_ns,0.017863
+pdaf_corr,synth_cells,28266
+pdaf_corr,timed_endpoints,22034
+pdaf_corr,wire_length_um,263479
 pdaf_engine,bench_line_pair_cycles,8192
 pdaf_engine,cell_area_um2,9165.18
 pdaf_engine,core_area_um2,147243
