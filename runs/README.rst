@@ -24,10 +24,12 @@ Run   Level         SHIFTS     Stage             Cells    WNS       TNS       Ho
 8     pdaf_corr     16         GDS, sign-off     --       0.0 ps    0.0       -25.0 ps   0         2      21,644 um2        b4c77c1
 9     pdaf_engine   16         GDS, sign-off     59,135   0.0 ps    0.0       -2.7 ps    0         0      147,290 um2       fa3b69d
 9     both (flat)   16         flat timing       91,715   0.0 ps    0.0       -38.8 ps   --        --     --                fa3b69d
+10    pdaf_corr     16         GDS, sign-off     33,060   0.0 ps    0.0       -14.4 ps   0         0      21,644 um2, 50%   a0cb70e
 ====  ============  =========  ================  =======  ========  ========  =========  ========  =====  ================  =======
 
 Each run has a record in this folder, titled with its number: the first
 synthesis and the choice of SHIFTS (1), the cost port paths (2), the partition
 outline (3), the mutants (4), the top placement (5), the scan chain count (6),
 the partition's first pass to GDS and sign-off (7), its second pass and the
-ECO attempt (8), and the top's first pass with flat timing (9).
+ECO attempt (8), the top's first pass with flat timing (9), and the
+partition's third pass on the fixed readout (10).
