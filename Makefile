@@ -17,15 +17,15 @@ ci-flow: pdaf_corr-ci-checks pdaf_corr-check-floorplan
 # Top level, on the same library
 -include flow/make/pdaf_engine.mk
 
-# Test command of the README: benches and mutants at both levels, the
+# Test command of the README: benches, mutants and coverage at both levels, the
 # committed cases against their generators, the partition flow with its
 # checks, the early sign-off of both levels and the four-state power-up run
 .PHONY: test test-function test-cases test-flow
 test: test-function test-cases test-flow four-state
 
 test-function:
-	signoff run signoff/pdaf_corr.toml --only lock,design,bench,mutants --out build/test/pdaf_corr
-	signoff run signoff/pdaf_engine.toml --only lock,design,bench,mutants --out build/test/pdaf_engine
+	signoff run signoff/pdaf_corr.toml --only lock,design,bench,mutants,coverage --out build/test/pdaf_corr
+	signoff run signoff/pdaf_engine.toml --only lock,design,bench,mutants,coverage --out build/test/pdaf_engine
 
 test-cases:
 	rm -rf build/test/cases

@@ -33,3 +33,14 @@ outline (3), the mutants (4), the top placement (5), the scan chain count (6),
 the partition's first pass to GDS and sign-off (7), its second pass and the
 ECO attempt (8), the top's first pass with flat timing (9), and the
 partition's third pass on the fixed readout (10).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit fdddc11, after runs 7 to 10 called for their last
+changes (the readout faults C1 and C2 of the design review, and the aligner's
+packed shift arrays for the rtl check). The partition's outline is 122 x 183 um
+(22,326 um2), whose core the routed partition of run 10 fills to 49.6% with
+cells and memories; the top's die is 572 x 286 um (163,592 um2), whose core
+the placed top of run 11 fills to 71.6% with cells, memories and partitions.
+Later RTL changes need a reason from a report, a review or a failing test.

@@ -47,13 +47,28 @@ parasitics of the sign-off runs). Runs are those of runs/.
 | Scan | chains of at most 800 flops | 7 chains per partition (774 longest), 16 of the top's own (773); the shift simulation flushes all 44 chains of the routed netlists | runs 6, 9 |
 | Setup and hold uncertainty, OCV | 30 ps and 8 ps, 5% | in every SDC | constraints/ |
 
+## RTL freeze
+
+The RTL is frozen at commit `fdddc11`, the last change to `rtl/`: the readout
+fixes of design review C1 and C2 and the packed shift arrays of the aligner,
+which the runs of both levels called for. A later change to the RTL needs a
+reason from a report, a review or a failing test, named in its commit. From
+the freeze on, CI runs coverage with the benches and mutants.
+
+The outlines that the frozen RTL gives, as goals for `die_area_um2`:
+
+| Level | Die | Core | Utilization | Run |
+|---|---|---|---|---|
+| `pdaf_corr` | 122 x 183 um, 22,326 um2 | 21,644 um2 | 49.6% routed (4,505.5 um2 of cells and 6,224.4 um2 of memories) | run 10, `a0cb70e` |
+| `pdaf_engine` | 572 x 286 um, 163,592 um2 | 147,290 um2 | 71.6% placed (8,326 um2 of top cells, 97,039 um2 of memories and partitions) | run 11, `a0cb70e` |
+
 ## Use
 
 The test command, which `.ci/run` calls:
 
     make test
 
-It runs the testbenches and the mutants of both levels through `signoff`,
+It runs the testbenches, the mutants and coverage of both levels through `signoff`,
 regenerates every test case and compares it with the committed one, takes the
 partition through global placement with its flow checks, the floorplan check
 and an early sign-off of both levels, and runs the four-state power-up check.
