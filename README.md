@@ -80,9 +80,10 @@ unmirrored memory column and on the 108 x 162 um outline, and the model's
 claims and case sensitivity checks on model variants.
 
 `.ci/run` installs its packages, checks that the tools are present and runs
-`make -j2 test`. In a clean clone with an empty home folder it passed in 18 min
-38 s at commit `c3be7b6` on an otherwise idle machine (25 min 55 s at
-`13150a5` while a whole sign-off run of the top shared it). The partition now
+`make -j2 test`. In a clean clone with an empty home folder it passed in 23 min
+43 s at commit `a134d27`, with coverage, while the top's detailed routing
+shared the machine (18 min 38 s at `c3be7b6` without coverage on an otherwise
+idle machine). The partition now
 runs through detailed placement in CI, since the top's early check reads the
 placed partition's views.
 
