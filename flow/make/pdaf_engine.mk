@@ -102,3 +102,14 @@ pdaf_engine-ci-checks: build/pdaf_engine/stamps/global_place
 .PHONY: pdaf_engine-clean
 pdaf_engine-clean:
 	rm -rf build/pdaf_engine
+
+# Picture of the routed top, the partitions drawn as their abstracts
+build/pdaf_engine/pdaf_engine_routed.png: flow/lib/layout_image.py FORCE
+	@klayout -zz -r flow/lib/layout_image.py -rd def_file=$(pdaf_engine_RESULTS)/6_final.def \
+	  -rd lefs="$(LAYOUT_LEFS) $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeram7_256x32.lef \
+	  $(ASAP7_LEF)/fakeram7_128x64.lef $(CURDIR)/build/pdaf_engine/abstract/pdaf_corr.lef" \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd size=2000x1000 -rd png=$@ \
+	  > build/pdaf_engine/stage_logs/routed_image.log 2>&1
+
+.PHONY: pdaf_engine-routed-image
+pdaf_engine-routed-image: build/pdaf_engine/pdaf_engine_routed.png
