@@ -30,8 +30,9 @@ UTILIZATION_PCT = (limit("TARGET_UTILIZATION_MIN_PCT", 45.0), limit("TARGET_UTIL
 BUS_STAGES = limit("TARGET_BUS_STAGES", 7)
 BUS_STAGES_ARCHITECTURE = 6
 
-# Cells that repair_timing -hold inserts are named hold<N>
-HOLD_NAME = re.compile(r"^hold\d+$")
+# Cells that repair_timing -hold inserts are named hold<N>, and those of the
+# hold fix stage after global routing hold_fix_<N>
+HOLD_NAME = re.compile(r"^hold(_fix_)?\d+$")
 SLVT_NAME = re.compile(r"_ASAP7_75t_SL$")
 
 results = []
