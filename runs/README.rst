@@ -25,14 +25,17 @@ Run   Level         SHIFTS     Stage             Cells    WNS       TNS       Ho
 9     pdaf_engine   16         GDS, sign-off     59,135   0.0 ps    0.0       -2.7 ps    0         0      147,290 um2       fa3b69d
 9     both (flat)   16         flat timing       91,715   0.0 ps    0.0       -38.8 ps   --        --     --                fa3b69d
 10    pdaf_corr     16         GDS, sign-off     33,060   0.0 ps    0.0       -14.4 ps   0         0      21,644 um2, 50%   a0cb70e
+11    pdaf_engine   16         GDS, sign-off     58,738   0.0 ps    0.0       -16.8 ps   0         0      147,290 um2, 72%  a0cb70e
+11    both (flat)   16         flat timing       91,794   0.0 ps    0.0       -15.8 ps   --        --     --                a0cb70e
 ====  ============  =========  ================  =======  ========  ========  =========  ========  =====  ================  =======
 
 Each run has a record in this folder, titled with its number: the first
 synthesis and the choice of SHIFTS (1), the cost port paths (2), the partition
 outline (3), the mutants (4), the top placement (5), the scan chain count (6),
 the partition's first pass to GDS and sign-off (7), its second pass and the
-ECO attempt (8), the top's first pass with flat timing (9), and the
-partition's third pass on the fixed readout (10).
+ECO attempt (8), the top's first pass with flat timing (9), the
+partition's third pass on the fixed readout (10), and the top's second pass
+with flat timing (11).
 
 RTL freeze
 ----------
@@ -40,7 +43,7 @@ RTL freeze
 The RTL is frozen at commit fdddc11, after runs 7 to 10 called for their last
 changes (the readout faults C1 and C2 of the design review, and the aligner's
 packed shift arrays for the rtl check). The partition's outline is 122 x 183 um
-(22,326 um2), whose core the routed partition of run 10 fills to 49.6% with
-cells and memories; the top's die is 572 x 286 um (163,592 um2), whose core
+(22,326 um2), whose core the routed partition of run 10 fills to 49.9% with
+cells, taps and memories; the top's die is 572 x 286 um (163,592 um2), whose core
 the placed top of run 11 fills to 71.6% with cells, memories and partitions.
 Later RTL changes need a reason from a report, a review or a failing test.

@@ -28,23 +28,23 @@ parasitics of the sign-off runs). Runs are those of runs/.
 
 | Target | Specified | Measured | Run, commit |
 |---|---|---|---|
-| Clock `clk` | 1.0 GHz, setup met at SS | setup met at every corner in both modes: top on its partition views, flat across both levels, partition of run 8; run 7's partition missed by 47 ps | runs 7, 8, 9; `fa3b69d`, `b4c77c1` |
-| Hold | met at FF | missed: flat register to register -38.8 ps at FF (133 endpoints, 128 of them across a partition boundary, worst into the east bus registers), partition -25.0 ps (run 8), top alone -2.7 ps | runs 8, 9 |
-| Skew over all core flops | at most 100 ps | 182.3 ps at SS, 136.6 ps at FF (flat) | run 9, `fa3b69d` |
-| Insertion delay | at most 595 ps | 645.9 ps at SS, 407.8 ps at FF (flat) | run 9 |
-| Partition latency matching | within 15 ps | 21.9 ps at SS, 10.9 ps at FF (flat) | run 9 |
-| Top boundary registers against partition port registers | within 20 ps | up to 104.2 ps at SS (cost port receivers) | run 9 |
-| Memory clock taps | 30 to 50 ps ahead of their flops at FF | partition: 18 to 45 ps; top: 11 ps behind to 39 ps ahead | runs 7, 9 |
-| Clock pin slew | at most 60 ps at TT | partition one pin at 76 ps (run 8), top five pins up to 89 ps | runs 8, 9 |
-| Line pair time | at most 8,600 cycles | 8,192 cycles (`FIGURE line_pair_cycles`) | engine bench, `202904c` |
-| Bus latency | constant, at most 7 cycles | 6 register stages on the flat netlist; 6 cycles in the engine bench | run 9 |
-| Partition size | 24,000 cells planned | 27,852 cells after synthesis at `SHIFTS` = 16 | run 1 |
-| Top size | 28,000 cells of its own (size check: 42,000 logic cells) | 47,428 logic cells (pending) | runs 1, 5, 9 |
-| SLVT share | at most 35% of cells | partition 20.5%, top 20.9% | run 9 |
-| Hold buffers | under 10% of cell area | partition 6.7%, top 4.2% | run 9 |
-| Partition utilization | 54% routed | 49.6% of the 122 x 183 um outline | run 7 |
-| Static IR drop | 1% partition, 2% top | partition 0.38% (sign-off) | run 7 |
-| Scan | chains of at most 800 flops | 7 chains per partition (774 longest), 16 of the top's own (773); the shift simulation flushes all 44 chains of the routed netlists | runs 6, 9 |
+| Clock `clk` | 1.0 GHz, setup met at SS | met at every corner in both modes: partition +17.9 ps, top on its partition views +39.9 ps, flat across both levels | runs 10, 11; `a0cb70e` |
+| Hold | met at FF | missed: partition -14.4 ps (3 boundary endpoints), top -16.8 ps at FF and -13.5 ps at SS on scan paths, flat register to register -15.8 ps at FF (2 endpoints) | runs 10, 11 |
+| Skew over all core flops | at most 100 ps | 109.3 ps at SS (missed), 86.1 ps at FF (flat) | run 11, `a0cb70e` |
+| Insertion delay | at most 595 ps | 564.2 ps at SS, 355.7 ps at FF (flat): met | run 11 |
+| Partition latency matching | within 15 ps | 31.8 ps at SS, 22.0 ps at FF (flat) | run 11 |
+| Top boundary registers against partition port registers | within 20 ps | up to 56.2 ps at SS (bus registers east of `u_corr3`) | run 11 |
+| Memory clock taps | 30 to 50 ps ahead of their flops at FF | partition 12 to 36 ps (the east column 12 and 16 ps), top 22 to 45 ps | runs 10, 11 |
+| Clock pin slew | at most 60 ps at TT | partition one pin at 89.4 ps, top eight pins up to 87.8 ps | runs 10, 11 |
+| Line pair time | at most 8,600 cycles | 8,192 cycles (`FIGURE line_pair_cycles`) | run 11 (sign-off bench) |
+| Bus latency | constant, at most 7 cycles | 6 register stages on the flat netlist; 6 cycles in the engine bench | run 11 |
+| Partition size | 24,000 cells planned | 28,266 cells after synthesis at `SHIFTS` = 16 | run 10 |
+| Top size | 28,000 cells of its own (size check: 42,000 logic cells) | 47,385 logic cells (pending) | runs 1, 5, 11 |
+| SLVT share | at most 35% of cells | partition 19.7%, top 22.1% | run 11 |
+| Hold buffers | under 10% of cell area | partition 6.5%, top 4.0% | run 11 |
+| Partition utilization | 54% routed | 49.9% of the 122 x 183 um outline's core | runs 10, 11 |
+| Static IR drop | 1% partition, 2% top | partition 0.31%, top 1.45% (sign-off, ideal supplies at the pins) | runs 10, 11 |
+| Scan | chains of at most 800 flops | 7 chains per partition (781 longest), 16 of the top's own (773); the shift simulation flushes all 44 chains of the routed netlists | runs 10, 11 |
 | Setup and hold uncertainty, OCV | 30 ps and 8 ps, 5% | in every SDC | constraints/ |
 
 ## RTL freeze
@@ -59,7 +59,7 @@ The outlines that the frozen RTL gives, as goals for `die_area_um2`:
 
 | Level | Die | Core | Utilization | Run |
 |---|---|---|---|---|
-| `pdaf_corr` | 122 x 183 um, 22,326 um2 | 21,644 um2 | 49.6% routed (4,505.5 um2 of cells and 6,224.4 um2 of memories) | run 10, `a0cb70e` |
+| `pdaf_corr` | 122 x 183 um, 22,326 um2 | 21,644 um2 | 49.9% routed (4,505.5 um2 of cells, 62 um2 of taps and 6,224.4 um2 of memories) | run 10, `a0cb70e` |
 | `pdaf_engine` | 572 x 286 um, 163,592 um2 | 147,290 um2 | 71.6% placed (8,326 um2 of top cells, 97,039 um2 of memories and partitions) | run 11, `a0cb70e` |
 
 ## Use
@@ -92,7 +92,7 @@ Other targets: `make pdaf_corr` and `make pdaf_engine` (each level to GDS),
 runs, the scan shift simulation and flat timing with the targets; it runs
 outside CI and its failures are the next work), `make pdaf_corr-eco` (the
 routed ECO stage, which has not yet produced a database), `make
-pdaf_corr-image` and `make pdaf_corr-routed-image`, and
+pdaf_corr-image`, `make pdaf_corr-routed-image` and `make pdaf_engine-routed-image`, and
 `scripts/size_shifts.sh` (the partition's cell count at each `SHIFTS`).
 
 The project needs these tools on the machine: `signoff` (the sign-off
@@ -119,38 +119,44 @@ its ASAP7 platform, and Python 3.11.
 ## Status
 
 Closed: the specification, the bit-exact models, the full-size RTL of both
-levels at `SHIFTS` = 16, both testbenches (partition 9 of 9 runs, engine 11 of
-11 runs), coverage at both levels (partition 98.8% of lines and 99.3% of
-branches, top 99.4% and 99.6%), mutants above the bars, the constraints of
-both levels and modes, scan stitching with 44 chains, both levels routed to
-GDS, whole sign-off runs of both levels, the scan shift simulation of both
-levels, flat timing with its targets, and the four-state power-up run with a
-frame after an idle power-up.
+levels at `SHIFTS` = 16 (frozen), both testbenches (partition 10 of 10 runs,
+engine 11 of 11 runs), coverage at both levels (partition 98.8% of lines and
+98.7% of branches, top 98.6% and 97.7%), mutants above the bars, the
+constraints of both levels and modes, scan stitching with 44 chains, both
+levels routed to GDS without routing violations, whole sign-off runs of both
+levels (partition OPEN, top OPEN, runs 10 and 11), the scan shift simulation
+of both levels, flat timing with its targets, and the four-state power-up run
+with a frame after an idle power-up.
 
 Open (signoff/pending holds each miss with its figure):
-- Clock structure: skew, insertion delay, partition latency matching and the
-  boundary registers miss their targets on flat timing (run 9). The tree
-  builder balances the partition's registers against its clock gates with
-  delay buffers, and the top's tree has no planned trunk; the memory taps are
-  not all 30 to 50 ps ahead. This needs the tree built to the plan before RTL
-  freeze, so freeze is not declared.
-- Hold misses at FF: the partition's scan input paths (run 8), and 133
-  register paths on flat timing, most of them from the partition's bus
-  stations into the top's east bus registers; the routed ECO stage restarted
-  every net in detailed routing and was stopped (run 8).
-- The top's scan enable has no buffer tree (157 SE pins over the slew limit),
-  and its six top-level scan outputs lack the buffer that the stitch now
-  places (the top has not been rebuilt since).
-- Two M4 spacing markers at partition memory pins remain after detailed
-  routing in both partition passes.
+- Clock structure: skew (109.3 ps at SS), partition latency matching
+  (31.8 ps) and the boundary registers (56.2 ps) miss their targets on flat
+  timing, and two partition memory taps are 12 and 16 ps ahead instead of 30
+  to 50 (runs 10 and 11). The partition's tree balances its registers against
+  its clock gates with delay buffers, and the top's tree reaches the four
+  partition pins without a planned trunk.
+- Hold: the partition misses by 14.4 ps on three boundary registers that its
+  tree clocks up to 50 ps after the reference register, and the top by
+  16.8 ps on scan paths; flat timing misses by 15.8 ps on two register paths.
+  Global-route parasitics put the partition's tree about 70 ps shorter than
+  the routed one, so the hold fix stage judges on a shorter tree (run 10). The
+  routed ECO stage has not produced a database (run 8).
+- Clock pin slew: one partition pin at 89.4 ps and eight top pins up to
+  87.8 ps at TT, against 60 ps.
+- Levels: the top's levels check reads the partition's run, which is OPEN.
+- The aligner's unpacked pipeline arrays are listed as retimed for the rtl
+  check, because synthesis names them by array word (run 11); they rest on
+  random runs there, and the equiv check matches them with the synthesized
+  netlist.
 - The partition's readout sends a backlog of up to 127 overwritten rows as
   lost windows (design review C1), but a tail row that cannot join the
   backlog (a line width change or a second frame start inside it) still
   pushes out the oldest row unsent. No test reaches that branch.
-- The top has 47,428 logic cells of its own, above the 42,000 that the size
+- The top has 47,385 logic cells of its own, above the 42,000 that the size
   check allows for the specified 28,000.
 - Three of the tests that answer mutants catch them only at the present
-  latencies (runs/ run 4). Survivors with no possible test are listed there.
+  latencies (runs/ run 4). Survivors with no possible test are listed there
+  and in run 10.
 - A frame must hold an even number of window rows: with an odd number, a
   result stall at the frame boundary can overwrite window statistics before
   the fusion reads them (the interface description, Sensor stream).
