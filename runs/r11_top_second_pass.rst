@@ -41,8 +41,12 @@ other unpacked pipeline arrays of the aligner by array word (``long_q[1][k]``
 for ``long_q[17..21][19]``), so 300 registers had no partner. They are listed
 under ``[[retimed]]`` with that reason; ``signoff run --only rtl`` then
 passed, with 23 of 38,446 compare points resting on random cycles. The
-pending rows were brought to these figures and the whole run was repeated
-(below).
+pending rows were brought to these figures and the whole run was repeated.
+
+The second whole run, with the ``[[retimed]]`` entry and the pending rows at
+run 11's figures, gave SIGNOFF OPEN: 25 checks passed, and size, slack,
+clocks and levels are open on their pending rows. Its figures are in
+runs/signoff.csv (``--record``).
 
 The hold misses are on scan paths, which the shift mode times and the
 functional mode keeps because the flow leaves the scan enable free. The
