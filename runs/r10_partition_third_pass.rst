@@ -71,9 +71,9 @@ open when no quad is in the line registers: the extra edges shift zeros into
 the valid bits, and what they load into the data registers is read only under
 those bits or for edge-masked quads, so they cost power only. The first whole
 sign-off run above used the case before this extension. A second whole run
-at the extended case (commit f3a1e8b's layout, after the top's run 11) gave
+on the same layout with the extended case (after the top's run 11) gave
 SIGNOFF OPEN with 26 checks passed, the record within 2% of runs/signoff.csv,
-and the same two open rows; its mutants left survivors 13 and 102 only.
+and the same two open rows; its mutants left survivors 13, 102 and 109, all answered above.
 
 Boundary registers. A trial script moved late leaf drivers of the port
 registers onto copies of their trunk buffers, after the memory taps, on run 7's
