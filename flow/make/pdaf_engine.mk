@@ -73,9 +73,11 @@ pdaf_engine-abstract-signoff: build/pdaf_engine/stamps/abstract_signoff
 
 # The top's routed ECO reads the partition's views after its own ECO, like
 # sign-off, since the partition's ECO moves the timing of its port paths
+# The ECO's upsizing of top drivers of partition pins (ECO_PIN_SLEW_MASTERS)
+# stays off: on run 15's routed top it took the worst pin edge only from 452
+# to 336 ps in four sizes, since those nets are long wires that need repeaters
 pdaf_engine_ECO_VARS := PARTITION_ABSTRACT=$(CURDIR)/build/pdaf_engine/abstract_signoff \
-  ADDITIONAL_GDS=$(CURDIR)/build/pdaf_corr/results/asap7/pdaf_corr/eco/6_final.gds \
-  ECO_PIN_SLEW_MASTERS=pdaf_corr ECO_PIN_SLEW=100
+  ADDITIONAL_GDS=$(CURDIR)/build/pdaf_corr/results/asap7/pdaf_corr/eco/6_final.gds
 pdaf_engine_ECO_KEYS := build/pdaf_engine/keys/abstract_signoff.key
 pdaf_engine_ECO_STAMPS := build/pdaf_engine/stamps/abstract_signoff
 $(eval $(call block_eco,pdaf_engine))
