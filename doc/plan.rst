@@ -286,7 +286,7 @@ tree. Skew is at most 100 ps over all core flops of both levels and insertion
 delay at most 595 ps.
 
 Partition clock latency budget: the clock arrival from the partition's
-``clk`` pin on the routed partition of run 12 (the flow's extraction, one
+``clk`` pin on the routed partition of run 16 after its ECO (the flow's extraction, one
 corner a session, ``scripts/clock_budget.tcl``) is given below. The budget
 allows 320 ps at SS to the mean register, and the partition SDC states it.
 The top builds its trunk against the mean, which the partition's timing views
@@ -295,10 +295,10 @@ carry as the clock tree path of the ``clk`` pin.
 ==========  ==========  ========  ========  ========
 Corner      Sinks       Earliest  Mean      Latest
 ==========  ==========  ========  ========  ========
-SS          registers   223.0 ps  283.1 ps  349.0 ps
+SS          registers   223.1 ps  283.2 ps  350.0 ps
 SS          memories    202.5 ps  232.9 ps  257.3 ps
-FF          registers   132.2 ps  167.6 ps  213.2 ps
-FF          memories    121.1 ps  137.8 ps  151.0 ps
+FF          registers   132.4 ps  167.7 ps  212.2 ps
+FF          memories    121.1 ps  137.9 ps  151.1 ps
 ==========  ==========  ========  ========  ========
 
 The tree builder puts the 42 clock gates on a tree of their own and pads the
