@@ -11,9 +11,10 @@ floorplan and clocking in the plan.
 
 Figures that later runs will change are given in tables, with the run that
 produced them. Run numbers refer to the run records (runs/). The present
-layouts are those of run 12 (the partition, after its routed ECO) and run 13
-(the top), and flat timing across both levels and the scan shift simulation
-were run on them in run 13. A figure from an earlier run is marked with its
+layouts are those of run 16 (both levels after their routed ECO), on the
+placement of run 13 for the top and run 12 for the partition. Release 1.0
+(run 17) ran both whole sign-off runs, flat timing across both levels and the
+scan shift simulation on them. A figure from an earlier run is marked with its
 run where no later one exists.
 
 Placement
@@ -121,16 +122,16 @@ partitions' current (estimate)                  1.06% ``VSS``
 Static IR drop, top grid with the               1.45% ``VDD``,            2%      11
 partitions' current (estimate)                  1.06% ``VSS``
 Static IR drop, both added (estimate)           1.98% ``VDD``             3%      12, 11
-Power, partition (estimate)                     37.6 mW                           12
+Power, partition (estimate)                     37.6 mW                           12, 17
 Power, top without the partitions (estimate)    91.9 mW                           13
-Power, engine (estimate)                        242.3 mW                          15    
+Power, engine (estimate)                        242.3 mW                          15, 17
 ==============================================  ========================  ======  ======
 
 The power and IR figures come from the sign-off workload runs. Run 13's
 sign-off found no run of the partition's own for the layout that it read and
 counted each partition at no power (91.9 mW). Run 15's counts each partition
-at the 37.6 mW of its own run, 242.3 mW for the engine, and reads the same top
-IR figures as run 13, so whether its IR analysis draws the partitions'
+at the 37.6 mW of its own run, 242.3 mW for the engine, as does release 1.0
+(run 17, 1.06% at most), and reads the same top IR figures as run 13, so whether its IR analysis draws the partitions'
 current is not established. The last top grid figure known to include the
 partitions' current is that of run 11, on the earlier die of 572 x 286 um
 with 26 straps of each supply, and the IR drop of both levels adds run 12's
@@ -161,10 +162,10 @@ clock pins. ``ring_clk`` has its own small tree.
 ==================================================  ==========  ==========  ==========  ======
 Figure                                              SS          FF          Limit       Run
 ==================================================  ==========  ==========  ==========  ======
-Insertion delay from the ``clk`` pin                571.3 ps    352.5 ps    595 ps      15
-Skew over all ``clk`` flops                         154.5 ps    123.4 ps    100 ps      15
-Spread of the partitions' mean register arrivals    7.5 ps      4.3 ps      15 ps       15
-Partition clock latency to its mean register        283.2 ps    167.7 ps    320 ps at   12
+Insertion delay from the ``clk`` pin                574.4 ps    355.2 ps    595 ps      17
+Skew over all ``clk`` flops                         158.0 ps    126.4 ps    100 ps      17
+Spread of the partitions' mean register arrivals    6.8 ps      5.9 ps      15 ps       17
+Partition clock latency to its mean register        283.2 ps    167.7 ps    320 ps at   16
                                                                             SS
 ==================================================  ==========  ==========  ==========  ======
 
@@ -211,21 +212,20 @@ the ISP's side against the same edge.
 =================================================================  ==========  ======
 Figure                                                             Value       Run
 =================================================================  ==========  ======
-Setup, worst slack over every corner and mode, top (estimate)      +10.8 ps    13
-Setup, worst slack over corners and modes, partition (estimate)    +19.1 ps    12
-Setup, flat over both levels with the port paths, at SS            -65.3 ps    13
-Hold, flat over both levels with the port paths, at SS             +8.0 ps     13
-Hold, flat over both levels with the port paths, at FF             +0.3 ps     15
+Setup, worst slack over every corner and mode, top (estimate)      +7.6 ps     17
+Setup, worst slack over corners and modes, partition (estimate)    +20.4 ps    17
+Setup, flat over both levels with the port paths, at SS            -135.7 ps   17
+Hold, flat over both levels with the port paths, at SS             +7.5 ps     17
+Hold, flat over both levels with the port paths, at FF             +5.3 ps     17
 =================================================================  ==========  ======
 
-The top's setup slack is that of the top on its partition views, and it is
-set by the output path from ``u_corr3`` to ``scan_out[38]``. Flat timing
+The top's setup slack is that of the top on its partition views. Flat timing
 reports port paths without judging them, because it counts them from the
 mean clock arrival over both levels, while the sign-off runs judge them. Its
-setup figure at SS is that of 7 paths in the functional mode from
-``scan_in`` pins to scan inputs of flops in ``u_corr0`` and ``u_corr3``,
-which carry data only in shift mode. The hold miss at FF is the register path
-inside the fusion that is listed under Open misses.
+setup figure at SS is that of 6 paths in the functional mode from
+``scan_in`` pins to scan inputs of the partitions' first scan flops, which
+carry data only in shift mode, where flat timing meets them. They are listed
+under Open misses.
 
 Budgets inside the engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -417,8 +417,9 @@ Longest chain of the top's own           773 flops      13
 Flops in all 44 chains                   30,869         13
 =======================================  =============  ======
 
-The scan shift simulation of run 13 flushed all 7 chains of the partition's
-netlist after its routed ECO and all 44 chains of the routed top.
+The scan shift simulation of release 1.0 (run 17) flushed all 7 chains of the
+partition's netlist after its routed ECO and all 44 chains of the routed top
+after its ECO.
 
 Estimates
 ---------
@@ -436,32 +437,30 @@ as well. These figures are marked "(estimate)" in the tables.
 Open misses
 -----------
 
-The engine is not signed off. These misses are open.
+Both levels pass the project's sign-off (SIGNOFF PASS, release 1.0, run
+17), but flat timing across the levels misses these targets of the
+specification, so the engine is not signed off against all of it.
 
 ==============================================  ===========================================================  ======
 Miss                                            Figure                                                       Run
 ==============================================  ===========================================================  ======
-Hold at FF, partition                           -14.8 ps on 2 endpoints (``rst_n`` to ``core_reset_n``,      12, 14
-                                                ``cfg_load`` to ``load``) in both modes
-Clock pin slew at TT, top (60 ps)               77.5 ps, 11 pins over, worst ``u_fusion/beat_q[127]``        15
-Skew over all ``clk`` flops (100 ps)            154.5 ps at SS, 123.4 ps at FF over 30,495 flops             15
-Boundary registers against partitions (20 ps)   -73.9 ps at SS, -59.6 ps at FF, between the bus output       15
-                                                registers of ``u_corr3`` and of the top, 614 of 877 pairs
+Skew over all ``clk`` flops (100 ps)            158.0 ps at SS, 126.4 ps at FF over 30,495 flops             17
+Boundary registers against partitions (20 ps)   -73.3 ps at SS, -59.2 ps at FF, between the bus output       17
+                                                registers of ``u_corr3`` and of the top, 653 of 877 pairs
                                                 over at SS
-Memory clock taps (estimate)                    27 of 28 memories 30 to 50 ps ahead at FF, one at 29.7 ps    15
-Levels                                          The partition's own sign-off run of the same layout is       14
-                                                OPEN, with hold -14.8 ps at FF on 2 endpoints
+Memory clock taps (estimate)                    27 of 28 memories 30 to 50 ps ahead at FF, one at 29.4 ps    17
+Flat setup over port paths, functional mode     -135.7 ps at SS on 6 paths from top ``scan_in`` pins into    17
+                                                the partitions' first scan flops
 ==============================================  ===========================================================  ======
 
-The partition's two hold misses are on the inputs ``rst_n`` and ``cfg_load``,
-whose registers are clocked about 50 ps after its reference register. After
-one delay cell their setup at SS keeps only 15 ps, so the routed ECO left
-them. The top's hold miss is on a register path inside the fusion, and the
-top's routed ECO was not run. The clock pins over the slew limit are the
-leaves of the fusion's gated ``beat_clk`` tree. The two pins over Liberty's
-slew limit at SS had no repair after routing. The skew over both levels is set
-by the partition's own registers, which spread over 126 ps at SS, and by the
-top's, which spread over 120 ps.
+The skew over both levels is set by the partition's own registers, whose
+tree balances the clock gates' branches with delay buffers, and by the
+top's. The scan input paths miss because the top's input buffers (BUFx2)
+drive long wires to the partition pins with edges up to 209 ps, which slow
+the partition's first delay cell; the partition's own sign-off assumes a
+BUFx4 at each input. They matter only in shift mode, where they meet. The
+partition meets hold at FF by 0.8 ps on ``rst_n`` to ``core_reset_n``
+(run 16).
 
 Hand-off views
 --------------

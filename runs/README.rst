@@ -33,6 +33,10 @@ Run   Level         SHIFTS     Stage             Cells    WNS       TNS       Ho
 14    pdaf_corr     16         ECO, sign-off     33,538   0.0 ps    0.0       -14.8 ps   0         0      19,994 um2, 54%   d30f4b5
 15    pdaf_engine   16         ECO, sign-off     58,368   0.0 ps    0.0       0.3 ps     0         0      138,568 um2, 72%  d30f4b5
 15    both (flat)   16         flat timing       --       0.0 ps    0.0       0.3 ps     --        --     --                d30f4b5
+16    pdaf_corr     16         ECO, sign-off     33,539   0.0 ps    0.0       0.8 ps     0         0      19,994 um2, 54%   b5d89b6
+16    pdaf_engine   16         ECO, sign-off     58,388   0.0 ps    0.0       5.3 ps     0         0      138,568 um2, 72%  4b3c966
+17    both (flat)   16         flat timing       --       0.0 ps    0.0       5.3 ps     --        --     --                92fc280
+17    both          16         release 1.0       --       --        --        --         --        --     --                92fc280
 ====  ============  =========  ================  =======  ========  ========  =========  ========  =====  ================  =======
 
 Each run has a record in this folder, titled with its number: the first
@@ -44,8 +48,11 @@ partition's third pass on the fixed readout (10), the top's second pass
 with flat timing (11), the partition at its 54% outline with the routed ECO
 (12), the top at its outline with the planned clock trunk (13), a band pass
 for the partition's port registers that failed (14), and the top with its far
-clock sinks moved and its routed ECO (15). The commits of runs 14 and 15 name
-the flow as it ran; the ECO's slew step ran from the commit that follows.
+clock sinks moved and its routed ECO (15), both levels with the partition's
+south port leaf on a driver of its own and the top's tree rebuilt (16), and
+release 1.0, ``make signoff`` from a clean checkout (17). The commits of runs
+14 to 16 name the flow as it ran; the ECO's slew step of run 15 ran from the
+commit that follows.
 
 RTL freeze
 ----------

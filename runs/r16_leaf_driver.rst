@@ -5,8 +5,9 @@ Both levels were taken on from their routed databases: the partition's
 routed ECO ran again on run 12's routed partition, and the top was built
 again from its clock tree (on run 13's placement) with the clock-balance,
 far-sinks and ECO changes that run 15 called for. The flow is that of commit
-``b5d89b6`` (``4b3c966`` for the top's ECO, which only leaves the
-partition pin step below switched off).
+``b5d89b6`` for the partition's ECO; the top's tree and routing ran from
+``f7ddf77`` and its ECO from ``4b3c966``, which only leaves the partition
+pin step below switched off.
 
 Partition hold: the cause
 -------------------------
@@ -109,7 +110,27 @@ clocks check of sign-off on the routed top before its ECO
 ``pdaf_engine:clocks`` is removed.
 
 The top's ECO found no setup or slew miss at SS and one hold miss at FF
-(-0.46 ps, ``u_fusion/g_port[0].long_cost1[13]``), and added 28 delay cells.
+(-0.46 ps, ``u_fusion/g_port[0].long_cost1[13]``), and added 28 delay cells. Its hold pass routed clean and met hold on the flow's extraction.
+
+Top results
+-----------
+
+Whole sign-off run of the top after its ECO, run as part of release 1.0
+(run 17), on the partition's run 16 views:
+
+==================  ===========================  ===========================  ======
+Figure              Run 15                       Run 16                       Limit
+==================  ===========================  ===========================  ======
+setup, SS           +12.2 ps                     +7.6 ps                      0
+hold, FF            +0.3 ps                      +5.3 ps                      0
+clock pin slew, TT  77.5 ps, 11 pins             39.0 ps                      60 ps
+static IR drop      1.03% VDD, 1.06% VSS         1.06%                        2%
+power               242.3 mW                     242.3 mW                     --
+verdict             FAIL (two stale rows)        PASS                         --
+==================  ===========================  ===========================  ======
+
+The levels check passes, since the partition's run of the same layout is
+PASS. Flat timing is in run 17's record.
 
 A step that upsizes top drivers of partition input pins whose edge is slower
 than 100 ps was tried on run 15's routed top before this run: in four sizes

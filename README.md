@@ -12,51 +12,61 @@ the partitions.
 
 <img src="runs/images/pdaf_engine_small.png" alt="Routed PDAF engine" width="480">
 
-The routed engine of run 15 after its ECO (554.04 x 278.64 um, drawn by
+The routed engine of run 16 after its ECO (554.04 x 278.64 um, drawn by
 flow/lib/layout_image.py): the four partitions along the north edge under the
 M8 and M9 grid, the row buffers and the mask line memory along the south edge
 of the west half, and the statistics memory in the east half.
 
-This design is not signed off. Both levels have been taken through clock
-trees, routing, their routed ECO and GDS at their outlines of RTL freeze, and
-through a whole `signoff` run. The partition is OPEN on hold at two port
-paths (runs 12 and 14). The top (run 15) meets setup, hold and the electrical
-limits, and is open on clock pin slew (11 pins) and on its levels check,
-which follows the partition; its report says FAIL only because two pending
-rows of run 13 had nothing left under them and were removed after the run.
-The misses are listed below and in signoff/pending. No release has been made,
-and `make signoff` has not yet been run from a clean checkout.
+Both levels pass the project's sign-off command (`signoff`, SIGNOFF PASS) at
+release 1.0, but the design is **not signed off against the whole
+specification**: flat timing across the two levels still misses four of its
+targets (see Release 1.0 and Status).
+
+## Release 1.0
+
+Release 1.0 is commit `92fc280`. At that commit, `make signoff` from a clean
+checkout (runs/, run 17) gave SIGNOFF PASS at both levels (`pdaf_corr`: 29
+checks passed; `pdaf_engine`: 30 passed) and passed the scan shift
+simulation of both levels, and `signoff run --release` passed on the
+partition. `make signoff` still exits with an error, because flat timing
+across both levels misses these targets of the specification, each also in
+signoff/pending: skew over all core flops (158.0 ps at SS against 100 ps),
+top boundary registers against the partition port registers (up to 73.3 ps
+against 20 ps), one memory clock tap (29.4 ps against 30 to 50 ps), and six
+functional-mode paths from top scan inputs into the partitions' first scan
+flops (-135.7 ps). The top's `signoff run --release` was started after the
+release run and is not part of its record.
 
 ## Targets
 
-Figures from the whole `signoff` runs of runs 12 and 14 (partition, after its
-routed ECO, the same database) and run 15 (top, after its routed ECO), and
-from flat timing across both levels on their sign-off netlists and parasitics
-(scripts/flat_timing.sh and scripts/targets.py, run 15). Runs are those of
-runs/; the partition was built from commit `b479186`, the top's tree and
-routing from `d30f4b5`.
+Figures from release 1.0 (run 17): the whole `signoff` runs of both levels on
+the databases of run 16 (the partition's routed ECO from commit `b5d89b6`,
+the top's tree and routing from `f7ddf77` and its ECO from `4b3c966`), and
+flat timing across both levels on their sign-off netlists and parasitics
+(scripts/flat_timing.sh and scripts/targets.py).
 
 | Target | Specified | Measured | Result | Run |
 |---|---|---|---|---|
-| Clock `clk` | 1.0 GHz, setup met at SS | partition +19.1 ps, top +12.2 ps, flat +111.5 ps between registers | met | 14, 15 |
-| Hold | met at FF | partition -14.8 ps (2 endpoints), top +0.3 ps, flat +0.3 ps | missed (partition) | 14, 15 |
-| Skew over all core flops | at most 100 ps | 154.5 ps at SS, 123.4 ps at FF | missed | 15 |
-| Insertion delay | at most 595 ps | 571.3 ps at SS, 352.5 ps at FF | met | 15 |
-| Partition latency matching | within 15 ps | 7.5 ps at SS, 4.3 ps at FF | met | 15 |
-| Top boundary registers against partition port registers | within 20 ps | up to -73.9 ps at SS, 614 of 877 pairs over | missed | 15 |
-| Memory clock taps | 30 to 50 ps ahead of their flops at FF | 27 of 28 in the window, one at 29.7 ps | missed | 15 |
-| Clock pin slew | at most 60 ps at TT | partition 33.7 ps; top 77.5 ps on 11 pins | missed (top) | 14, 15 |
+| Clock `clk` | 1.0 GHz, setup met at SS | partition +20.4 ps, top +7.6 ps, flat +111.5 ps between registers | met | 17 |
+| Hold | met at FF | partition +0.8 ps, top +5.3 ps, flat +5.3 ps between registers | met | 17 |
+| Flat timing over port paths | met | functional mode -135.7 ps on 6 top scan inputs into the partitions' first scan flops; shift mode met | missed | 17 |
+| Skew over all core flops | at most 100 ps | 158.0 ps at SS, 126.4 ps at FF | missed | 17 |
+| Insertion delay | at most 595 ps | 574.4 ps at SS, 355.2 ps at FF | met | 17 |
+| Partition latency matching | within 15 ps | 6.8 ps at SS, 5.9 ps at FF | met | 17 |
+| Top boundary registers against partition port registers | within 20 ps | up to -73.3 ps at SS, 653 of 877 pairs over | missed | 17 |
+| Memory clock taps | 30 to 50 ps ahead of their flops at FF | 27 of 28 in the window, one at 29.4 ps | missed | 17 |
+| Clock pin slew | at most 60 ps at TT | partition 33.7 ps, top 39.0 ps | met | 17 |
 | Mask state update | one cycle | assertions on both dilation counters pass in every engine run; the recurrence is timed as a single-cycle path with no exception | met | bench |
-| Line pair time | at most 8,600 cycles | 8,192 cycles (`FIGURE line_pair_cycles`) | met | 13 (bench) |
-| Bus latency | constant, at most 7 cycles | 6 register stages on the flat netlist | met | 15 |
-| Partition size | 24,000 cells planned | 28,713 cells after synthesis at `SHIFTS` = 16 | noted | 12 |
-| Top size | at most 99,000 cells (size check) | 47,613 logic cells | met | 13 |
-| SLVT share | at most 35% of cells | partition 19.3%, top 21.9% | met | 15 |
-| Hold buffers | under 10% of cell area | partition 6.34%, top 3.48% | met | 15 |
-| Partition utilization | 54% routed | 54.2% of the 117.504 x 175.5 um outline's core | met | 12 |
-| Outlines | partition at most 20,700 um2, top at most 155,000 um2 | 20,622 um2 and 154,378 um2 | met | 12, 13 |
-| Static IR drop | 1% partition, 2% top | partition 0.53%, top 1.06% (ideal supplies at the pins) | met | 14, 15 |
-| Scan | chains of at most 800 flops | 7 chains per partition, 44 at the top (longest 788); the shift simulation flushes all 44 | met | 12, 13 |
+| Line pair time | at most 8,600 cycles | 8,192 cycles (`FIGURE line_pair_cycles`) | met | 17 (bench) |
+| Bus latency | constant, at most 7 cycles | 6 register stages on the flat netlist | met | 17 |
+| Partition size | 24,000 cells planned | 28,713 cells after synthesis at `SHIFTS` = 16 | noted | 17 |
+| Top size | at most 99,000 cells (size check) | 49,890 cells after synthesis | met | 17 |
+| SLVT share | at most 35% of cells | partition 19.3%, top 21.9% | met | 17 |
+| Hold buffers | under 10% of cell area | partition 6.34%, top 3.47% | met | 17 |
+| Partition utilization | 54% routed | 54.2% of the 117.504 x 175.5 um outline's core | met | 17 |
+| Outlines | partition at most 20,700 um2, top at most 155,000 um2 | 20,622 um2 and 154,378 um2 | met | 17 |
+| Static IR drop | 1% partition, 2% top | partition 0.53%, top 1.06% (ideal supplies at the pins) | met | 17 |
+| Scan | chains of at most 800 flops | 7 chains per partition, 44 at the top (longest 788); the shift simulation flushes all 44 | met | 17 |
 | Setup and hold uncertainty, OCV | 30 ps and 8 ps, 5% | in every SDC | met | constraints/ |
 
 ## RTL freeze
@@ -119,15 +129,21 @@ ran beside it; the same checks passed at `b479186`. The two levels' function
 checks now run one after the other, which makes the failure less likely but
 does not rule it out, since the fault is inside the command. The partition now
 runs through detailed placement in CI, since the top's early check reads the
-placed partition's views.
+placed partition's views. The last CI run, at commit `f7ddf77`, passed in
+19 min 1 s.
 
 Other targets: `make pdaf_corr` and `make pdaf_engine` (each level to GDS), `make views` (the hand-off views of both levels from their final databases into build/views/: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner, the SDC of each mode, and the clock latency budget table),
 `make signoff` (both levels from a clean checkout to GDS, both whole sign-off
 runs, the scan shift simulation and flat timing with the targets; it runs
 outside CI and its failures are the next work), `make pdaf_corr-eco` and
-`make pdaf_engine-eco` (the routed ECO stage; runs 12 and 15), `make
+`make pdaf_engine-eco` (the routed ECO stage; runs 12, 15 and 16), `make
 pdaf_corr-image`, `make pdaf_corr-routed-image` and `make pdaf_engine-routed-image`, and
 `scripts/size_shifts.sh` (the partition's cell count at each `SHIFTS`).
+
+Each flow stage is keyed by the content of its inputs and settings, so a
+clean checkout that finds an earlier `build/` (which may be a link to a folder
+outside the checkout) runs again only the stages whose inputs changed; with an
+empty `build/`, `make signoff` builds both levels from the RTL.
 
 The project needs these tools on the machine: `signoff` (the sign-off
 command, which judges everything that the project builds), OpenROAD, Yosys
@@ -156,41 +172,38 @@ Closed: the specification, the bit-exact models, the full-size RTL of both
 levels at `SHIFTS` = 16, both testbenches (partition 12 of 12 runs, engine 11
 of 11), coverage (partition 100% of lines and branches), mutants above the
 bars, the constraints of both levels and modes, both levels routed at their
-outlines of RTL freeze without routing violations, the partition's routed
-ECO and the top's, whole sign-off runs of both levels (runs 14 and 15), the scan shift
-simulation of both levels, flat timing with its targets, the four-state
-power-up run, and the hand-off views target (`make views`).
+outlines of RTL freeze without routing violations, the routed ECO of both
+levels, SIGNOFF PASS at both levels at release 1.0 (run 17), the scan shift
+simulation of both levels, the four-state power-up run, and the hand-off
+views (`make views`, written from the run 16 databases).
 
 Open (signoff/pending holds each miss with its figure):
-- Hold: the partition misses by 14.8 ps on `cfg_load` to `load` and `rst_n` to
-  `core_reset_n`. A long branch wire clocks their registers 27 ps early at SS
-  and 50 ps late at FF against the reference register, so a delay cell costs
-  more setup than it buys hold. A band pass that moved port registers to other
-  leaves made hold worse and was taken out (run 14). The top meets hold by
-  0.3 ps after its ECO (run 15).
-- Clock structure: skew 154.5 ps at SS over both levels (the partition's own
-  registers spread over 126 ps, because its tree balances the clock gates'
-  branches with delay buffers) and boundary skew up to 73.9 ps at the bus
-  output registers east of `u_corr3`. Partition latency matching (7.5 ps),
-  insertion delay (571.3 ps) and 27 of 28 memory taps meet their targets.
-- Clock pin slew: 11 top pins up to 77.5 ps at TT, all behind one delay
-  buffer of the top's clock balance placed at the edge of its group (run 15).
-  The balance step now centres such buffers and sizes them by their load, and
-  the far-sinks step removes buffers that it leaves without loads; neither
-  change has been run.
-- Levels: the top's levels check follows the partition, which is OPEN on hold.
-- The routed ECO's hold pass now works on every endpoint under its margin
-  rather than under zero, since the flow's extraction read the top's last
-  hold endpoint met where sign-off read it 0.2 ps short before the ECO; this
-  change has not been run.
-- Flat timing over all paths reads -105.9 ps of setup at SS on 8 port and
-  crossing paths (the reset crossings into the ring-clock synchronizers and
-  scan inputs in the functional mode), which each level's sign-off meets; the
-  cause on the flat netlist was not looked into (run 15).
+- Clock structure, on flat timing: skew 158.0 ps at SS over both levels (the
+  partition's own registers spread over about 127 ps, because its tree
+  balances the clock gates' branches with delay buffers) and boundary skew up
+  to 73.3 ps at the bus output registers east of `u_corr3`; one memory tap at
+  29.4 ps. Insertion delay (574.4 ps), partition latency matching (6.8 ps)
+  and 27 of 28 memory taps meet their targets.
+- Functional-mode scan inputs, on flat timing: -135.7 ps of setup at SS on 6
+  paths from top `scan_in` pins into the partitions' first scan flops. The
+  top's BUFx2 input buffers drive long wires with edges up to 209 ps, and the
+  partition's first delay cell then takes 368 ps where its own sign-off,
+  which assumes a BUFx4 at the pin, gives it 105 ps. Upsizing those drivers in
+  the top's ECO took the worst edge only from 452 to 336 ps on the top's own
+  view (run 16), so the wires need repeaters; not done. Each level's sign-off
+  meets these paths, and the shift mode, where scan data matters, meets them
+  flat.
+- The partition meets hold at FF by 0.8 ps on `rst_n` to `core_reset_n`
+  (run 16): the ECO gave the leaf of its port registers a driver of its own,
+  and the flow's extraction read 17 ps more than sign-off's there.
 - The partition's SDC keeps its 320 ps clock latency budget; the measured
-  latency (283.1 ps mean at SS) is in the plan and the views' Liberty.
+  latency (283.2 ps mean at SS) is in the plan and the views' Liberty.
 - The top's tree and routing ran on the partition's views before its ECO;
   the top's ECO and sign-off read the views after it.
+- Many partition input pins at the top see slow edges by the top's sign-off
+  view (up to 543 ps on `ring_in`, driven by the neighbouring partition's
+  `ring_out`, within the 10 ns ring clock); no limit applies to them, and
+  they were not repaired.
 - Three of the tests that answer mutants catch them only at the present
   latencies (runs/ run 4). Survivors with no possible test are listed there
   and in run 10.
