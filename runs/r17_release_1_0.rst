@@ -39,9 +39,9 @@ utilization             54.2%                71.9%
 ======================  ===================  ===================
 
 ``signoff run --release`` (with its own ``--out``) passed on the partition
-at the same commit: ``SIGNOFF PASS pdaf_corr: 29 passed``. The top's release
-run was started after the whole run; its outcome is given in the README
-where it is known.
+at the same commit: ``SIGNOFF PASS pdaf_corr: 29 passed``, and on the top,
+started after the whole run on the same databases: ``SIGNOFF PASS
+pdaf_engine: 30 passed``.
 
 Flat timing and targets
 -----------------------
