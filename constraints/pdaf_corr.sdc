@@ -16,8 +16,16 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_max_transition -clock_path 60 [all_clocks]
 
 # Clock latency budget of the partition at SS, from its clk pin to the mean
-# register, which the top's tree allows for through the timing views
-set clock_latency_budget 320
+# register, which the top's tree allows for through the timing views. The
+# routed partition of run 16 after its ECO measured these arrivals from the
+# clk pin (ps; earliest, mean and latest; one corner a session), and the
+# budget is the SS mean register arrival rounded up to 5 ps. The partition's
+# timing views carry the measured mean of each corner as the clk pin's
+# clock tree path, and their abstract step fails when the built tree's mean
+# lies above the budget or more than 20 ps below it.
+#   SS registers 223.1 283.2 350.0   SS memories 202.5 232.9 257.3
+#   FF registers 132.4 167.7 212.2   FF memories 121.1 137.9 151.1
+set clock_latency_budget 285
 
 # Scan enable
 if {[info exists scan_enable]} {

@@ -79,6 +79,11 @@ if {$built && $corner eq "WC"} {
   if {[dict get $means clk] > $budget} {
     error "the partition's clock latency exceeds its budget"
   }
+  # A budget far above the tree is stale: the top would be built against it
+  if {[dict get $means clk] < $budget - 20} {
+    error [format "the partition's clock latency budget (%.0f ps) lies more than 20 ps above its tree (%.1f ps)" \
+      $budget [dict get $means clk]]
+  }
 }
 
 # Write the timing model of this corner
