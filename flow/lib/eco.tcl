@@ -350,6 +350,17 @@ proc upsize_partition_pin_drivers {} {
   return [dict size $resized]
 }
 
+# A level's own ECO steps, in a script of its own that defines
+# eco_level_setup_steps (run in the slow pass ahead of repair_design) and
+# eco_level_pending (the count of what those steps would still repair)
+if {[env_var_exists_and_non_empty ECO_LEVEL_TCL]} {
+  source $::env(ECO_LEVEL_TCL)
+}
+
+proc level_pending {} {
+  return [expr {[info procs eco_level_pending] eq "" ? 0 : [eco_level_pending]}]
+}
+
 proc electrical_misses {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
@@ -375,8 +386,11 @@ if {$eco_corner eq "slow" && !$check_only} {
 # read it met
 set fast_work [expr {$eco_corner eq "fast" && [llength [misses min $::env(ECO_HOLD_MARGIN)]] > 0}]
 set slow_work [expr {$eco_corner eq "slow" && ([llength $before] > 0 || [electrical_misses] > 0
-  || [llength [partition_pin_drivers]] > 0)}]
+  || [llength [partition_pin_drivers]] > 0 || [level_pending] > 0)}]
 if {$check_only || !($fast_work || $slow_work)} {
+  if {$check_only && [info procs eco_level_pending] ne ""} {
+    puts "ECO check: [eco_level_pending] items left to the level's own steps"
+  }
   if {$check_only && ([llength $before] > 0 || ($eco_corner eq "slow" && [electrical_misses] > 0))} {
     error "ECO check: [llength $before] timing misses and [electrical_misses] slew or load misses left at the $eco_corner corner"
   }
@@ -485,6 +499,9 @@ if {$eco_corner eq "fast"} {
   }
   puts "ECO: $inserted delay cells, [llength $failing] endpoints still under $hold_margin ps before routing"
 } else {
+  if {[info procs eco_level_setup_steps] ne ""} {
+    eco_level_setup_steps
+  }
   repair_design
   upsize_slew_drivers
   upsize_partition_pin_drivers
