@@ -165,7 +165,7 @@ Figure                                              SS          FF          Limi
 Insertion delay from the ``clk`` pin                574.4 ps    355.2 ps    595 ps      17
 Skew over all ``clk`` flops                         158.0 ps    126.4 ps    100 ps      17
 Spread of the partitions' mean register arrivals    6.8 ps      5.9 ps      15 ps       17
-Partition clock latency to its mean register        283.2 ps    167.7 ps    320 ps at   16
+Partition clock latency to its mean register        283.2 ps    167.7 ps    285 ps at   16
                                                                             SS
 ==================================================  ==========  ==========  ==========  ======
 

@@ -288,7 +288,10 @@ delay at most 595 ps.
 Partition clock latency budget: the clock arrival from the partition's
 ``clk`` pin on the routed partition of run 16 after its ECO (the flow's extraction, one
 corner a session, ``scripts/clock_budget.tcl``) is given below. The budget
-allows 320 ps at SS to the mean register, and the partition SDC states it.
+allows 285 ps at SS to the mean register (the measured 283.2 ps rounded up to
+5 ps), and the partition SDC states it with the table below. The partition's
+abstract step fails when its built tree's mean lies above the budget or more
+than 20 ps below it.
 The top builds its trunk against the mean, which the partition's timing views
 carry as the clock tree path of the ``clk`` pin.
 
