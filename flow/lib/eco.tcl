@@ -319,6 +319,9 @@ proc partition_pin_drivers {} {
 }
 
 proc upsize_partition_pin_drivers {} {
+  if {![env_var_exists_and_non_empty ECO_PIN_SLEW_MASTERS]} {
+    return 0
+  }
   set sizes(BUF) {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
   set sizes(INV) {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
   set block [ord::get_db_block]
