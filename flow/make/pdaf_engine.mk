@@ -73,16 +73,25 @@ pdaf_engine-abstract-signoff: build/pdaf_engine/stamps/abstract_signoff
 
 # The top's routed ECO reads the partition's views after its own ECO, like
 # sign-off, since the partition's ECO moves the timing of its port paths.
-# Top nets into partition input pins with edges over ECO_PIN_BUFFER_SLEW get
-# repeaters (flow/pdaf_engine/eco_pin_buffers.tcl). Upsizing their drivers
-# (ECO_PIN_SLEW_MASTERS, left unset) took run 15's worst pin edge only from
-# 452 to 336 ps in four sizes, since those nets are long resistive wires.
+# Upsizing the top's drivers of slow partition pins (ECO_PIN_SLEW_MASTERS)
+# took run 15's worst pin edge only from 452 to 336 ps in four sizes, since
+# those nets are long resistive wires, and stays off. Repeaters on them
+# (flow/pdaf_engine/eco_pin_buffers.tcl, with PDAF_ENGINE_PIN_REPEATERS = 1)
+# failed the ECO's own setup check in run 18 (-5.3 ps at SS): the partition's
+# timing view gives its inputs a setup time that does not grow with the
+# edge, so the top's view saw only the repeaters' delay, and the router
+# moved the clock trunk wires beside the new cells (u_corr1's clock pin 14 ps
+# later). The step stays off until it keeps clear of the trunk.
+PDAF_ENGINE_PIN_REPEATERS ?= 0
 pdaf_engine_ECO_VARS := PARTITION_ABSTRACT=$(CURDIR)/build/pdaf_engine/abstract_signoff \
-  ADDITIONAL_GDS=$(CURDIR)/build/pdaf_corr/results/asap7/pdaf_corr/eco/6_final.gds \
-  ECO_LEVEL_TCL=$(CURDIR)/flow/pdaf_engine/eco_pin_buffers.tcl ECO_PIN_BUFFER_MASTERS=pdaf_corr \
+  ADDITIONAL_GDS=$(CURDIR)/build/pdaf_corr/results/asap7/pdaf_corr/eco/6_final.gds
+pdaf_engine_ECO_KEYS := build/pdaf_engine/keys/abstract_signoff.key
+ifeq ($(PDAF_ENGINE_PIN_REPEATERS),1)
+pdaf_engine_ECO_VARS += ECO_LEVEL_TCL=$(CURDIR)/flow/pdaf_engine/eco_pin_buffers.tcl ECO_PIN_BUFFER_MASTERS=pdaf_corr \
   ECO_PIN_BUFFER_SLEW=100 ECO_PIN_REPEATER_SPAN=60 ECO_PIN_REPEATER_CELL=BUFx4_ASAP7_75t_L \
   ECO_PIN_BUFFER_SKIP="clk ring_clk"
-pdaf_engine_ECO_KEYS := build/pdaf_engine/keys/abstract_signoff.key flow/pdaf_engine/eco_pin_buffers.tcl
+pdaf_engine_ECO_KEYS += flow/pdaf_engine/eco_pin_buffers.tcl
+endif
 pdaf_engine_ECO_STAMPS := build/pdaf_engine/stamps/abstract_signoff
 $(eval $(call block_eco,pdaf_engine))
 
