@@ -16,7 +16,13 @@
 # ECO_PIN_BUFFER_SLEW (ps: pins with a slower edge get repeaters),
 # ECO_PIN_REPEATER_SPAN (um), ECO_PIN_REPEATER_CELL (the repeater's master),
 # ECO_PIN_BUFFER_SKIP (pin names left alone: the clock pins, which the top's
-# tree drives and whose nets the abstract marks as signals).
+# tree drives and whose nets the abstract marks as signals),
+# ECO_PIN_REPEATER_GAP (um from the partition's edge to the last repeater),
+# ECO_PIN_REPEATER_CORNER (the first leg of the path on a tie) and
+# ECO_PIN_CLOCK_KEEPOUT (um around each clock driver that a repeater keeps
+# clear of). The top's clock trunk ends in a buffer beside each partition's
+# clock pin, a row below the partition, and repeaters beside it made the
+# router move the trunk's wires (run 18).
 # Pins that another partition drives are left to that partition.
 
 # Top-driven signal input pins of the partitions whose edge at the loaded
@@ -79,9 +85,56 @@ proc driver_point {net} {
   error "net [$net getName] has no driver"
 }
 
+# Centres of the cells that drive clock nets, in database units
+proc clock_driver_points {} {
+  set points {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set box [$inst getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        break
+      }
+    }
+  }
+  return $points
+}
+
+# Whether a point lies within ECO_PIN_CLOCK_KEEPOUT um of a clock driver
+proc near_clock {x y} {
+  set reach [expr {$::env(ECO_PIN_CLOCK_KEEPOUT) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach point $::clock_points {
+    lassign $point cx cy
+    if {abs($cx - $x) < $reach && abs($cy - $y) < $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A point off a clock driver's keep-out, moved in steps of 1 um up to 12 um
+# away from where it was, nearest first; the point itself where none is free
+proc clear_of_clock {x y} {
+  set step [[ord::get_db_block] getDbUnitsPerMicron]
+  if {![near_clock $x $y]} {
+    return [list $x $y]
+  }
+  for {set k 1} {$k <= 12} {incr k} {
+    foreach {ox oy} [list 0 [expr {-$k}] 0 $k [expr {-$k}] 0 $k 0] {
+      set px [expr {$x + $ox * $step}]
+      set py [expr {$y + $oy * $step}]
+      if {![near_clock $px $py]} {
+        return [list $px $py]
+      }
+    }
+  }
+  return [list $x $y]
+}
+
 # A point just outside the partition beside its pin, in database units
 proc outside_point {inst iterm} {
-  set gap [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set gap [expr {round($::env(ECO_PIN_REPEATER_GAP) * [[ord::get_db_block] getDbUnitsPerMicron])}]
   lassign [$iterm getAvgXY] ok x y
   if {!$ok} {
     error "pin [$inst getName]/[[$iterm getMTerm] getName] has no shape"
@@ -115,13 +168,14 @@ proc crosses_block {x1 y1 x2 y2} {
 }
 
 # Points at equal steps along a Manhattan path from the driver to the pin,
-# the corner chosen so that the path crosses no block where it can
+# the corner chosen so that the path crosses as few blocks as it can, and on
+# a tie by ECO_PIN_REPEATER_CORNER (vertical or horizontal: the first leg)
 proc repeater_points {driver target span} {
   lassign $driver dx dy
   lassign $target tx ty
   set vertical [expr {[crosses_block $dx $dy $dx $ty] + [crosses_block $dx $ty $tx $ty]}]
   set horizontal [expr {[crosses_block $dx $dy $tx $dy] + [crosses_block $tx $dy $tx $ty]}]
-  set vertical_first [expr {$vertical <= $horizontal}]
+  set vertical_first [expr {$::env(ECO_PIN_REPEATER_CORNER) eq "vertical" ? $vertical <= $horizontal : $vertical < $horizontal}]
   set corner [expr {$vertical_first ? [list $dx $ty] : [list $tx $dy]}]
   lassign $corner cx cy
   set first [expr {abs($cx - $dx) + abs($cy - $dy)}]
@@ -151,6 +205,7 @@ proc eco_level_setup_steps {} {
     error "no master $::env(ECO_PIN_REPEATER_CELL)"
   }
   set width [$master getWidth]
+  set ::clock_points [clock_driver_points]
   set height [$master getHeight]
   set index 0
   set pins 0
@@ -162,7 +217,7 @@ proc eco_level_setup_steps {} {
     $iterm disconnect
     set feed $net
     foreach point $points {
-      lassign $point x y
+      lassign [clear_of_clock {*}$point] x y
       set repeater [odb::dbInst_create $block $master eco_pin_repeater_$index]
       $repeater setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
       $repeater setPlacementStatus PLACED
