@@ -12,9 +12,10 @@ floorplan and clocking in the plan.
 Figures that later runs will change are given in tables, with the run that
 produced them. Run numbers refer to the run records (runs/). The present
 layouts are those of run 16 (both levels after their routed ECO), on the
-placement of run 13 for the top and run 12 for the partition. Release 1.0
-(run 17) ran both whole sign-off runs, flat timing across both levels and the
-scan shift simulation on them. A figure from an earlier run is marked with its
+placement of run 13 for the top and run 12 for the partition, which run 18
+rebuilt from the RTL with the same result. Release 1.1 (run 18) ran both
+whole sign-off runs, flat timing across both levels and the scan shift
+simulation on them, and gave the figures of release 1.0 (run 17) again. A figure from an earlier run is marked with its
 run where no later one exists.
 
 Placement
@@ -130,8 +131,8 @@ Power, engine (estimate)                        242.3 mW                        
 The power and IR figures come from the sign-off workload runs. Run 13's
 sign-off found no run of the partition's own for the layout that it read and
 counted each partition at no power (91.9 mW). Run 15's counts each partition
-at the 37.6 mW of its own run, 242.3 mW for the engine, as does release 1.0
-(run 17, 1.06% at most), and reads the same top IR figures as run 13, so whether its IR analysis draws the partitions'
+at the 37.6 mW of its own run, 242.3 mW for the engine, as do releases 1.0
+and 1.1 (runs 17 and 18, 1.06% at most), and reads the same top IR figures as run 13, so whether its IR analysis draws the partitions'
 current is not established. The last top grid figure known to include the
 partitions' current is that of run 11, on the earlier die of 572 x 286 um
 with 26 straps of each supply, and the IR drop of both levels adds run 12's
@@ -162,9 +163,9 @@ clock pins. ``ring_clk`` has its own small tree.
 ==================================================  ==========  ==========  ==========  ======
 Figure                                              SS          FF          Limit       Run
 ==================================================  ==========  ==========  ==========  ======
-Insertion delay from the ``clk`` pin                574.4 ps    355.2 ps    595 ps      17
-Skew over all ``clk`` flops                         158.0 ps    126.4 ps    100 ps      17
-Spread of the partitions' mean register arrivals    6.8 ps      5.9 ps      15 ps       17
+Insertion delay from the ``clk`` pin                574.4 ps    355.2 ps    595 ps      18
+Skew over all ``clk`` flops                         158.0 ps    126.4 ps    100 ps      18
+Spread of the partitions' mean register arrivals    6.8 ps      5.9 ps      15 ps       18
 Partition clock latency to its mean register        283.2 ps    167.7 ps    285 ps at   16
                                                                             SS
 ==================================================  ==========  ==========  ==========  ======
@@ -212,11 +213,11 @@ the ISP's side against the same edge.
 =================================================================  ==========  ======
 Figure                                                             Value       Run
 =================================================================  ==========  ======
-Setup, worst slack over every corner and mode, top (estimate)      +7.6 ps     17
-Setup, worst slack over corners and modes, partition (estimate)    +20.4 ps    17
-Setup, flat over both levels with the port paths, at SS            -135.7 ps   17
-Hold, flat over both levels with the port paths, at SS             +7.5 ps     17
-Hold, flat over both levels with the port paths, at FF             +5.3 ps     17
+Setup, worst slack over every corner and mode, top (estimate)      +7.6 ps     18
+Setup, worst slack over corners and modes, partition (estimate)    +20.4 ps    18
+Setup, flat over both levels with the port paths, at SS            -135.7 ps   18
+Hold, flat over both levels with the port paths, at SS             +7.5 ps     18
+Hold, flat over both levels with the port paths, at FF             +5.3 ps     18
 =================================================================  ==========  ======
 
 The top's setup slack is that of the top on its partition views. Flat timing
@@ -417,7 +418,7 @@ Longest chain of the top's own           773 flops      13
 Flops in all 44 chains                   30,869         13
 =======================================  =============  ======
 
-The scan shift simulation of release 1.0 (run 17) flushed all 7 chains of the
+The scan shift simulation of release 1.1 (run 18) flushed all 7 chains of the
 partition's netlist after its routed ECO and all 44 chains of the routed top
 after its ECO.
 
@@ -437,19 +438,19 @@ as well. These figures are marked "(estimate)" in the tables.
 Open misses
 -----------
 
-Both levels pass the project's sign-off (SIGNOFF PASS, release 1.0, run
-17), but flat timing across the levels misses these targets of the
+Both levels pass the project's sign-off (SIGNOFF PASS, release 1.1, run
+18), but flat timing across the levels misses these targets of the
 specification, so the engine is not signed off against all of it.
 
 ==============================================  ===========================================================  ======
 Miss                                            Figure                                                       Run
 ==============================================  ===========================================================  ======
-Skew over all ``clk`` flops (100 ps)            158.0 ps at SS, 126.4 ps at FF over 30,495 flops             17
-Boundary registers against partitions (20 ps)   -73.3 ps at SS, -59.2 ps at FF, between the bus output       17
+Skew over all ``clk`` flops (100 ps)            158.0 ps at SS, 126.4 ps at FF over 30,495 flops             18
+Boundary registers against partitions (20 ps)   -73.3 ps at SS, -59.2 ps at FF, between the bus output       18
                                                 registers of ``u_corr3`` and of the top, 653 of 877 pairs
                                                 over at SS
-Memory clock taps (estimate)                    27 of 28 memories 30 to 50 ps ahead at FF, one at 29.4 ps    17
-Flat setup over port paths, functional mode     -135.7 ps at SS on 6 paths from top ``scan_in`` pins into    17
+Memory clock taps (estimate)                    27 of 28 memories 30 to 50 ps ahead at FF, one at 29.4 ps    18
+Flat setup over port paths, functional mode     -135.7 ps at SS on 6 paths from top ``scan_in`` pins into    18
                                                 the partitions' first scan flops
 ==============================================  ===========================================================  ======
 
@@ -458,7 +459,9 @@ tree balances the clock gates' branches with delay buffers, and by the
 top's. The scan input paths miss because the top's input buffers (BUFx2)
 drive long wires to the partition pins with edges up to 209 ps, which slow
 the partition's first delay cell; the partition's own sign-off assumes a
-BUFx4 at each input. They matter only in shift mode, where they meet. The
+BUFx4 at each input. They matter only in shift mode, where they meet.
+Repeaters on those nets in the top's ECO took the miss to -24.3 ps on 2
+paths in run 19, outside the release, for about 3 ps more clock skew. The
 partition meets hold at FF by 0.8 ps on ``rst_n`` to ``core_reset_n``
 (run 16).
 

@@ -37,6 +37,12 @@ Run   Level         SHIFTS     Stage             Cells    WNS       TNS       Ho
 16    pdaf_engine   16         ECO, sign-off     58,388   0.0 ps    0.0       5.3 ps     0         0      138,568 um2, 72%  4b3c966
 17    both (flat)   16         flat timing       --       0.0 ps    0.0       5.3 ps     --        --     --                92fc280
 17    both          16         release 1.0       --       --        --        --         --        --     --                92fc280
+18    pdaf_corr     16         rebuild, sign-off 33,539   0.0 ps    0.0       0.8 ps     0         0      19,994 um2, 54%   b8617fb
+18    pdaf_engine   16         rebuild, sign-off 58,388   0.0 ps    0.0       5.3 ps     0         0      138,568 um2, 72%  b8617fb
+18    both (flat)   16         flat timing       --       0.0 ps    0.0       5.3 ps     --        --     --                b8617fb
+18    both          16         release 1.1       --       --        --        --         --        --     --                b8617fb
+19    pdaf_engine   16         ECO try (partial) 58,512   0.0 ps    0.0       5.2 ps     0         0      138,568 um2, 72%  69aae84
+19    both (flat)   16         flat timing       --       -24.3 ps  --        5.2 ps     --        --     --                69aae84
 ====  ============  =========  ================  =======  ========  ========  =========  ========  =====  ================  =======
 
 Each run has a record in this folder, titled with its number: the first
@@ -50,9 +56,14 @@ with flat timing (11), the partition at its 54% outline with the routed ECO
 for the partition's port registers that failed (14), and the top with its far
 clock sinks moved and its routed ECO (15), both levels with the partition's
 south port leaf on a driver of its own and the top's tree rebuilt (16), and
-release 1.0, ``make signoff`` from a clean checkout (17). The commits of runs
-14 to 16 name the flow as it ran; the ECO's slew step of run 15 ran from the
-commit that follows.
+release 1.0, ``make signoff`` from a clean checkout (17), and every stage
+rebuilt from an empty build folder for release 1.1, with a first try of
+repeaters on the top's partition input nets (18), and a second try of those
+repeaters outside the release (19). The commits of runs 14 to
+16 name the flow as it ran; the ECO's slew step of run 15 ran from the commit
+that follows. Run 18's partition stages ran from commits a1c7da2 to caf4c75
+and its top ECO and sign-off from b8617fb, whose flow inputs equal each
+other's but for the ECO fix of caf4c75, which the partition's ECO reran on.
 
 RTL freeze
 ----------

@@ -12,15 +12,30 @@ the partitions.
 
 <img src="runs/images/pdaf_engine_small.png" alt="Routed PDAF engine" width="480">
 
-The routed engine of run 16 after its ECO (554.04 x 278.64 um, drawn by
-flow/lib/layout_image.py): the four partitions along the north edge under the
+The routed engine of run 16 after its ECO, which run 18 rebuilt unchanged
+(554.04 x 278.64 um, drawn by flow/lib/layout_image.py): the four partitions along the north edge under the
 M8 and M9 grid, the row buffers and the mask line memory along the south edge
 of the west half, and the statistics memory in the east half.
 
 Both levels pass the project's sign-off command (`signoff`, SIGNOFF PASS) at
-release 1.0, but the design is **not signed off against the whole
+release 1.1, but the design is **not signed off against the whole
 specification**: flat timing across the two levels still misses four of its
-targets (see Release 1.0 and Status).
+targets (see Release 1.1 and Status).
+
+## Release 1.1
+
+Release 1.1 is the commit tagged `release-1.1`. It adds to release 1.0 the
+partition's measured clock latency budget in its SDC (285 ps at SS, with the
+arrival table; the plan, Clocks) and the check of that budget in the
+partition's abstract step. `make signoff` from an empty build folder (runs/,
+run 18) rebuilt both levels from the RTL and gave every figure of release
+1.0 again, to the last printed digit: SIGNOFF PASS at both levels
+(`pdaf_corr`: 29 checks passed; `pdaf_engine`: 30 passed), the scan shift
+simulation of both levels passed, and flat timing misses the same four
+targets. `make views` wrote every hand-off view from those databases.
+`signoff run --release` (each level with its own output folder) passed on
+the partition on the run 18 databases (`SIGNOFF PASS pdaf_corr: 29
+passed`); the top's release run had not ended when this was written.
 
 ## Release 1.0
 
@@ -38,34 +53,34 @@ flops (-135.7 ps).
 
 ## Targets
 
-Figures from release 1.0 (run 17): the whole `signoff` runs of both levels on
-the databases of run 16 (the partition's routed ECO from commit `b5d89b6`,
-the top's tree and routing from `f7ddf77` and its ECO from `4b3c966`), and
-flat timing across both levels on their sign-off netlists and parasitics
-(scripts/flat_timing.sh and scripts/targets.py).
+Figures from release 1.1 (run 18): the whole `signoff` runs of both levels on
+the databases that run 18 rebuilt from the RTL (equal to run 16's), and flat
+timing across both levels on their sign-off netlists and parasitics
+(scripts/flat_timing.sh and scripts/targets.py). Run 17 (release 1.0) gave
+the same figures.
 
 | Target | Specified | Measured | Result | Run |
 |---|---|---|---|---|
-| Clock `clk` | 1.0 GHz, setup met at SS | partition +20.4 ps, top +7.6 ps, flat +111.5 ps between registers | met | 17 |
-| Hold | met at FF | partition +0.8 ps, top +5.3 ps, flat +5.3 ps between registers | met | 17 |
-| Flat timing over port paths | met | functional mode -135.7 ps on 6 top scan inputs into the partitions' first scan flops; shift mode met | missed | 17 |
-| Skew over all core flops | at most 100 ps | 158.0 ps at SS, 126.4 ps at FF | missed | 17 |
-| Insertion delay | at most 595 ps | 574.4 ps at SS, 355.2 ps at FF | met | 17 |
-| Partition latency matching | within 15 ps | 6.8 ps at SS, 5.9 ps at FF | met | 17 |
-| Top boundary registers against partition port registers | within 20 ps | up to -73.3 ps at SS, 653 of 877 pairs over | missed | 17 |
-| Memory clock taps | 30 to 50 ps ahead of their flops at FF | 27 of 28 in the window, one at 29.4 ps | missed | 17 |
-| Clock pin slew | at most 60 ps at TT | partition 33.7 ps, top 39.0 ps | met | 17 |
+| Clock `clk` | 1.0 GHz, setup met at SS | partition +20.4 ps, top +7.6 ps, flat +111.5 ps between registers | met | 18 |
+| Hold | met at FF | partition +0.8 ps, top +5.3 ps, flat +5.3 ps between registers | met | 18 |
+| Flat timing over port paths | met | functional mode -135.7 ps on 6 top scan inputs into the partitions' first scan flops; shift mode met | missed | 18 |
+| Skew over all core flops | at most 100 ps | 158.0 ps at SS, 126.4 ps at FF | missed | 18 |
+| Insertion delay | at most 595 ps | 574.4 ps at SS, 355.2 ps at FF | met | 18 |
+| Partition latency matching | within 15 ps | 6.8 ps at SS, 5.9 ps at FF | met | 18 |
+| Top boundary registers against partition port registers | within 20 ps | up to -73.3 ps at SS, 653 of 877 pairs over | missed | 18 |
+| Memory clock taps | 30 to 50 ps ahead of their flops at FF | 27 of 28 in the window, one at 29.4 ps | missed | 18 |
+| Clock pin slew | at most 60 ps at TT | partition 33.7 ps, top 39.0 ps | met | 18 |
 | Mask state update | one cycle | assertions on both dilation counters pass in every engine run; the recurrence is timed as a single-cycle path with no exception | met | bench |
-| Line pair time | at most 8,600 cycles | 8,192 cycles (`FIGURE line_pair_cycles`) | met | 17 (bench) |
-| Bus latency | constant, at most 7 cycles | 6 register stages on the flat netlist | met | 17 |
-| Partition size | 24,000 cells planned | 28,713 cells after synthesis at `SHIFTS` = 16 | noted | 17 |
-| Top size | at most 99,000 cells (size check) | 49,890 cells after synthesis | met | 17 |
-| SLVT share | at most 35% of cells | partition 19.3%, top 21.9% | met | 17 |
-| Hold buffers | under 10% of cell area | partition 6.34%, top 3.47% | met | 17 |
-| Partition utilization | 54% routed | 54.2% of the 117.504 x 175.5 um outline's core | met | 17 |
-| Outlines | partition at most 20,700 um2, top at most 155,000 um2 | 20,622 um2 and 154,378 um2 | met | 17 |
-| Static IR drop | 1% partition, 2% top | partition 0.53%, top 1.06% (ideal supplies at the pins) | met | 17 |
-| Scan | chains of at most 800 flops | 7 chains per partition, 44 at the top (longest 788); the shift simulation flushes all 44 | met | 17 |
+| Line pair time | at most 8,600 cycles | 8,192 cycles (`FIGURE line_pair_cycles`) | met | 18 (bench) |
+| Bus latency | constant, at most 7 cycles | 6 register stages on the flat netlist | met | 18 |
+| Partition size | 24,000 cells planned | 28,713 cells after synthesis at `SHIFTS` = 16 | noted | 18 |
+| Top size | at most 99,000 cells (size check) | 49,890 cells after synthesis | met | 18 |
+| SLVT share | at most 35% of cells | partition 19.3%, top 21.9% | met | 18 |
+| Hold buffers | under 10% of cell area | partition 6.34%, top 3.47% | met | 18 |
+| Partition utilization | 54% routed | 54.2% of the 117.504 x 175.5 um outline's core | met | 18 |
+| Outlines | partition at most 20,700 um2, top at most 155,000 um2 | 20,622 um2 and 154,378 um2 | met | 18 |
+| Static IR drop | 1% partition, 2% top | partition 0.53%, top 1.06% (ideal supplies at the pins) | met | 18 |
+| Scan | chains of at most 800 flops | 7 chains per partition, 44 at the top (longest 788); the shift simulation flushes all 44 | met | 18 |
 | Setup and hold uncertainty, OCV | 30 ps and 8 ps, 5% | in every SDC | met | constraints/ |
 
 ## RTL freeze
@@ -172,9 +187,10 @@ levels at `SHIFTS` = 16, both testbenches (partition 12 of 12 runs, engine 11
 of 11), coverage (partition 100% of lines and branches), mutants above the
 bars, the constraints of both levels and modes, both levels routed at their
 outlines of RTL freeze without routing violations, the routed ECO of both
-levels, SIGNOFF PASS at both levels at release 1.0 (run 17), the scan shift
-simulation of both levels, the four-state power-up run, and the hand-off
-views (`make views`, written from the run 16 databases).
+levels, SIGNOFF PASS at both levels at release 1.1 (run 18, rebuilt from the RTL
+with an empty build folder), the scan shift simulation of both levels, the
+four-state power-up run, the hand-off views (`make views`, written from the
+run 18 databases), and the partition's clock latency budget in its SDC.
 
 Open (signoff/pending holds each miss with its figure):
 - Clock structure, on flat timing: skew 158.0 ps at SS over both levels (the
@@ -189,14 +205,15 @@ Open (signoff/pending holds each miss with its figure):
   partition's first delay cell then takes 368 ps where its own sign-off,
   which assumes a BUFx4 at the pin, gives it 105 ps. Upsizing those drivers in
   the top's ECO took the worst edge only from 452 to 336 ps on the top's own
-  view (run 16), so the wires need repeaters; not done. Each level's sign-off
-  meets these paths, and the shift mode, where scan data matters, meets them
-  flat.
+  view (run 16). Repeaters on those nets, a step of the top's ECO
+  (`make PDAF_ENGINE_PIN_REPEATERS=1`, off in the release), first failed the
+  ECO's own setup check (run 18), then took the miss to -24.3 ps on 2 paths
+  (run 19, outside the release) at the cost of about 3 ps of clock skew.
+  Each level's sign-off meets these paths, and the shift mode, where scan
+  data matters, meets them flat.
 - The partition meets hold at FF by 0.8 ps on `rst_n` to `core_reset_n`
   (run 16): the ECO gave the leaf of its port registers a driver of its own,
   and the flow's extraction read 17 ps more than sign-off's there.
-- The partition's SDC keeps its 320 ps clock latency budget; the measured
-  latency (283.2 ps mean at SS) is in the plan and the views' Liberty.
 - The top's tree and routing ran on the partition's views before its ECO;
   the top's ECO and sign-off read the views after it.
 - Many partition input pins at the top see slow edges by the top's sign-off
