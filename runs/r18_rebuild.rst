@@ -56,6 +56,10 @@ The budget check was seen to fail on bad inputs, on the rebuilt partition
    scan-shift: 0
    flat-timing: 1
 
+``signoff run --release`` (each with its own ``--out``) then passed on the
+same databases: ``SIGNOFF PASS pdaf_corr: 29 passed`` and ``SIGNOFF PASS
+pdaf_engine: 30 passed``.
+
 Flat timing gives run 17's figures again: skew 158.0 ps at SS and 126.4 ps
 at FF (limit 100), boundary skew -73.3 ps at SS (653 of 877 pairs over
 20 ps), one memory tap at +29.4 ps, the partitions' mean arrivals within

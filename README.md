@@ -34,8 +34,8 @@ run 18) rebuilt both levels from the RTL and gave every figure of release
 simulation of both levels passed, and flat timing misses the same four
 targets. `make views` wrote every hand-off view from those databases.
 `signoff run --release` (each level with its own output folder) passed on
-the partition on the run 18 databases (`SIGNOFF PASS pdaf_corr: 29
-passed`); the top's release run had not ended when this was written.
+both levels on the run 18 databases (`SIGNOFF PASS pdaf_corr: 29 passed`,
+`SIGNOFF PASS pdaf_engine: 30 passed`).
 
 ## Release 1.0
 
@@ -198,7 +198,13 @@ Open (signoff/pending holds each miss with its figure):
   balances the clock gates' branches with delay buffers) and boundary skew up
   to 73.3 ps at the bus output registers east of `u_corr3`; one memory tap at
   29.4 ps. Insertion delay (574.4 ps), partition latency matching (6.8 ps)
-  and 27 of 28 memory taps meet their targets.
+  and 27 of 28 memory taps meet their targets. Tried: the planned trunk and
+  the boundary-register balance step (run 13), the far clock sinks moved
+  (run 15), the top's tree rebuilt with both (run 16); memory taps judged on
+  their registers' mean arrival (run 12) and carried to the top (run 13).
+  The remaining cause is the trees' structure at both levels (gated branches
+  padded with delay buffers in the partition, a 200 ps spread at the top),
+  which needs a new tree at each level rather than an ECO.
 - Functional-mode scan inputs, on flat timing: -135.7 ps of setup at SS on 6
   paths from top `scan_in` pins into the partitions' first scan flops. The
   top's BUFx2 input buffers drive long wires with edges up to 209 ps, and the
