@@ -24,7 +24,7 @@ targets (see Release 1.1 and Status).
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `release-1.1`. It adds to release 1.0 the
+Release 1.1 is commit `cfbed3d` (tag `release-1.1`). It adds to release 1.0 the
 partition's measured clock latency budget in its SDC (285 ps at SS, with the
 arrival table; the plan, Clocks) and the check of that budget in the
 partition's abstract step. `make signoff` from an empty build folder (runs/,
