@@ -65,7 +65,8 @@ proc mean {values} {
   return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
 }
 
-# Nets of the ungated tree, reached from the root through buffers only
+# Nets of the ungated tree, reached from the root through buffers only,
+# without the memories' own buffers and delay cells
 proc ungated_tree_nets {root} {
   set found {}
   set pending [list $root]
@@ -78,7 +79,7 @@ proc ungated_tree_nets {root} {
         continue
       }
       set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]] || [string match memory_clock_buffer* [$inst getName]]} {
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match memory_clock_* [$inst getName]]} {
         continue
       }
       foreach out [$inst getITerms] {
@@ -238,35 +239,143 @@ foreach entry $taps {
 }
 estimate_parasitics -placement
 
-# Delay a memory that still starts early by buffers ahead of its own, one a
-# round, until its lead is within 5 ps of the target
-set delay_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_DELAY_CELL)]
-for {set round 0} {$round < 8} {incr round} {
-  set added 0
-  foreach entry $taps {
-    lassign $entry memory_name buffer
-    set lead [expr {[talker_mean $memory_name] - [clock_arrival $memory_name/clk]}]
-    if {$lead <= $tap_lead + 5} {
-      continue
+# Every memory's buffer moves in each round above, and the memories share
+# talkers and tap nets, so the restored set can leave a memory later than any
+# of its own tries did (run 18 at the top: u_long of row buffer 4 was 39.6 ps
+# ahead on its first try on the net that it kept, and 29.0 ps after the
+# restore). So each memory is settled in turn, with the parasitics estimated
+# after each edit. A late one (more than 5 ps under the target, about half a
+# delay cell) first loses the last of its own delay cells, and with none left
+# moves to a tap that starts it about 10 ps early, counting the delay of its
+# buffer and wire as now measured. An early one (more than 3 ps over) gets
+# delay cells ahead of its buffer, one at a time, as long as each brings the
+# lead nearer the target. An edit that leaves the lead further from the
+# target is taken back. Later passes settle what the later memories' edits
+# moved.
+proc memory_lead {memory_name} {
+  return [expr {[talker_mean $memory_name] - [clock_arrival $memory_name/clk]}]
+}
+
+# A delay cell between a memory's buffer and the net that feeds it, as
+# {delay net previous_net}
+set ::delay_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_DELAY_CELL)]
+set ::memory_delay_index 0
+proc add_memory_delay {buffer} {
+  set block [ord::get_db_block]
+  set input [$buffer findITerm A]
+  set tap [$input getNet]
+  set name memory_clock_delay_${::memory_delay_index}_[$buffer getName]
+  incr ::memory_delay_index
+  set delay [odb::dbInst_create $block $::delay_master $name]
+  lassign [$buffer getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  $input disconnect
+  [$delay findITerm A] connect $tap
+  [$delay findITerm Y] connect $net
+  $input connect $net
+  return [list $delay $net $tap]
+}
+
+# The memory's own delay cell that drives its buffer, or NULL
+proc own_delay {buffer} {
+  set net [[$buffer findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match "memory_clock_delay_*_[$buffer getName]" [$inst getName]]} {
+      return $inst
     }
-    set input [$buffer findITerm A]
-    set tap [$input getNet]
-    set delay [odb::dbInst_create $block $delay_master memory_clock_delay_${round}_[$buffer getName]]
-    lassign [$buffer getLocation] x y
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
-    set net [odb::dbNet_create $block memory_clock_delay_${round}_[$buffer getName]]
-    $net setSigType CLOCK
-    $input disconnect
-    [$delay findITerm A] connect $tap
-    [$delay findITerm Y] connect $net
-    $input connect $net
-    incr added
   }
-  if {$added == 0} {
+  return NULL
+}
+
+# Take out the delay cell that drives the buffer, joining the buffer to the
+# delay cell's input net
+proc remove_memory_delay {buffer delay} {
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  set tap [[$delay findITerm A] getNet]
+  $input disconnect
+  $input connect $tap
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $net
+}
+
+for {set pass 0} {$pass < 3} {incr pass} {
+  set edits 0
+  foreach entry $taps {
+    lassign $entry memory_name buffer root - pin_x pin_y
+    set input [$buffer findITerm A]
+    set lead [memory_lead $memory_name]
+
+    # Late: one delay cell fewer
+    if {$lead < $tap_lead - 5 && [set delay [own_delay $buffer]] ne "NULL"} {
+      set name [$delay getName]
+      remove_memory_delay $buffer $delay
+      estimate_parasitics -placement
+      set shorter [memory_lead $memory_name]
+      if {abs($shorter - $tap_lead) < abs($lead - $tap_lead)} {
+        puts [format "Memory clock: %s without %s, %.1f to %.1f ps ahead" $memory_name $name $lead $shorter]
+        set lead $shorter
+        incr edits
+      } else {
+        add_memory_delay $buffer
+        estimate_parasitics -placement
+        set lead [memory_lead $memory_name]
+        puts [format "Memory clock: %s kept its delay cell (%.1f ps ahead without it)" $memory_name $shorter]
+      }
+    }
+
+    # Late with no delay cell of its own: an earlier tap
+    if {$lead < $tap_lead - 5 && [own_delay $buffer] eq "NULL"} {
+      set old [$input getNet]
+      set buffer_delay [expr {[clock_arrival $memory_name/clk] - [clock_arrival [$buffer getName]/A]}]
+      lassign [nearest_tap $root $pin_x $pin_y [expr {[talker_mean $memory_name] - $tap_lead - 10 - $buffer_delay}]] tap -
+      if {$tap eq $old} {
+        puts [format "Memory clock: %s %.1f ps ahead, no earlier tap than %s" $memory_name $lead [$old getName]]
+      } else {
+        $input disconnect
+        $input connect $tap
+        estimate_parasitics -placement
+        set moved [memory_lead $memory_name]
+        if {abs($moved - $tap_lead) < abs($lead - $tap_lead)} {
+          puts [format "Memory clock: %s from %s to %s, %.1f to %.1f ps ahead" $memory_name \
+            [$old getName] [$tap getName] $lead $moved]
+          set lead $moved
+          incr edits
+        } else {
+          puts [format "Memory clock: %s stays on %s (%.1f ps ahead from %s)" $memory_name \
+            [$old getName] $moved [$tap getName]]
+          $input disconnect
+          $input connect $old
+          estimate_parasitics -placement
+          set lead [memory_lead $memory_name]
+        }
+      }
+    }
+
+    # Early: delay cells, one at a time
+    for {set count 0} {$count < 8 && $lead > $tap_lead + 3} {incr count} {
+      lassign [add_memory_delay $buffer] delay net tap
+      estimate_parasitics -placement
+      set delayed [memory_lead $memory_name]
+      if {abs($delayed - $tap_lead) >= abs($lead - $tap_lead)} {
+        puts [format "Memory clock: %s %.1f ps ahead, %.1f with one more delay cell" $memory_name $lead $delayed]
+        remove_memory_delay $buffer $delay
+        estimate_parasitics -placement
+        set lead [memory_lead $memory_name]
+        break
+      }
+      puts [format "Memory clock: %s delay cell %s, %.1f to %.1f ps ahead" $memory_name [$delay getName] $lead $delayed]
+      set lead $delayed
+      incr edits
+    }
+  }
+  if {$edits == 0} {
     break
   }
-  estimate_parasitics -placement
 }
 foreach entry $taps {
   lassign $entry memory_name buffer - - - - talkers
@@ -274,8 +383,8 @@ foreach entry $taps {
   set arrival [clock_arrival $memory_name/clk]
   puts [format "Memory clock: %s at %.1f ps at FF, %.1f ps ahead of its %s flops, from %s" \
     $memory_name $arrival [expr {$flops - $arrival}] $talkers [[[$buffer findITerm A] getNet] getName]]
-  if {abs($flops - $arrival - $tap_lead) > 10} {
-    puts "Warning: memory clock of $memory_name outside the window of $tap_lead +/- 10 ps"
+  if {abs($flops - $arrival - $tap_lead) > 7} {
+    puts "Warning: memory clock of $memory_name outside $tap_lead +/- 7 ps"
   }
 }
 

@@ -17,7 +17,8 @@
 # ECO_PIN_REPEATER_SPAN (um), ECO_PIN_REPEATER_CELL (the repeater's master),
 # ECO_PIN_BUFFER_SKIP (pin names left alone: the clock pins, which the top's
 # tree drives and whose nets the abstract marks as signals),
-# ECO_PIN_REPEATER_GAP (um from the partition's edge to the last repeater),
+# ECO_PIN_REPEATER_DRIVER (the least master of a buffer that drives such a
+# net), ECO_PIN_REPEATER_GAP (um from the partition's edge to the last repeater),
 # ECO_PIN_REPEATER_CORNER (the first leg of the path on a tie) and
 # ECO_PIN_CLOCK_KEEPOUT (um around each clock driver that a repeater keeps
 # clear of). The top's clock trunk ends in a buffer beside each partition's
@@ -196,6 +197,30 @@ proc repeater_points {driver target span} {
   return [list $length $points]
 }
 
+# The net's driver, where it is a buffer weaker than ECO_PIN_REPEATER_DRIVER,
+# takes that master, since it drives the first span alone. In run 19 the
+# top's BUFx2 input buffers drove the first 110 um with edges of 126 ps, and
+# the repeater after one of them took 113 ps, half of the worst path's miss.
+proc upsize_net_driver {net} {
+  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  regexp {^(BUFx[0-9]+f?)_} $::env(ECO_PIN_REPEATER_DRIVER) - wanted
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7} $master - size]} {
+      return
+    }
+    if {[lsearch $sizes $size] < [lsearch $sizes $wanted]} {
+      replace_cell [get_cells [$inst getName]] [get_lib_cells */$::env(ECO_PIN_REPEATER_DRIVER)]
+      puts "ECO: [$inst getName] drives [$net getName], $master upsized to $::env(ECO_PIN_REPEATER_DRIVER)"
+    }
+    return
+  }
+}
+
 proc eco_level_setup_steps {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -214,6 +239,7 @@ proc eco_level_setup_steps {} {
     set net [$iterm getNet]
     set name [$inst getName]/[[$iterm getMTerm] getName]
     lassign [repeater_points [driver_point $net] [outside_point $inst $iterm] $span] length points
+    upsize_net_driver $net
     $iterm disconnect
     set feed $net
     foreach point $points {
