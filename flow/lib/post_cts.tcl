@@ -239,142 +239,185 @@ foreach entry $taps {
 }
 estimate_parasitics -placement
 
-# Every memory's buffer moves in each round above, and the memories share
-# talkers and tap nets, so the restored set can leave a memory later than any
-# of its own tries did (run 18 at the top: u_long of row buffer 4 was 39.6 ps
-# ahead on its first try on the net that it kept, and 29.0 ps after the
-# restore). So each memory is settled in turn, with the parasitics estimated
-# after each edit. A late one (more than 5 ps under the target, about half a
-# delay cell) first loses the last of its own delay cells, and with none left
-# moves to a tap that starts it about 10 ps early, counting the delay of its
-# buffer and wire as now measured. An early one (more than 3 ps over) gets
-# delay cells ahead of its buffer, one at a time, as long as each brings the
-# lead nearer the target. An edit that leaves the lead further from the
-# target is taken back. Later passes settle what the later memories' edits
-# moved.
-proc memory_lead {memory_name} {
-  return [expr {[talker_mean $memory_name] - [clock_arrival $memory_name/clk]}]
-}
-
-# A delay cell between a memory's buffer and the net that feeds it, as
-# {delay net previous_net}
-set ::delay_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_DELAY_CELL)]
-set ::memory_delay_index 0
-proc add_memory_delay {buffer} {
-  set block [ord::get_db_block]
-  set input [$buffer findITerm A]
-  set tap [$input getNet]
-  set name memory_clock_delay_${::memory_delay_index}_[$buffer getName]
-  incr ::memory_delay_index
-  set delay [odb::dbInst_create $block $::delay_master $name]
-  lassign [$buffer getLocation] x y
-  $delay setLocation $x $y
-  $delay setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  $input disconnect
-  [$delay findITerm A] connect $tap
-  [$delay findITerm Y] connect $net
-  $input connect $net
-  return [list $delay $net $tap]
-}
-
-# The memory's own delay cell that drives its buffer, or NULL
-proc own_delay {buffer} {
-  set net [[$buffer findITerm A] getNet]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match "memory_clock_delay_*_[$buffer getName]" [$inst getName]]} {
-      return $inst
-    }
+# Two ways to bring the memories to their lead. With MEMORY_CLOCK_SETTLE = 1
+# (the top, from run 20) each memory is settled in turn as below; without it
+# (the partition, as released) delay cells go in for every early memory at
+# once, one a round. Run 20 first settled the partition too: its taps moved
+# from 33.2-37.5 to 36.9-43.3 ps at FF, but the routed partition that came
+# of it left the ECO's hold pass with 284 routing violations and -0.67 ps on
+# core_reset_n, so the partition keeps its released tree.
+if {[info exists ::env(MEMORY_CLOCK_SETTLE)] && $::env(MEMORY_CLOCK_SETTLE) == 1} {
+  # Every memory's buffer moves in each round above, and the memories share
+  # talkers and tap nets, so the restored set can leave a memory later than any
+  # of its own tries did (run 18 at the top: u_long of row buffer 4 was 39.6 ps
+  # ahead on its first try on the net that it kept, and 29.0 ps after the
+  # restore). So each memory is settled in turn, with the parasitics estimated
+  # after each edit. A late one (more than 5 ps under the target, about half a
+  # delay cell) first loses the last of its own delay cells, and with none left
+  # moves to a tap that starts it about 10 ps early, counting the delay of its
+  # buffer and wire as now measured, and is kept there if it then starts early
+  # (run 20 at first took back a move of u_long of row buffer 4 from 31.9 to
+  # 49.8 ps, which the delay cells would have brought to about 40). An early
+  # one (more than 3 ps over) gets delay cells ahead of its buffer, one at a
+  # time, as long as each brings the lead nearer the target. An edit that
+  # leaves the lead further from the target is taken back. Later passes settle
+  # what the later memories' edits moved.
+  proc memory_lead {memory_name} {
+    return [expr {[talker_mean $memory_name] - [clock_arrival $memory_name/clk]}]
   }
-  return NULL
-}
 
-# Take out the delay cell that drives the buffer, joining the buffer to the
-# delay cell's input net
-proc remove_memory_delay {buffer delay} {
-  set input [$buffer findITerm A]
-  set net [$input getNet]
-  set tap [[$delay findITerm A] getNet]
-  $input disconnect
-  $input connect $tap
-  odb::dbInst_destroy $delay
-  odb::dbNet_destroy $net
-}
-
-for {set pass 0} {$pass < 3} {incr pass} {
-  set edits 0
-  foreach entry $taps {
-    lassign $entry memory_name buffer root - pin_x pin_y
+  # A delay cell between a memory's buffer and the net that feeds it, as
+  # {delay net previous_net}
+  set ::delay_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_DELAY_CELL)]
+  set ::memory_delay_index 0
+  proc add_memory_delay {buffer} {
+    set block [ord::get_db_block]
     set input [$buffer findITerm A]
-    set lead [memory_lead $memory_name]
+    set tap [$input getNet]
+    set name memory_clock_delay_${::memory_delay_index}_[$buffer getName]
+    incr ::memory_delay_index
+    set delay [odb::dbInst_create $block $::delay_master $name]
+    lassign [$buffer getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    $input disconnect
+    [$delay findITerm A] connect $tap
+    [$delay findITerm Y] connect $net
+    $input connect $net
+    return [list $delay $net $tap]
+  }
 
-    # Late: one delay cell fewer
-    if {$lead < $tap_lead - 5 && [set delay [own_delay $buffer]] ne "NULL"} {
-      set name [$delay getName]
-      remove_memory_delay $buffer $delay
-      estimate_parasitics -placement
-      set shorter [memory_lead $memory_name]
-      if {abs($shorter - $tap_lead) < abs($lead - $tap_lead)} {
-        puts [format "Memory clock: %s without %s, %.1f to %.1f ps ahead" $memory_name $name $lead $shorter]
-        set lead $shorter
-        incr edits
-      } else {
-        add_memory_delay $buffer
-        estimate_parasitics -placement
-        set lead [memory_lead $memory_name]
-        puts [format "Memory clock: %s kept its delay cell (%.1f ps ahead without it)" $memory_name $shorter]
+  # The memory's own delay cell that drives its buffer, or NULL
+  proc own_delay {buffer} {
+    set net [[$buffer findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match "memory_clock_delay_*_[$buffer getName]" [$inst getName]]} {
+        return $inst
       }
     }
+    return NULL
+  }
 
-    # Late with no delay cell of its own: an earlier tap
-    if {$lead < $tap_lead - 5 && [own_delay $buffer] eq "NULL"} {
-      set old [$input getNet]
-      set buffer_delay [expr {[clock_arrival $memory_name/clk] - [clock_arrival [$buffer getName]/A]}]
-      lassign [nearest_tap $root $pin_x $pin_y [expr {[talker_mean $memory_name] - $tap_lead - 10 - $buffer_delay}]] tap -
-      if {$tap eq $old} {
-        puts [format "Memory clock: %s %.1f ps ahead, no earlier tap than %s" $memory_name $lead [$old getName]]
-      } else {
-        $input disconnect
-        $input connect $tap
-        estimate_parasitics -placement
-        set moved [memory_lead $memory_name]
-        if {abs($moved - $tap_lead) < abs($lead - $tap_lead)} {
-          puts [format "Memory clock: %s from %s to %s, %.1f to %.1f ps ahead" $memory_name \
-            [$old getName] [$tap getName] $lead $moved]
-          set lead $moved
-          incr edits
-        } else {
-          puts [format "Memory clock: %s stays on %s (%.1f ps ahead from %s)" $memory_name \
-            [$old getName] $moved [$tap getName]]
-          $input disconnect
-          $input connect $old
-          estimate_parasitics -placement
-          set lead [memory_lead $memory_name]
-        }
-      }
-    }
+  # Take out the delay cell that drives the buffer, joining the buffer to the
+  # delay cell's input net
+  proc remove_memory_delay {buffer delay} {
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    set tap [[$delay findITerm A] getNet]
+    $input disconnect
+    $input connect $tap
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+  }
 
-    # Early: delay cells, one at a time
-    for {set count 0} {$count < 8 && $lead > $tap_lead + 3} {incr count} {
-      lassign [add_memory_delay $buffer] delay net tap
-      estimate_parasitics -placement
-      set delayed [memory_lead $memory_name]
-      if {abs($delayed - $tap_lead) >= abs($lead - $tap_lead)} {
-        puts [format "Memory clock: %s %.1f ps ahead, %.1f with one more delay cell" $memory_name $lead $delayed]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set edits 0
+    foreach entry $taps {
+      lassign $entry memory_name buffer root - pin_x pin_y
+      set input [$buffer findITerm A]
+      set lead [memory_lead $memory_name]
+
+      # Late: one delay cell fewer
+      if {$lead < $tap_lead - 5 && [set delay [own_delay $buffer]] ne "NULL"} {
+        set name [$delay getName]
         remove_memory_delay $buffer $delay
         estimate_parasitics -placement
-        set lead [memory_lead $memory_name]
-        break
+        set shorter [memory_lead $memory_name]
+        if {abs($shorter - $tap_lead) < abs($lead - $tap_lead)} {
+          puts [format "Memory clock: %s without %s, %.1f to %.1f ps ahead" $memory_name $name $lead $shorter]
+          set lead $shorter
+          incr edits
+        } else {
+          add_memory_delay $buffer
+          estimate_parasitics -placement
+          set lead [memory_lead $memory_name]
+          puts [format "Memory clock: %s kept its delay cell (%.1f ps ahead without it)" $memory_name $shorter]
+        }
       }
-      puts [format "Memory clock: %s delay cell %s, %.1f to %.1f ps ahead" $memory_name [$delay getName] $lead $delayed]
-      set lead $delayed
-      incr edits
+
+      # Late with no delay cell of its own: an earlier tap
+      if {$lead < $tap_lead - 5 && [own_delay $buffer] eq "NULL"} {
+        set old [$input getNet]
+        set buffer_delay [expr {[clock_arrival $memory_name/clk] - [clock_arrival [$buffer getName]/A]}]
+        lassign [nearest_tap $root $pin_x $pin_y [expr {[talker_mean $memory_name] - $tap_lead - 10 - $buffer_delay}]] tap -
+        if {$tap eq $old} {
+          puts [format "Memory clock: %s %.1f ps ahead, no earlier tap than %s" $memory_name $lead [$old getName]]
+        } else {
+          $input disconnect
+          $input connect $tap
+          estimate_parasitics -placement
+          set moved [memory_lead $memory_name]
+          # An early start is kept, since the delay cells below take it back
+          if {($moved >= $tap_lead - 5 && $moved <= $tap_lead + 40) || abs($moved - $tap_lead) < abs($lead - $tap_lead)} {
+            puts [format "Memory clock: %s from %s to %s, %.1f to %.1f ps ahead" $memory_name \
+              [$old getName] [$tap getName] $lead $moved]
+            set lead $moved
+            incr edits
+          } else {
+            puts [format "Memory clock: %s stays on %s (%.1f ps ahead from %s)" $memory_name \
+              [$old getName] $moved [$tap getName]]
+            $input disconnect
+            $input connect $old
+            estimate_parasitics -placement
+            set lead [memory_lead $memory_name]
+          }
+        }
+      }
+
+      # Early: delay cells, one at a time
+      for {set count 0} {$count < 8 && $lead > $tap_lead + 3} {incr count} {
+        lassign [add_memory_delay $buffer] delay net tap
+        estimate_parasitics -placement
+        set delayed [memory_lead $memory_name]
+        if {abs($delayed - $tap_lead) >= abs($lead - $tap_lead)} {
+          puts [format "Memory clock: %s %.1f ps ahead, %.1f with one more delay cell" $memory_name $lead $delayed]
+          remove_memory_delay $buffer $delay
+          estimate_parasitics -placement
+          set lead [memory_lead $memory_name]
+          break
+        }
+        puts [format "Memory clock: %s delay cell %s, %.1f to %.1f ps ahead" $memory_name [$delay getName] $lead $delayed]
+        set lead $delayed
+        incr edits
+      }
+    }
+    if {$edits == 0} {
+      break
     }
   }
-  if {$edits == 0} {
-    break
+} else {
+  # Delay a memory that still starts early by buffers ahead of its own, one a
+  # round, until its lead is within 5 ps of the target
+  set delay_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_DELAY_CELL)]
+  for {set round 0} {$round < 8} {incr round} {
+    set added 0
+    foreach entry $taps {
+      lassign $entry memory_name buffer
+      set lead [expr {[talker_mean $memory_name] - [clock_arrival $memory_name/clk]}]
+      if {$lead <= $tap_lead + 5} {
+        continue
+      }
+      set input [$buffer findITerm A]
+      set tap [$input getNet]
+      set delay [odb::dbInst_create $block $delay_master memory_clock_delay_${round}_[$buffer getName]]
+      lassign [$buffer getLocation] x y
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      set net [odb::dbNet_create $block memory_clock_delay_${round}_[$buffer getName]]
+      $net setSigType CLOCK
+      $input disconnect
+      [$delay findITerm A] connect $tap
+      [$delay findITerm Y] connect $net
+      $input connect $net
+      incr added
+    }
+    if {$added == 0} {
+      break
+    }
+    estimate_parasitics -placement
   }
 }
 foreach entry $taps {

@@ -7,6 +7,8 @@
 # Memory clock pins then hang on the register tree 40 ps ahead of their
 # flops at FF.
 export MEMORY_CLOCK_LEAD = 40
+# Each memory settled in turn (flow/lib/post_cts.tcl)
+export MEMORY_CLOCK_SETTLE = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pdaf_engine/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/pdaf_engine/post_cts.tcl
 # A register clock pin further than this from its leaf buffer moves to a
