@@ -43,6 +43,8 @@ Run   Level         SHIFTS     Stage             Cells    WNS       TNS       Ho
 18    both          16         release 1.1       --       --        --        --         --        --     --                b8617fb
 19    pdaf_engine   16         ECO try (partial) 58,512   0.0 ps    0.0       5.2 ps     0         0      138,568 um2, 72%  69aae84
 19    both (flat)   16         flat timing       --       -24.3 ps  --        5.2 ps     --        --     --                69aae84
+20    pdaf_corr     16         ECO (failed)      --       --        --        -0.67 ps   --        284    19,994 um2, 54%   548c14e
+20    pdaf_engine   16         ECO (failed)      --       0.0 ps    --        --         --        166    138,568 um2       14b97ea
 ====  ============  =========  ================  =======  ========  ========  =========  ========  =====  ================  =======
 
 Each run has a record in this folder, titled with its number: the first
@@ -58,8 +60,9 @@ clock sinks moved and its routed ECO (15), both levels with the partition's
 south port leaf on a driver of its own and the top's tree rebuilt (16), and
 release 1.0, ``make signoff`` from a clean checkout (17), and every stage
 rebuilt from an empty build folder for release 1.1, with a first try of
-repeaters on the top's partition input nets (18), and a second try of those
-repeaters outside the release (19). The commits of runs 14 to
+repeaters on the top's partition input nets (18), a second try of those
+repeaters outside the release (19), and the memory taps settled one at a
+time with stronger repeated-net drivers, whose ECOs failed on routing (20). The commits of runs 14 to
 16 name the flow as it ran; the ECO's slew step of run 15 ran from the commit
 that follows. Run 18's partition stages ran from commits a1c7da2 to caf4c75
 and its top ECO and sign-off from b8617fb, whose flow inputs equal each

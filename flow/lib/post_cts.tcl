@@ -240,12 +240,13 @@ foreach entry $taps {
 estimate_parasitics -placement
 
 # Two ways to bring the memories to their lead. With MEMORY_CLOCK_SETTLE = 1
-# (the top, from run 20) each memory is settled in turn as below; without it
-# (the partition, as released) delay cells go in for every early memory at
-# once, one a round. Run 20 first settled the partition too: its taps moved
-# from 33.2-37.5 to 36.9-43.3 ps at FF, but the routed partition that came
-# of it left the ECO's hold pass with 284 routing violations and -0.67 ps on
-# core_reset_n, so the partition keeps its released tree.
+# each memory is settled in turn as below; without it (both levels as
+# released) delay cells go in for every early memory at once, one a round.
+# Run 20 settled the partition too: its taps moved from 33.2-37.5 to
+# 36.9-43.3 ps at FF, but the routed partition that came of it left the
+# ECO's hold pass with 284 routing violations and -0.67 ps on core_reset_n.
+# At the top it put all twelve memories 36.0 to 43.0 ps ahead, and that top
+# was not taken through sign-off (runs/, run 20).
 if {[info exists ::env(MEMORY_CLOCK_SETTLE)] && $::env(MEMORY_CLOCK_SETTLE) == 1} {
   # Every memory's buffer moves in each round above, and the memories share
   # talkers and tap nets, so the restored set can leave a memory later than any

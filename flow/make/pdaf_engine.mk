@@ -85,9 +85,11 @@ pdaf_engine-abstract-signoff: build/pdaf_engine/stamps/abstract_signoff
 # the ECO and the top's timing checks passed and flat functional-mode setup
 # went from -135.7 to -24.3 ps, for about 3 ps of skew. What was left was the
 # first span, which the top's BUFx2 input buffers drove alone, so the step
-# now also gives a weaker driver of such a net ECO_PIN_REPEATER_DRIVER, and
-# it is on (run 20).
-PDAF_ENGINE_PIN_REPEATERS ?= 1
+# now also gives a weaker driver of such a net ECO_PIN_REPEATER_DRIVER. In
+# run 20 (125 repeaters, 26 drivers upsized) the ECO's first detailed route
+# stopped at 166 violations, 145 of them M1 and M2 spacing, after 64
+# iterations, so the step stays off in the release.
+PDAF_ENGINE_PIN_REPEATERS ?= 0
 pdaf_engine_ECO_VARS := PARTITION_ABSTRACT=$(CURDIR)/build/pdaf_engine/abstract_signoff \
   ADDITIONAL_GDS=$(CURDIR)/build/pdaf_corr/results/asap7/pdaf_corr/eco/6_final.gds
 pdaf_engine_ECO_KEYS := build/pdaf_engine/keys/abstract_signoff.key

@@ -7,8 +7,11 @@
 # Memory clock pins then hang on the register tree 40 ps ahead of their
 # flops at FF.
 export MEMORY_CLOCK_LEAD = 40
-# Each memory settled in turn (flow/lib/post_cts.tcl)
-export MEMORY_CLOCK_SETTLE = 1
+# Each memory settled in turn (flow/lib/post_cts.tcl): off, as released.
+# Run 20 turned it on and put all twelve memories 36.0 to 43.0 ps ahead by
+# the flow's estimate at FF, but that top was not taken through its ECO and
+# sign-off (runs/, run 20), so the released tree stays the default.
+export MEMORY_CLOCK_SETTLE ?= 0
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pdaf_engine/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/pdaf_engine/post_cts.tcl
 # A register clock pin further than this from its leaf buffer moves to a

@@ -202,6 +202,12 @@ Open (signoff/pending holds each miss with its figure):
   the boundary-register balance step (run 13), the far clock sinks moved
   (run 15), the top's tree rebuilt with both (run 16); memory taps judged on
   their registers' mean arrival (run 12) and carried to the top (run 13).
+  Run 20 settled the memory taps one memory at a time (`MEMORY_CLOCK_SETTLE`,
+  off by default): all twelve top memories 36.0 to 43.0 ps ahead by the flow's
+  estimate, but the same run's top ECO, with the pin repeaters and 26 upsized
+  drivers, stopped at 166 routing violations, so that tree was not measured
+  by flat timing; on the partition the step led to an ECO with 284 routing
+  violations and -0.67 ps of hold, and the partition keeps its released tree.
   The remaining cause is the trees' structure at both levels (gated branches
   padded with delay buffers in the partition, a 200 ps spread at the top),
   which needs a new tree at each level rather than an ECO.
@@ -215,6 +221,8 @@ Open (signoff/pending holds each miss with its figure):
   (`make PDAF_ENGINE_PIN_REPEATERS=1`, off in the release), first failed the
   ECO's own setup check (run 18), then took the miss to -24.3 ps on 2 paths
   (run 19, outside the release) at the cost of about 3 ps of clock skew.
+  With the drivers of those nets also upsized to BUFx4 (run 20), the ECO's
+  detailed route stopped at 166 violations, mostly M1 and M2 spacing.
   Each level's sign-off meets these paths, and the shift mode, where scan
   data matters, meets them flat.
 - The partition meets hold at FF by 0.8 ps on `rst_n` to `core_reset_n`
