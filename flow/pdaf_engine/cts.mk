@@ -7,11 +7,13 @@
 # Memory clock pins then hang on the register tree 40 ps ahead of their
 # flops at FF.
 export MEMORY_CLOCK_LEAD = 40
-# Each memory settled in turn (flow/lib/post_cts.tcl): off, as released.
-# Run 20 turned it on and put all twelve memories 36.0 to 43.0 ps ahead by
-# the flow's estimate at FF, but that top was not taken through its ECO and
-# sign-off (runs/, run 20), so the released tree stays the default.
-export MEMORY_CLOCK_SETTLE ?= 0
+# Each memory settled in turn (flow/lib/post_cts.tcl): late ones lose a
+# delay cell or move to an earlier tap, early ones get delay cells while each
+# brings the lead nearer MEMORY_CLOCK_LEAD. Run 20 put all twelve memories
+# 36.0 to 43.0 ps ahead by the flow's estimate at FF (29.0 to 45.0 ps with the
+# released delay rounds, run 18); run 21 takes it through the ECO and
+# sign-off from a clean checkout (runs/).
+export MEMORY_CLOCK_SETTLE ?= 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pdaf_engine/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/pdaf_engine/post_cts.tcl
 # A register clock pin further than this from its leaf buffer moves to a
