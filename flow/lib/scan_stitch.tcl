@@ -242,7 +242,17 @@ foreach index [lsort -integer $indices] {
     set net [odb::dbNet_create $block "scan_in\[$index\]"]
     $terms(scan_in,$index) connect $net
   }
+  # A buffer of its own at the pin, as at scan_out, so that the route to the
+  # pin ends on one buffer input: without it the pin drove the first flop's
+  # scan input, and the hold repair put its delay cells on the port net,
+  # where the driver's slow edge across the level above slowed them
   lassign $pin(scan_in,$index) last_x last_y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_IN_BUFFER)] "scan_in_buffer_$index"]
+  $buffer setLocation $last_x [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "scan_in_buffered_$index"]
+  [$buffer findITerm Y] connect $net
   set length 0
   set position 0
   foreach flop $chain_order($index) {

@@ -10,6 +10,7 @@ export SKIP_REPORT_METRICS = 1
 # Chains: six on clk and the last on ring_clk
 export SCAN_CLK_CHAINS = 0 1 2 3 4 5
 export SCAN_RING_CHAINS = 6
+export SCAN_IN_BUFFER = BUFx4_ASAP7_75t_L
 export SCAN_OUT_BUFFER = BUFx4_ASAP7_75t_L
 
 # Stitch the chains by location, and connect the supplies of the buffers that

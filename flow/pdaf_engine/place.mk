@@ -12,6 +12,7 @@ export SKIP_REPORT_METRICS = 1
 # The top's own chains: fifteen on clk and the last on ring_clk
 export SCAN_CLK_CHAINS = 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14
 export SCAN_RING_CHAINS = 15
+export SCAN_IN_BUFFER = BUFx4_ASAP7_75t_L
 export SCAN_OUT_BUFFER = BUFx4_ASAP7_75t_L
 
 # Stitch the chains by location, and put the buffers that placement adds on
