@@ -511,21 +511,60 @@ if {$eco_corner eq "fast"} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 }
 
-# Legalise only the new and resized cells
+# Legalise only the new and resized cells, each with ECO_PAD_SITES free
+# sites on either side. Abutted to a routed neighbour, a new cell could leave
+# that neighbour's pins without an access pattern, which the router found
+# only when it tore up such a net in its third pass (DRT-1231, run 20 at the
+# top and run 21 in the partition), and its second try from that state then
+# stopped with violations.
 set locked {}
+set moving {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $instances_before $name]
-      && [dict get $instances_before $name] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict exists $instances_before $name] && [dict get $instances_before $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } else {
+    dpl::set_padding_inst $inst $::env(ECO_PAD_SITES) $::env(ECO_PAD_SITES)
+    lappend moving $inst
   }
 }
 detailed_placement
+foreach inst $moving {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
+
+# Count the legalised cells that still touch another cell on their row
+proc abutted_cells {cells} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] getType] eq "CORE"} {
+      set obox [$other getBBox]
+      dict lappend rows [$obox yMin] [list [$obox xMin] [$obox xMax] $other]
+    }
+  }
+  set count 0
+  foreach inst $cells {
+    set box [$inst getBBox]
+    foreach entry [expr {[dict exists $rows [$box yMin]] ? [dict get $rows [$box yMin]] : {}}] {
+      lassign $entry x0 x1 other
+      if {$other ne $inst && $x0 <= [$box xMax] && $x1 >= [$box xMin]} {
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
+puts "ECO: [llength $moving] cells legalised with $::env(ECO_PAD_SITES) free sites each side, [abutted_cells $moving] touching a neighbour"
 global_connect
 
 # Destroy the wires of each net whose pins changed or moved
