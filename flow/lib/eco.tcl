@@ -620,40 +620,61 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "ECO: [expr {[llength $touched] - $neighbours}] nets changed and $neighbours beside them, [destroy_wires $touched] wires destroyed"
+# Nets that an earlier session of this pass named in DRT-1231 are routed
+# from scratch
+set reroute_file $::env(RESULTS_DIR)/eco_${eco_corner}_reroute.txt
+set reroute {}
+set added 0
+if {[file exists $reroute_file]} {
+  set file [open $reroute_file]
+  foreach name [split [string trim [read $file]] \n] {
+    lappend reroute $name
+    if {$name ni $touched} {
+      lappend touched $name
+      incr added
+    }
+  }
+  close $file
+}
+puts "ECO: [expr {[llength $touched] - $neighbours - $added}] nets changed, $neighbours beside them and [llength $reroute] named by an earlier DRT-1231, [destroy_wires $touched] wires destroyed"
 global_route -end_incremental
 
 # Route the changed nets. A pin that loses its last access point stops the
-# router with DRT-1231, even on a net that the ECO did not touch, so the wires
-# of such nets are destroyed too and the router runs again.
+# router with DRT-1231, even on a net that the ECO did not touch. A second
+# try in the same session started from the stopped router's state and did
+# not converge (run 20: 166 violations at the top, 284 in the partition), so
+# the pass writes the nets of such pins and fails, and flow/make/eco_pass.sh
+# runs it again in a fresh session, which routes them from scratch.
 set drc_report $::env(REPORTS_DIR)/6_eco_${eco_corner}_drc.rpt
 set route_log $::env(LOG_DIR)/6_eco_${eco_corner}_route.log
-for {set attempt 1} {1} {incr attempt} {
-  utl::redirectFileBegin $route_log
-  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1} message]
-  utl::redirectFileEnd
-  set file [open $route_log]
-  set text [read $file]
-  close $file
-  puts $text
-  if {!$failed} {
-    break
-  }
+utl::redirectFileBegin $route_log
+set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1} message]
+utl::redirectFileEnd
+set file [open $route_log]
+set text [read $file]
+close $file
+puts $text
+if {$failed} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {$message ne "DRT-1231" || $attempt >= 3 || ![llength $pins]} {
+  if {$message ne "DRT-1231" || ![llength $pins]} {
     error "ECO: detailed routing failed ($message)"
   }
   set nets {}
   foreach {- pin} $pins {
     set term [expr {[string first / $pin] >= 0 ? [$block findITerm $pin] : [$block findBTerm $pin]}]
-    if {$term ne "NULL" && [$term getNet] ne "NULL"} {
-      lappend nets [[$term getNet] getName]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      error "ECO: DRT-1231 names $pin, which has no net"
     }
+    set name [[$term getNet] getName]
+    if {$name in $reroute} {
+      error "ECO: DRT-1231 again on $name, which this session routed from scratch"
+    }
+    lappend nets $name
   }
-  puts "ECO: DRT-1231 on [join $nets {, }], wires destroyed and routing again"
-  global_route -start_incremental
-  destroy_wires $nets
-  global_route -end_incremental
+  set file [open $reroute_file a]
+  puts $file [join [lsort -unique $nets] \n]
+  close $file
+  error "ECO: DRT-1231 on [join $nets {, }], written to [file tail $reroute_file] for a fresh session"
 }
 set violations [drt::detailed_route_num_drvs]
 

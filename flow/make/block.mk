@@ -52,16 +52,16 @@ ORFS_ECO_$(1) = $$(ORFS_$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$$(CURDIR)/flow/li
 
 build/$(1)/keys/eco.key: build/$(1)/keys/gds.key $$($(1)_ECO_KEYS) FORCE
 	@flow/make/stamp.sh $$@ '$$(ECO_SETTINGS) $$($(1)_ECO_VARS) $$(STAMP_SETTINGS)' build/$(1)/keys/gds.key \
-	  $$($(1)_ECO_KEYS) flow/lib/eco.tcl
+	  $$($(1)_ECO_KEYS) flow/lib/eco.tcl flow/make/eco_pass.sh
 
 build/$(1)/stamps/eco: build/$(1)/keys/eco.key build/$(1)/stamps/gds $$($(1)_ECO_STAMPS)
 	@rm -rf $$($(1)_ECO_RESULTS)
 	@mkdir -p $$($(1)_ECO_RESULTS)
 	@for extension in odb sdc spef; do cp $$($(1)_RESULTS)/6_final.$$$$extension $$($(1)_ECO_RESULTS)/eco_input.$$$$extension; done
 	@cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_ECO_RESULTS)/5_route.sdc
-	@flow/make/run_stage.sh build/$(1) eco_setup $$(ORFS_ECO_$(1)) CORNERS=slow ECO_CORNER=slow \
+	@flow/make/eco_pass.sh $$($(1)_ECO_RESULTS)/eco_slow_reroute.txt flow/make/run_stage.sh build/$(1) eco_setup $$(ORFS_ECO_$(1)) CORNERS=slow ECO_CORNER=slow \
 	  ECO_INPUT=eco_input ECO_OUTPUT=eco_setup RUN_LOG_NAME_STEM=6_eco_setup
-	@flow/make/run_stage.sh build/$(1) eco_hold $$(ORFS_ECO_$(1)) CORNERS=fast ECO_CORNER=fast \
+	@flow/make/eco_pass.sh $$($(1)_ECO_RESULTS)/eco_fast_reroute.txt flow/make/run_stage.sh build/$(1) eco_hold $$(ORFS_ECO_$(1)) CORNERS=fast ECO_CORNER=fast \
 	  ECO_INPUT=eco_setup ECO_OUTPUT=6_1_fill RUN_LOG_NAME_STEM=6_eco_hold
 	@flow/make/run_stage.sh build/$(1) eco_check $$(ORFS_ECO_$(1)) CORNERS=slow ECO_CORNER=slow ECO_CHECK=1 \
 	  ECO_INPUT=6_1_fill ECO_OUTPUT=6_1_fill RUN_LOG_NAME_STEM=6_eco_check
