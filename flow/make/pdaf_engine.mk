@@ -143,6 +143,8 @@ $(eval $(call block_stage,pdaf_engine,final,route,flow/pdaf_engine/layer_rc.tcl 
 # The layout merges the signed-off partition's, after its ECO
 $(eval $(call block_stage,pdaf_engine,gds,final,build/pdaf_corr/stamps/eco,\
   ADDITIONAL_GDS=$(CURDIR)/build/pdaf_corr/results/asap7/pdaf_corr/eco/6_final.gds do-gds))
+# The stamp is an input of the key, so it is made first
+build/pdaf_engine/keys/gds.key: build/pdaf_corr/stamps/eco
 
 # Top to GDS
 .PHONY: pdaf_engine
