@@ -45,6 +45,7 @@ Run   Level         SHIFTS     Stage             Cells    WNS       TNS       Ho
 19    both (flat)   16         flat timing       --       -24.3 ps  --        5.2 ps     --        --     --                69aae84
 20    pdaf_corr     16         ECO (failed)      --       --        --        -0.67 ps   --        284    19,994 um2, 54%   548c14e
 20    pdaf_engine   16         ECO (failed)      --       0.0 ps    --        --         --        166    138,568 um2       14b97ea
+21    pdaf_corr     16         ECO (failed)      --       0.0 ps    --        -16.25 ps  --        0      19,994 um2, 54%   39fa2df
 ====  ============  =========  ================  =======  ========  ========  =========  ========  =====  ================  =======
 
 Each run has a record in this folder, titled with its number: the first
@@ -62,7 +63,9 @@ release 1.0, ``make signoff`` from a clean checkout (17), and every stage
 rebuilt from an empty build folder for release 1.1, with a first try of
 repeaters on the top's partition input nets (18), a second try of those
 repeaters outside the release (19), and the memory taps settled one at a
-time with stronger repeated-net drivers, whose ECOs failed on routing (20). The commits of runs 14 to
+time with stronger repeated-net drivers, whose ECOs failed on routing (20),
+and a clean-checkout build with buffered scan inputs, whose partition ECO
+failed on hold after routing (21). The commits of runs 14 to
 16 name the flow as it ran; the ECO's slew step of run 15 ran from the commit
 that follows. Run 18's partition stages ran from commits a1c7da2 to caf4c75
 and its top ECO and sign-off from b8617fb, whose flow inputs equal each

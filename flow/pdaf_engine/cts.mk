@@ -11,8 +11,9 @@ export MEMORY_CLOCK_LEAD = 40
 # delay cell or move to an earlier tap, early ones get delay cells while each
 # brings the lead nearer MEMORY_CLOCK_LEAD. Run 20 put all twelve memories
 # 36.0 to 43.0 ps ahead by the flow's estimate at FF (29.0 to 45.0 ps with the
-# released delay rounds, run 18); run 21 takes it through the ECO and
-# sign-off from a clean checkout (runs/).
+# released delay rounds, run 18), and run 21 36.3 to 43.4 ps; neither top
+# reached its ECO and flat timing (runs/), so the released tree of tag
+# release-1.1 (this setting off) is still the signed-off one.
 export MEMORY_CLOCK_SETTLE ?= 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pdaf_engine/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/pdaf_engine/post_cts.tcl

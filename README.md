@@ -22,6 +22,19 @@ release 1.1, but the design is **not signed off against the whole
 specification**: flat timing across the two levels still misses four of its
 targets (see Release 1.1 and Status).
 
+## State after release 1.1
+
+The flow after release 1.1 does **not** yet sign off. Run 21 (runs/, commit
+39fa2df) ran `make signoff` from a clean checkout with three changes: a
+buffer of its own at each scan input pin of both levels, the top's memory
+taps settled one at a time, and a routed ECO that pads the cells it places
+and restarts a pass in a fresh session when the router stops on DRT-1231.
+The partition's ECO then failed at FF (hold -16.25 ps on 23 port registers
+after routing, where the pass had estimated +11 ps or more): its clock-leaf
+split is judged without parasitics on the nets that it creates. The top, the
+sign-off runs and flat timing were therefore not reached in run 21. The
+signed-off databases are those of release 1.1 (tag `release-1.1`).
+
 ## Release 1.1
 
 Release 1.1 is commit `cfbed3d` (tag `release-1.1`). It adds to release 1.0 the
@@ -203,14 +216,18 @@ Open (signoff/pending holds each miss with its figure):
   (run 15), the top's tree rebuilt with both (run 16); memory taps judged on
   their registers' mean arrival (run 12) and carried to the top (run 13).
   Run 20 settled the memory taps one memory at a time (`MEMORY_CLOCK_SETTLE`,
-  off by default): all twelve top memories 36.0 to 43.0 ps ahead by the flow's
+  then off by default): all twelve top memories 36.0 to 43.0 ps ahead by the flow's
   estimate, but the same run's top ECO, with the pin repeaters and 26 upsized
   drivers, stopped at 166 routing violations, so that tree was not measured
   by flat timing; on the partition the step led to an ECO with 284 routing
   violations and -0.67 ps of hold, and the partition keeps its released tree.
   The remaining cause is the trees' structure at both levels (gated branches
   padded with delay buffers in the partition, a 200 ps spread at the top),
-  which needs a new tree at each level rather than an ECO.
+  which needs a new tree at each level rather than an ECO. In run 21 the
+  settle step, now on at the top, put all twelve top memories 36.3 to 43.4 ps
+  ahead by the flow's estimate, and the partition's released tree put its
+  four 37.8 to 44.4 ps ahead; neither was measured by flat timing, since the
+  partition's ECO failed.
 - Functional-mode scan inputs, on flat timing: -135.7 ps of setup at SS on 6
   paths from top `scan_in` pins into the partitions' first scan flops. The
   top's BUFx2 input buffers drive long wires with edges up to 209 ps, and the
@@ -224,7 +241,22 @@ Open (signoff/pending holds each miss with its figure):
   With the drivers of those nets also upsized to BUFx4 (run 20), the ECO's
   detailed route stopped at 166 violations, mostly M1 and M2 spacing.
   Each level's sign-off meets these paths, and the shift mode, where scan
-  data matters, meets them flat.
+  data matters, meets them flat. The cause found in run 21: the partition's
+  scan inputs drove the first flop's SI directly, so its hold cells sat on
+  the port net behind the top's long route. Each scan input pin of both
+  levels now has a BUFx4 of its own (`SCAN_IN_BUFFER`); its effect on flat
+  timing was not measured, since run 21 stopped at the partition's ECO.
+- The routed ECO of run 21's partition failed at FF: the hold pass gave six
+  clock leaves a driver of their own beside their parent buffer and downsized
+  22 delay cells against the clock gain that it measured, without
+  parasitics on the new nets; after routing, `bus_out[49]` had -12.6 ps
+  (estimate +11.6 ps). The `bus_out` registers of that placement also have a
+  window of a few ps between setup at SS and hold at FF. Both are open.
+- The router stops an ECO pass with DRT-1231 on pins of nets that the pass
+  did not change (SI pins of scan flops driven by a hold cell beside them, in
+  run 21); the pass now restarts in a fresh session that routes those nets
+  from scratch (up to three sessions, about 20 minutes each). The cause
+  inside the router was not found.
 - The partition meets hold at FF by 0.8 ps on `rst_n` to `core_reset_n`
   (run 16): the ECO gave the leaf of its port registers a driver of its own,
   and the flow's extraction read 17 ps more than sign-off's there.
