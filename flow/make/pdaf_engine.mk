@@ -75,7 +75,8 @@ pdaf_engine-abstract-signoff: build/pdaf_engine/stamps/abstract_signoff
 # sign-off, since the partition's ECO moves the timing of its port paths.
 # Upsizing the top's drivers of slow partition pins (ECO_PIN_SLEW_MASTERS)
 # took run 15's worst pin edge only from 452 to 336 ps in four sizes, since
-# those nets are long resistive wires, and stays off. Repeaters on them
+# those nets are long resistive wires, so it does not stand in for
+# repeaters. Repeaters on them
 # (flow/pdaf_engine/eco_pin_buffers.tcl, with PDAF_ENGINE_PIN_REPEATERS = 1)
 # failed the ECO's own setup check in run 18 (-5.3 ps at SS): the partition's
 # timing view gives its inputs a setup time that does not grow with the
@@ -90,8 +91,14 @@ pdaf_engine-abstract-signoff: build/pdaf_engine/stamps/abstract_signoff
 # stopped at 166 violations, 145 of them M1 and M2 spacing, after 64
 # iterations, so the step stays off in the release.
 PDAF_ENGINE_PIN_REPEATERS ?= 0
+# The upsizing does run for drivers whose partition pin is over 280 ps at
+# SS, within the view's 320 ps limit: run 22b's ECO left three top
+# inverters (INVx1 and INVx2 on chain_hop[274], chain_hop[275] and
+# ring_hop[134]) over that limit at 321 to 344 ps, since its slew step
+# upsizes buffers only and repair_design left them.
 pdaf_engine_ECO_VARS := PARTITION_ABSTRACT=$(CURDIR)/build/pdaf_engine/abstract_signoff \
-  ADDITIONAL_GDS=$(CURDIR)/build/pdaf_corr/results/asap7/pdaf_corr/eco/6_final.gds
+  ADDITIONAL_GDS=$(CURDIR)/build/pdaf_corr/results/asap7/pdaf_corr/eco/6_final.gds \
+  ECO_PIN_SLEW_MASTERS=pdaf_corr ECO_PIN_SLEW=280
 pdaf_engine_ECO_KEYS := build/pdaf_engine/keys/abstract_signoff.key
 ifeq ($(PDAF_ENGINE_PIN_REPEATERS),1)
 pdaf_engine_ECO_VARS += ECO_LEVEL_TCL=$(CURDIR)/flow/pdaf_engine/eco_pin_buffers.tcl ECO_PIN_BUFFER_MASTERS=pdaf_corr \

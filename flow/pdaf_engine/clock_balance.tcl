@@ -159,17 +159,32 @@ proc report_balance {label corner figures} {
     [dict get $figures top_mean] [dict get $figures early] [dict get $figures late] [dict get $figures outside]]
 }
 
-# Boundary pairs more than 20 ps apart over both corners, and the mean
-# offset of the top's side, which says which side to delay
-proc balance_error {partitions top_registers boundary latency} {
+# Offset of the top's mean register from the partitions' mean register at
+# each corner, and the sum of its size over both corners. The port budgets
+# of both levels count from each level's mean register arrival (the
+# constraints' at_mean_arrival), so a path from a partition register to a
+# top port, or from a top port to a partition register, loses or gains
+# exactly this offset against its budget.
+proc mean_offset {partitions top_registers boundary latency} {
+  set offsets {}
+  set error 0.0
+  foreach corner {slow fast} {
+    set figures [measure $corner $partitions $top_registers $boundary [dict get $latency $corner]]
+    set offset [expr {[dict get $figures top_mean] - [dict get $figures partition_mean]}]
+    lappend offsets $offset
+    set error [expr {$error + abs($offset)}]
+  }
+  return [list $error {*}$offsets]
+}
+
+# Boundary pairs more than 20 ps apart over both corners
+proc balance_count {partitions top_registers boundary latency} {
   set outside 0
-  set offset 0.0
   foreach corner {slow fast} {
     set figures [measure $corner $partitions $top_registers $boundary [dict get $latency $corner]]
     incr outside [dict get $figures outside]
-    set offset [expr {$offset + [dict get $figures mean] / 2}]
   }
-  return [list $outside $offset]
+  return $outside
 }
 
 # Put a buffer ahead of some loads of a net
@@ -214,8 +229,17 @@ foreach corner {slow fast} {
 }
 
 # Delay whichever side is early by one small buffer at its root at a time,
-# and keep a stage only while it brings more boundary pairs within 20 ps
-# over both corners. Both sides start on the spine from the port buffer, the
+# so that the top's mean register meets the partitions' mean register, and
+# keep a stage only while it brings the two means nearer over both corners.
+# Until run 22 a stage was kept only while it brought more boundary pairs
+# within 20 ps; the top's tree spreads its registers over about 100 ps at SS,
+# so in run 22b the one stage that would have centred the means (20.5 ps
+# apart at SS, 22.7 ps at FF) moved as many pairs past +20 ps as it brought
+# in from below, and was dropped. The top's scan_out[19], budgeted from the
+# top's mean and launched at the partitions', then missed by 19 ps at SS.
+# Early boundary registers are delayed one by one below. Each stage tries a
+# BUFx2 of each threshold voltage, the SLVT one the fastest, and keeps the
+# one that brings the means nearest. Both sides start on the spine from the port buffer, the
 # top's at its tree root, the partitions' at the trunk root.
 set clock_net [$block findNet clock_spine]
 
@@ -230,40 +254,68 @@ while {[$trunk_head getNet] ne $clock_net} {
   set trunk_head [[$driver getInst] findITerm A]
 }
 
-set stage_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-lassign [balance_error $partitions $top_registers $boundary $latency] outside offset
+set stage_buffers {}
+foreach name {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "no master $name for the balance stages"
+  }
+  lappend stage_buffers $master
+}
+lassign [mean_offset $partitions $top_registers $boundary $latency] error slow_offset fast_offset
+puts [format "Clock balance: top mean register %+.1f ps from the partitions' at SS, %+.1f ps at FF" \
+  $slow_offset $fast_offset]
 set top_stages 0
 set trunk_stages 0
 while {$top_stages + $trunk_stages < 16} {
-  if {$offset < 0} {
+  set top_side [expr {$slow_offset + $fast_offset < 0}]
+  if {$top_side} {
     set loads {}
     foreach iterm [$clock_net getITerms] {
       if {[$iterm getIoType] eq "INPUT" && $iterm ne $trunk_head} {
         lappend loads $iterm
       }
     }
-    set stage [insert_stage $block $stage_buffer clock_delay_top_$top_stages $clock_net $loads]
+    set name clock_delay_top_$top_stages
   } else {
-    set stage [insert_stage $block $stage_buffer clock_delay_trunk_$trunk_stages $clock_net [list $trunk_head]]
+    set loads [list $trunk_head]
+    set name clock_delay_trunk_$trunk_stages
   }
-  estimate_parasitics -placement
-  lassign [balance_error $partitions $top_registers $boundary $latency] new_outside new_offset
-  if {$new_outside >= $outside} {
+  set best {}
+  foreach master $stage_buffers {
+    set stage [insert_stage $block $master $name $clock_net $loads]
+    estimate_parasitics -placement
+    set result [mean_offset $partitions $top_registers $boundary $latency]
+    puts [format "Clock balance: %s as %s gives %+.1f ps at SS, %+.1f ps at FF" $name [$master getName] \
+      [lindex $result 1] [lindex $result 2]]
+    if {$best eq {} || [lindex $result 0] < [lindex $best 1 0]} {
+      set best [list $master $result]
+    }
     remove_stage $stage
+    if {!$top_side} {
+      set loads [list $trunk_head]
+    }
+  }
+  lassign $best master result
+  if {[lindex $result 0] >= $error} {
     estimate_parasitics -placement
     break
   }
-  if {$offset < 0} {
+  set stage [insert_stage $block $master $name $clock_net $loads]
+  puts "Clock balance: $name kept as [$master getName]"
+  if {$top_side} {
     incr top_stages
   } else {
     incr trunk_stages
     set trunk_head [$stage findITerm A]
   }
-  set outside $new_outside
-  set offset $new_offset
+  lassign $result error slow_offset fast_offset
 }
-puts [format "Clock balance: %d delay stages ahead of the top's tree, %d ahead of the trunk, %d boundary pairs past 20 ps" \
-  $top_stages $trunk_stages $outside]
+estimate_parasitics -placement
+lassign [balance_count $partitions $top_registers $boundary $latency] outside
+puts [format "Clock balance: %d delay stages ahead of the top's tree, %d ahead of the trunk, top mean register\
+  %+.1f ps from the partitions' at SS, %+.1f ps at FF, %d boundary pairs past 20 ps" \
+  $top_stages $trunk_stages $slow_offset $fast_offset $outside]
 
 # Offset of each boundary register from its partition's registers, slow
 # and fast
