@@ -96,17 +96,25 @@ PDAF_ENGINE_PIN_REPEATERS ?= 0
 # inverters (INVx1 and INVx2 on chain_hop[274], chain_hop[275] and
 # ring_hop[134]) over that limit at 321 to 344 ps, since its slew step
 # upsizes buffers only and repair_design left them.
+# The top's own ECO steps (flow/pdaf_engine/eco_level.tcl): a buffer beside
+# each partition output pin with an edge over 110 ps at SS that drives top
+# cells on a path with less than 200 ps of setup slack
+# (flow/pdaf_engine/eco_pin_outputs.tcl: the partitions' scan_out[3], which
+# a hold delay cell drives), and the pin repeaters where switched on.
 pdaf_engine_ECO_VARS := PARTITION_ABSTRACT=$(CURDIR)/build/pdaf_engine/abstract_signoff \
   ADDITIONAL_GDS=$(CURDIR)/build/pdaf_corr/results/asap7/pdaf_corr/eco/6_final.gds \
-  ECO_PIN_SLEW_MASTERS=pdaf_corr ECO_PIN_SLEW=280
-pdaf_engine_ECO_KEYS := build/pdaf_engine/keys/abstract_signoff.key
+  ECO_PIN_SLEW_MASTERS=pdaf_corr ECO_PIN_SLEW=280 \
+  ECO_LEVEL_TCL=$(CURDIR)/flow/pdaf_engine/eco_level.tcl ECO_PIN_OUT_SLEW=110 \
+  ECO_PIN_OUT_SLACK=200 ECO_PIN_OUT_CELL=BUFx4_ASAP7_75t_SL \
+  ECO_PIN_OUT_GAP=3 ECO_PIN_OUT_KEEPOUT=2
+pdaf_engine_ECO_KEYS := build/pdaf_engine/keys/abstract_signoff.key flow/pdaf_engine/eco_level.tcl \
+  flow/pdaf_engine/eco_pin_outputs.tcl flow/pdaf_engine/eco_pin_buffers.tcl
 ifeq ($(PDAF_ENGINE_PIN_REPEATERS),1)
-pdaf_engine_ECO_VARS += ECO_LEVEL_TCL=$(CURDIR)/flow/pdaf_engine/eco_pin_buffers.tcl ECO_PIN_BUFFER_MASTERS=pdaf_corr \
+pdaf_engine_ECO_VARS += ECO_PIN_BUFFER_MASTERS=pdaf_corr \
   ECO_PIN_BUFFER_SLEW=100 ECO_PIN_REPEATER_SPAN=110 ECO_PIN_REPEATER_CELL=BUFx4_ASAP7_75t_L \
   ECO_PIN_REPEATER_DRIVER=BUFx4_ASAP7_75t_L \
   ECO_PIN_REPEATER_GAP=4 ECO_PIN_REPEATER_CORNER=horizontal ECO_PIN_CLOCK_KEEPOUT=5 \
   ECO_PIN_BUFFER_SKIP="clk ring_clk"
-pdaf_engine_ECO_KEYS += flow/pdaf_engine/eco_pin_buffers.tcl
 endif
 pdaf_engine_ECO_STAMPS := build/pdaf_engine/stamps/abstract_signoff
 $(eval $(call block_eco,pdaf_engine))

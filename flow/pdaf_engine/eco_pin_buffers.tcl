@@ -1,4 +1,6 @@
 # Top ECO step: repeaters on the top's nets into partition input pins
+# (pin_repeater_steps and pin_repeater_pending, which flow/pdaf_engine/eco_level.tcl
+# runs when ECO_PIN_BUFFER_MASTERS is set)
 #
 # The partition's sign-off assumes a BUFx4 at each input pin. Flat timing of
 # release 1.0 (run 17) found six top scan input nets that run from the top's
@@ -61,7 +63,7 @@ proc slow_partition_pins {} {
   return $found
 }
 
-proc eco_level_pending {} {
+proc pin_repeater_pending {} {
   set pending [slow_partition_pins]
   foreach item $pending {
     lassign $item inst iterm slew
@@ -133,9 +135,13 @@ proc clear_of_clock {x y} {
   return [list $x $y]
 }
 
-# A point just outside the partition beside its pin, in database units
-proc outside_point {inst iterm} {
-  set gap [expr {round($::env(ECO_PIN_REPEATER_GAP) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+# A point just outside the partition beside its pin, in database units,
+# gap_um (by default ECO_PIN_REPEATER_GAP) from the partition's edge
+proc outside_point {inst iterm {gap_um ""}} {
+  if {$gap_um eq ""} {
+    set gap_um $::env(ECO_PIN_REPEATER_GAP)
+  }
+  set gap [expr {round($gap_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
   lassign [$iterm getAvgXY] ok x y
   if {!$ok} {
     error "pin [$inst getName]/[[$iterm getMTerm] getName] has no shape"
@@ -221,7 +227,7 @@ proc upsize_net_driver {net} {
   }
 }
 
-proc eco_level_setup_steps {} {
+proc pin_repeater_steps {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set span [expr {round($::env(ECO_PIN_REPEATER_SPAN) * $dbu)}]
