@@ -461,7 +461,26 @@ if {[file exists $reroute_file]} {
   }
   close $file
 }
-puts "ECO: [expr {[llength $touched] - $neighbours - $added}] nets changed, $neighbours beside them and [llength $reroute] named by an earlier DRT-1231, [destroy_wires $touched] wires destroyed"
+# A session that follows one stopped on DRT-1231 (flow/make/eco_pass.sh sets
+# ECO_REROUTE_ALL) routes every signal net from scratch on its global-route
+# guides. Run 23's top stopped twice, each time on one more untouched net
+# (u_fusion/g_port[1].long_fifo[124], then [189]), so routing the named nets
+# alone did not converge. The clock nets keep their wires.
+set everything 0
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) == 1} {
+  set listed [dict create]
+  foreach name $touched {
+    dict set listed $name 1
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $listed [$net getName]]} {
+      lappend touched [$net getName]
+      incr everything
+    }
+  }
+  puts "ECO: every signal net routed from scratch, $everything more nets"
+}
+puts "ECO: [expr {[llength $touched] - $neighbours - $added - $everything}] nets changed, $neighbours beside them and [llength $reroute] named by an earlier DRT-1231, [destroy_wires $touched] wires destroyed"
 global_route -end_incremental
 
 # Route the changed nets. A pin that loses its last access point stops the
