@@ -49,6 +49,7 @@ Run  Level        SHIFTS    Stage              Cells   WNS       TNS       Hold 
 22a  pdaf_corr    16        ECO, sign-off      33,511  0.0 ps    0.0       -9.45 ps   0         0    19,994 um2, 54%   b6a7660
 22b  pdaf_corr    16        tree, sign-off     33,460  0.0 ps    0.0       5.4 ps     0         0    19,994 um2, 54%   61b3016
 22b  pdaf_engine  16        ECO (failed)       --      -19.1 ps  --        --         0         0    138,568 um2       61b3016
+23   pdaf_engine  16        route, ECO cut     --      -28.4 ps  --        --         0         0    138,568 um2       ea9925f
 ===  ===========  ========  =================  ======  ========  ========  =========  ========  ===  ================  =======
 
 Each run has a record in this folder, titled with its number: the first
@@ -71,7 +72,8 @@ a clean-checkout build with buffered scan inputs, whose partition ECO
 failed on hold after routing (21), and the partition's ECO with the setup
 figures of its repaired database (22a) and its tree with a fourth H-tree
 level, which signs off, and the top rebuilt on it, whose ECO failed its
-setup pass (22b). The commits of runs 14 to
+setup pass (22b), and the top's clock balance centred on the partitions,
+whose routed ECO was cut off with the build machine (23). The commits of runs 14 to
 16 name the flow as it ran; the ECO's slew step of run 15 ran from the commit
 that follows. Run 18's partition stages ran from commits a1c7da2 to caf4c75
 and its top ECO and sign-off from b8617fb, whose flow inputs equal each
