@@ -1,0 +1,88 @@
+Run 24: both levels from an empty build folder, with the ECO's full reroute after DRT-1231
+==========================================================================================
+
+``make -j2 -k signoff`` at commit e73003a in the checkout, with ``build/``
+an empty folder on a new build machine (run 23's build folder was lost with
+the old one), 8 threads per stage, the two levels side by side where the
+stage order allows. The flow inputs equal run 23's (commit ea9925f) but for
+the routed ECO's second session (commit e73003a): after a session that
+stops on DRT-1231, it routes every signal net from scratch on its
+global-route guides.
+
+Partition
+---------
+
+Stage times: synthesis 107 s, global placement 318 s, tree 165 s, global
+route 324 s, detailed route 2,467 s (the top's placement shared the
+machine), final report 187 s. Global route after the hold fix: setup
++10.06 ps, hold +1.23 ps, no overflow, as in run 22b.
+
+Routed ECO. The setup pass found setup met and passed the database through
+(43 s). The hold pass::
+
+   ECO before (fast): worst hold -2.2, 2 endpoints below 0
+   ECO: hold miss at load$_DFF_P_/D takes BUFx2_ASAP7_75t_SL, setup at SS keeps 38.7 ps
+   ECO: hold miss at core_reset_n$_DFF_P_/D takes BUFx2_ASAP7_75t_SL, setup at SS keeps 36.3 ps
+   ECO hold pass 1: 12 delay cells
+
+Its first session stopped on DRT-1231 on ``net6170`` after 1,777 s, as in
+run 22b. The second session routed all 33,638 signal nets from scratch::
+
+   ECO: every signal net routed from scratch, 33553 more nets
+   ECO: 24 nets changed, 72 beside them and 1 named by an earlier DRT-1231, 33638 wires destroyed
+   ECO after (fast): worst hold met, 0 endpoints below 0
+   ECO: fast corner repaired, 2 targeted endpoints met, 0 routing violations
+
+It took 4,619 s, beside the top's detailed route (in run 22b the third
+session, on the named nets, took about 1,400 s). The check pass read setup
+met at SS.
+
+Whole sign-off run (``make signoff`` step ``signoff-pdaf_corr``)::
+
+   PASS  record       15 of 15 items passed, 0 s
+   figures: synth_cells=28713 die_area_um2=20622 core_area_um2=19994 cell_area_um2=4603.5 wire_length_um=2.5576e+05 power_mw=38.407 period_ns=1 setup_slack_ns=0.003262 hold_slack_ns=0.005203 timed_endpoints=22210 exceptions=5 excepted_endpoints=108 max_delays_ns=2
+   SIGNOFF PASS pdaf_corr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures agree with run 22b's record within its tolerances (setup
++3.3 ps against +4.6, hold +5.2 ps against +5.4, wire length 255,760 um
+against 256,405), so the record was not written again.
+
+Worst paths of the partition's sign-off (its timing reports, functional
+mode; shift mode gives the same hold paths):
+
+- setup at SS, +3.3 ps: ``u_cost_port/cost_data[36]$_DFF_P_`` to the port
+  ``cost_data[36]`` (FF: +144.7 ps)
+- hold at FF, +5.5 ps in the report: ``bus_in[161]`` to
+  ``bus_out[161]$_DFF_P_``; at SS, +26.9 ps:
+  ``u_cost_port/staged_data[30]`` to ``u_window_acc/g_buffer[2].buffer[30]``
+
+Picture: runs/images/pdaf_corr_routed_r24.png (after the ECO).
+
+Top
+---
+
+Stage times: synthesis 156 s, global placement 521 s, tree 451 s, global
+route 1,406 s and detailed route 4,415 s (both beside the partition's ECO,
+16 threads on 15 cores), final report 515 s. The balance step's log, the
+global-route figures (setup +32.06 ps, hold +10.00 ps, no overflow) and the
+routed result equal run 23's; detailed route ended with 0 violations.
+
+Routed ECO, setup pass. Before repair ``scan_out[19]`` missed by 30.28 ps
+at SS (run 23: 28.43 ps, on the partition's database of run 22b; the views
+now come from run 24's partition ECO, routed from scratch). The pass
+buffered the four ``scan_out[3]`` pins (edges 277.0, 218.9, 206.3 and
+125.5 ps), upsized 18 partition-pin drivers (7 pins stay over 280 ps) and
+legalised 24 cells. Its first session stopped on DRT-1231 on
+``u_fusion/g_port[1].long_fifo[124]`` after 2,523 s, as in run 23. The
+second session routed all 58,953 signal nets from scratch, 0 violations,
+in 4,749 s (1 h 9 min of detailed routing)::
+
+   ECO after (slow): worst setup met, 0 endpoints below 0
+   ECO: slow corner repaired, 1 targeted endpoints met, 0 routing violations
+
+Lowest setup slacks of the routed and extracted result at SS
+(``eco_setup_slack.txt``): ``scan_out[20]`` +8.7 ps, ``u_corr1/scan_en``
++56.3 ps, ``scan_out[19]`` +58.0 ps.
+
+Routed ECO, hold pass: hold met at FF before repair; 20 delay cells put in
+for the 5 ps margin, 40 nets changed.

@@ -24,23 +24,21 @@ targets (see Release 1.1 and Status).
 
 ## State after release 1.1
 
-The flow after release 1.1 does **not** yet sign off both levels. Run 22
-(runs/) rebuilt the partition from its clock tree with smaller sink clusters
-(commit 758c3cb), so that the register tree gets a fourth H-tree level and
-the south port registers (`load`, `core_reset_n`) no longer hang on a leaf
-52 um below its parent, and ran its routed ECO with the hold pass's setup
-figures taken from the repaired database and a small SLVT hold cell where
-the HB1 does not fit (commits b6a7660 and 61b3016). The partition's whole
-sign-off run then gave SIGNOFF PASS (27 passed; hold +5.4 ps at FF, setup
-+4.6 ps at SS), run with `--record` since its figures had moved, and a
-second whole run, which compared the record, gave SIGNOFF PASS with 28
-passed. The top was rebuilt from its tree on that
-partition's views and routed clean; its routed ECO then failed its setup
-pass (`scan_out[19]` -19.1 ps at SS, through `u_corr0/scan_out[3]`, and
-three slew misses on top inverters driving partition input pins), so the
-top's sign-off, the scan shift simulation and flat timing of HEAD are not
-measured. The signed-off databases of both levels together
-remain those of release 1.1 (tag `release-1.1`).
+The flow after release 1.1 does **not** yet sign off both levels together.
+Run 24 (runs/) rebuilt both levels from an empty build folder at commit
+`e73003a`. The partition, on run 22's tree with a fourth H-tree level, gave
+SIGNOFF PASS (`pdaf_corr`: 29 passed, record compared; setup +3.3 ps at SS,
+hold +5.2 ps at FF). The top's clock balance step now centres the top's
+mean register on the partitions' (commit `e07f5c2`, run 23), and the top's
+routed ECO buffers partition output pins with slow edges (commit
+`ea9925f`): in run 24 its setup pass took `scan_out[19]` from -30.3 ps to
++58.0 ps at SS after routing, with setup met at SS. The ECO's router
+stopped on DRT-1231 in the first session of the partition's hold pass and
+of the top's setup pass; the second session, which routes every signal net
+from scratch (commit `e73003a`), routed both clean. The top's hold pass,
+its sign-off, the scan shift simulation and flat timing of run 24 had not
+ended when this was written (see runs/, run 24). The signed-off databases
+of both levels together remain those of release 1.1 (tag `release-1.1`).
 
 ## Release 1.1
 
@@ -254,26 +252,30 @@ Open (signoff/pending holds each miss with its figure):
   the port net behind the top's long route. Each scan input pin of both
   levels now has a BUFx4 of its own (`SCAN_IN_BUFFER`); its effect on flat
   timing was not measured, since run 21 stopped at the partition's ECO.
-- The top's routed ECO on the new partition (run 22) fails its setup pass:
-  `scan_out[19]` misses by 19.1 ps at SS through `u_corr0/scan_out[3]`,
-  whose arc in the partition's view is that of release 1.1 but takes 641 ps
-  at the load the top gives it: the top's clock balance step, which adds
-  whole BUFx2 stages ahead of the top's tree, added none against the new
-  partition's lower view latency (one in run 18), so the top's registers,
-  from whose mean the port's budget counts, are clocked about 20 ps
-  earlier. And the ECO's slew step, which upsizes only buffers, leaves
-  three top inverters driving partition input pins over the 320 ps limit.
+- The partition's hold repair put an HB4 delay cell at its `scan_out[3]`
+  port, so the partition's view drives that pin weakly (515 ps at 0.36 fF,
+  633 ps at 11.5 fF at SS, where `scan_out[2]`, behind an output buffer,
+  gives 420 and 433 ps), and the routed top of run 23 missed `scan_out[19]`
+  by 28.4 ps through `u_corr0/scan_out[3]`. The fix inside the partition
+  (an output buffer after the hold cell, or no hold cell at the port) is
+  not made, since it rebuilds the partition; the top's ECO buffers the pin
+  instead (run 24: +58.0 ps after its setup pass).
+- The top's clock balance step centres the top's mean register on the
+  partitions' (run 23: +0.7 ps at SS, -12.4 ps at FF by the tree step's
+  estimate), which leaves 317 top and partition register pairs past 20 ps
+  at SS by that estimate, against 56 with the old rule (run 22b): a
+  trade-off against the boundary skew target, not yet measured flat.
 - The partition's new tree (run 22) widens its flops' spread at SS from
   74.1 to 91.7 ps (routed, scripts/port_band.tcl), which adds to the flat
   skew miss above, and takes 307 more clock buffers; flat timing with it was
   not run.
 - The router stops an ECO pass with DRT-1231 on pins of nets that the pass
-  did not change (SI pins of scan flops driven by a hold cell beside them, in
-  run 21); the pass now restarts in a fresh session that routes those nets
-  from scratch (up to three sessions, about 20 minutes each). The cause
-  inside the router was not found. In run 22 it stopped the partition's
-  setup pass on run 21's tree twice, the hold pass on the new tree twice,
-  and the top's setup pass at least once.
+  did not change (in run 24: `net6170` in the partition's hold pass,
+  `u_fusion/g_port[1].long_fifo[124]` in the top's setup pass). The pass
+  then runs once more in a fresh session that routes every signal net from
+  scratch on its global-route guides (run 24: 4,619 s for the partition's
+  whole session, beside the top's route, and 4,749 s for the top's); both
+  routed clean. The cause inside the router was not found.
 - The partition met hold at FF by 0.8 ps on `rst_n` to `core_reset_n` at
   release 1.1 (run 16's leaf driver). With run 22's tree those registers are
   clocked 2.0 ps after the mean register at FF, and the partition meets hold
