@@ -86,3 +86,12 @@ Lowest setup slacks of the routed and extracted result at SS
 
 Routed ECO, hold pass: hold met at FF before repair; 20 delay cells put in
 for the 5 ps margin, 40 nets changed.
+Its detailed route needed one session (2,879 s for the pass), 0 violations;
+hold met at FF after it. Check pass, final report and GDS followed
+(09:14).
+
+The scan shift simulation of both levels passed (``make signoff`` step
+``scan-shift``: exit 0).
+
+Picture: runs/images/pdaf_engine_routed_r24.png (the routed top after its
+ECO, the partitions drawn as their abstracts).
