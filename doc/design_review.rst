@@ -153,12 +153,15 @@ Findings
      - The top's power analysis takes each partition's power from its own
        workload run at its M6 supply pins, and the top grid is sized for it.
      - The power and ir checks of the top's whole sign-off run, which count
-       each partition copy at its own run's power once that run exists for
-       the same layout (37.6 mW, 242.3 mW for the engine in run 15; run 13 had
-       none and counted 91.9 mW): 1.03% on VDD and 1.06% on VSS at the top in
-       run 15, and 0.53% and 0.40% inside the partition in run 12, against 2%
-       and 1%. Runs 13 and 15 give the same IR figures, so whether the ir
-       check draws the partitions' current was not established.
+       each partition copy at its own run's power (its note: "each pdaf_corr
+       counts with the 38.41 mW of its own run"; 245.7 mW for the engine at
+       TT in run 24, commit e73003a): static drop 1.06% on VDD (7.44 mV at
+       a top clock buffer) and 1.06% on VSS (7.42 mV at the window
+       statistics memory) at the top, against 2%; 0.44% and 0.37% inside
+       the partition in the same run, against 1%. Runs 13 and 15 gave the
+       same top figures with and without the partitions' power, so whether
+       the ir check draws the partitions' current at their supply pins was
+       not established from its report.
    * - S4
      - A write to ``u_corr3`` sent one ring cycle before a commit reached it
        after the load, if a frame started in between, so one partition ran on

@@ -95,3 +95,30 @@ The scan shift simulation of both levels passed (``make signoff`` step
 
 Picture: runs/images/pdaf_engine_routed_r24.png (the routed top after its
 ECO, the partitions drawn as their abstracts).
+
+Top sign-off
+------------
+
+Whole sign-off run (``make signoff`` step ``signoff-pdaf_engine``, 56 min
+beside a second run of the same configuration that was stopped once the
+first had compared the record)::
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_line_pair_cycles=8192 synth_cells=49890 die_area_um2=1.5438e+05 core_area_um2=1.3857e+05 cell_area_um2=9104.1 wire_length_um=3.219e+05 power_mw=245.71 period_ns=1 setup_slack_ns=0.010168 hold_slack_ns=0.004983 timed_endpoints=52070 exceptions=7 excepted_endpoints=440 max_delays_ns=2
+   SIGNOFF PASS pdaf_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures agree with the record of release 1.1 within its tolerances, so
+the record was not written again. The ir check: 1.06% on VDD (7.44 mV at
+``clkbuf_leaf_769_clock_top_regs``) and 1.06% on VSS (7.42 mV at
+``u_window_stats/u_memory/u_macro``), against 2%, each partition copy
+counted at its own run's 38.41 mW.
+
+Worst paths of the top's sign-off (its timing reports; shift mode gives the
+same hold paths):
+
+- setup at SS, +10.2 ps: ``u_corr0`` (its ``scan_out[4]`` arc, through the
+  partition's view) to the port ``scan_out[20]``; at FF +243.6 ps
+- hold at FF, +5.0 ps: ``u_fusion/g_port[2].long_fifo[24]`` to
+  ``u_fusion/g_port[2].long_cost1[24]``; at SS, +12.4 ps:
+  ``u_fusion/tail_column[3]`` to ``u_fusion/u_result_fifo/g_entry[6].word[51]``
