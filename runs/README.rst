@@ -50,6 +50,8 @@ Run  Level        SHIFTS    Stage              Cells   WNS       TNS       Hold 
 22b  pdaf_corr    16        tree, sign-off     33,460  0.0 ps    0.0       5.4 ps     0         0    19,994 um2, 54%   61b3016
 22b  pdaf_engine  16        ECO (failed)       --      -19.1 ps  --        --         0         0    138,568 um2       61b3016
 23   pdaf_engine  16        route, ECO cut     --      -28.4 ps  --        --         0         0    138,568 um2       ea9925f
+24   pdaf_corr    16        clean build        33,456  +3.3 ps   0.0       +5.2 ps    0         0    19,994 um2, 54%   e73003a
+24   pdaf_engine  16        clean build        58,571  +10.2 ps  0.0       +5.0 ps    0         0    138,568 um2       e73003a
 ===  ===========  ========  =================  ======  ========  ========  =========  ========  ===  ================  =======
 
 Each run has a record in this folder, titled with its number: the first
@@ -73,7 +75,9 @@ failed on hold after routing (21), and the partition's ECO with the setup
 figures of its repaired database (22a) and its tree with a fourth H-tree
 level, which signs off, and the top rebuilt on it, whose ECO failed its
 setup pass (22b), and the top's clock balance centred on the partitions,
-whose routed ECO was cut off with the build machine (23). The commits of runs 14 to
+whose routed ECO was cut off with the build machine (23), and both levels
+rebuilt from an empty build folder, each giving SIGNOFF PASS, with flat
+timing (24). The commits of runs 14 to
 16 name the flow as it ran; the ECO's slew step of run 15 ran from the commit
 that follows. Run 18's partition stages ran from commits a1c7da2 to caf4c75
 and its top ECO and sign-off from b8617fb, whose flow inputs equal each

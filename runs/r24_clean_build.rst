@@ -122,3 +122,34 @@ same hold paths):
 - hold at FF, +5.0 ps: ``u_fusion/g_port[2].long_fifo[24]`` to
   ``u_fusion/g_port[2].long_cost1[24]``; at SS, +12.4 ps:
   ``u_fusion/tail_column[3]`` to ``u_fusion/u_result_fifo/g_entry[6].word[51]``
+
+Flat timing
+-----------
+
+``make signoff`` step ``flat-timing`` (scripts/flat_timing.sh and
+scripts/targets.py on both levels' sign-off netlists and parasitics, 7 min)
+ended with exit 1, ``targets: 11 passed, 4 failed``::
+
+   FAIL clock_skew/slow: 162.2 ps between late clock arrivals at 30495 flops of both levels (limit 100); earliest u_fusion/g_port[0].long_fifo[326]$_DFF_P_/CLK 388.3, latest u_corr2/u_cost_port/staged_data[53]$_SDFF_PP0_/CLK 550.5
+   PASS insertion_delay/slow: 550.5 ps (limit 595)
+   PASS partition_latency/slow: 7.2 ps between mean flop arrivals (u_corr0 507.8, u_corr1 505.5, u_corr2 512.7, u_corr3 510.9; limit 15)
+   FAIL boundary_skew/slow: worst -49.5 ps from u_corr2/u_cost_port/cost_data[11]$_DFF_P_/CLK to u_fusion/beat_q[139]$_DFF_P_/CLK through u_corr2/cost_data[11]; 356 of 877 top-partition flop pairs over 20 ps
+   PASS memory_lead/fast: 0 of 28 memories outside a lead of 30 to 50 ps; leads +35.8 to +47.0 ps
+   FAIL clock_skew/fast: 125.3 ps (limit 100)
+   PASS partition_latency/fast: 3.9 ps
+   FAIL boundary_skew/fast: worst -49.7 ps, 324 of 877 pairs over 20 ps
+   PASS bus_latency, slvt_share (partition 19.2%, top 21.9%), hold_buffer_area (partition 6.50%, top 3.53%), utilization/partition 54.5%
+
+At FF the boundary pairs by port: ``bus_in`` -23.3 to +19.6 ps,
+``bus_out`` -24.3 to +7.2, ``chain_in`` -25.9 to +8.4, ``cost_data``
+-49.7 to -14.4 (256 pairs, all captured early at the fusion),
+``rst_n`` +18.0 to +22.0 ps.
+
+Flat setup and hold between registers: no violating endpoint in either mode
+at SS or FF. Over all paths, functional mode at SS: -43.1 ps on 7
+endpoints, from top scan inputs (``scan_in[21]``, ``scan_in[39]`` to
+``[42]`` and others) into the partitions' first scan flops
+(``u_corr0/u_cost_port/cost_data[45]``, ``u_corr3/u_cost_port/cost_data[0]``
+and others); release 1.1 gave -135.7 ps on 6. Port-path hold at FF
++6.3 ps. The memory taps target, missed by one memory at release 1.1, is
+met, and its pending row is removed.

@@ -18,27 +18,35 @@ M8 and M9 grid, the row buffers and the mask line memory along the south edge
 of the west half, and the statistics memory in the east half.
 
 Both levels pass the project's sign-off command (`signoff`, SIGNOFF PASS) at
-release 1.1, but the design is **not signed off against the whole
-specification**: flat timing across the two levels still misses four of its
-targets (see Release 1.1 and Status).
+release 1.1 and again in run 24 (commit `e73003a`), but the design is **not
+signed off against the whole specification**: flat timing across the two
+levels still misses three of its targets (see State after release 1.1 and
+Status).
 
 ## State after release 1.1
 
-The flow after release 1.1 does **not** yet sign off both levels together.
 Run 24 (runs/) rebuilt both levels from an empty build folder at commit
-`e73003a`. The partition, on run 22's tree with a fourth H-tree level, gave
-SIGNOFF PASS (`pdaf_corr`: 29 passed, record compared; setup +3.3 ps at SS,
-hold +5.2 ps at FF). The top's clock balance step now centres the top's
-mean register on the partitions' (commit `e07f5c2`, run 23), and the top's
-routed ECO buffers partition output pins with slow edges (commit
-`ea9925f`): in run 24 its setup pass took `scan_out[19]` from -30.3 ps to
-+58.0 ps at SS after routing, with setup met at SS. The ECO's router
-stopped on DRT-1231 in the first session of the partition's hold pass and
-of the top's setup pass; the second session, which routes every signal net
-from scratch (commit `e73003a`), routed both clean. The top's hold pass,
-its sign-off, the scan shift simulation and flat timing of run 24 had not
-ended when this was written (see runs/, run 24). The signed-off databases
-of both levels together remain those of release 1.1 (tag `release-1.1`).
+`e73003a` with `make -j2 -k signoff`, and both levels give SIGNOFF PASS
+(`pdaf_corr`: 29 passed; `pdaf_engine`: 30 passed, its levels check
+included; both records compared), and the scan shift simulation of both
+levels passes. Flat timing across both levels now misses three targets of
+the specification, each in signoff/pending: skew over all core flops
+(162.2 ps at SS), boundary skew (up to -49.5 ps at SS, from -73.3 ps at
+release 1.1) and functional-mode setup on 7 top scan inputs into the
+partitions' first scan flops (-43.1 ps, from -135.7 ps). All 28 memory
+clock taps now lie in their window (+35.8 to +47.0 ps at FF). So `make
+signoff` still exits with an error (step `flat-timing`), and the design is
+not signed off against the whole specification.
+
+Since release 1.1: the partition's tree has a fourth H-tree level (run 22);
+the top's clock balance step centres the top's mean register on the
+partitions' (commit `e07f5c2`, run 23); the top's routed ECO buffers
+partition output pins with slow edges (commit `ea9925f`), which took
+`scan_out[19]` from -30.3 ps to +58.0 ps at SS; and an ECO pass that the
+router stops with DRT-1231 runs once more routing every signal net from
+scratch (commit `e73003a`), which routed the partition's hold pass and the
+top's setup pass clean in run 24. Release 1.1 (tag `release-1.1`) is the
+last tagged release.
 
 ## Release 1.1
 
@@ -71,34 +79,34 @@ flops (-135.7 ps).
 
 ## Targets
 
-Figures from release 1.1 (run 18): the whole `signoff` runs of both levels on
-the databases that run 18 rebuilt from the RTL (equal to run 16's), and flat
-timing across both levels on their sign-off netlists and parasitics
-(scripts/flat_timing.sh and scripts/targets.py). Run 17 (release 1.0) gave
-the same figures.
+Figures from run 24 (commit `e73003a`, both levels rebuilt from an empty
+build folder): the whole `signoff` runs of both levels after their routed
+ECOs, and flat timing across both levels on their sign-off netlists and
+parasitics (scripts/flat_timing.sh and scripts/targets.py, `make signoff`
+step `flat-timing`).
 
 | Target | Specified | Measured | Result | Run |
 |---|---|---|---|---|
-| Clock `clk` | 1.0 GHz, setup met at SS | partition +20.4 ps, top +7.6 ps, flat +111.5 ps between registers | met | 18 |
-| Hold | met at FF | partition +0.8 ps, top +5.3 ps, flat +5.3 ps between registers | met | 18 |
-| Flat timing over port paths | met | functional mode -135.7 ps on 6 top scan inputs into the partitions' first scan flops; shift mode met | missed | 18 |
-| Skew over all core flops | at most 100 ps | 158.0 ps at SS, 126.4 ps at FF | missed | 18 |
-| Insertion delay | at most 595 ps | 574.4 ps at SS, 355.2 ps at FF | met | 18 |
-| Partition latency matching | within 15 ps | 6.8 ps at SS, 5.9 ps at FF | met | 18 |
-| Top boundary registers against partition port registers | within 20 ps | up to -73.3 ps at SS, 653 of 877 pairs over | missed | 18 |
-| Memory clock taps | 30 to 50 ps ahead of their flops at FF | 27 of 28 in the window, one at 29.4 ps | missed | 18 |
-| Clock pin slew | at most 60 ps at TT | partition 33.7 ps, top 39.0 ps | met | 18 |
+| Clock `clk` | 1.0 GHz, setup met at SS | partition +3.3 ps, top +10.2 ps; flat between registers: no violating endpoint | met | 24 |
+| Hold | met at FF | partition +5.2 ps, top +5.0 ps; flat: no violating endpoint, +6.3 ps on port paths at FF | met | 24 |
+| Flat timing over port paths | met | functional mode -43.1 ps at SS on 7 top scan inputs into the partitions' first scan flops; shift mode met | missed | 24 |
+| Skew over all core flops | at most 100 ps | 162.2 ps at SS, 125.3 ps at FF | missed | 24 |
+| Insertion delay | at most 595 ps | 550.5 ps at SS, 345.1 ps at FF | met | 24 |
+| Partition latency matching | within 15 ps | 7.2 ps at SS, 3.9 ps at FF | met | 24 |
+| Top boundary registers against partition port registers | within 20 ps | up to -49.5 ps at SS, 356 of 877 pairs over | missed | 24 |
+| Memory clock taps | 30 to 50 ps ahead of their flops at FF | all 28 in the window, +35.8 to +47.0 ps | met | 24 |
+| Clock pin slew | at most 60 ps at TT | partition 49.3 ps, top 41.5 ps | met | 24 |
 | Mask state update | one cycle | assertions on both dilation counters pass in every engine run; the recurrence is timed as a single-cycle path with no exception | met | bench |
-| Line pair time | at most 8,600 cycles | 8,192 cycles (`FIGURE line_pair_cycles`) | met | 18 (bench) |
-| Bus latency | constant, at most 7 cycles | 6 register stages on the flat netlist | met | 18 |
-| Partition size | 24,000 cells planned | 28,713 cells after synthesis at `SHIFTS` = 16 | noted | 18 |
-| Top size | at most 99,000 cells (size check) | 49,890 cells after synthesis | met | 18 |
-| SLVT share | at most 35% of cells | partition 19.3%, top 21.9% | met | 18 |
-| Hold buffers | under 10% of cell area | partition 6.34%, top 3.47% | met | 18 |
-| Partition utilization | 54% routed | 54.2% of the 117.504 x 175.5 um outline's core | met | 18 |
-| Outlines | partition at most 20,700 um2, top at most 155,000 um2 | 20,622 um2 and 154,378 um2 | met | 18 |
-| Static IR drop | 1% partition, 2% top | partition 0.53%, top 1.06% (ideal supplies at the pins) | met | 18 |
-| Scan | chains of at most 800 flops | 7 chains per partition, 44 at the top (longest 788); the shift simulation flushes all 44 | met | 18 |
+| Line pair time | at most 8,600 cycles | 8,192 cycles (`FIGURE line_pair_cycles`) | met | 24 (bench) |
+| Bus latency | constant, at most 7 cycles | 6 register stages on the flat netlist | met | 24 |
+| Partition size | 24,000 cells planned | 28,713 cells after synthesis at `SHIFTS` = 16 | noted | 24 |
+| Top size | at most 99,000 cells (size check) | 49,890 cells after synthesis | met | 24 |
+| SLVT share | at most 35% of cells | partition 19.2%, top 21.9% | met | 24 |
+| Hold buffers | under 10% of cell area | partition 6.50%, top 3.53% | met | 24 |
+| Partition utilization | 54% routed | 54.5% of the 117.504 x 175.5 um outline's core | met | 24 |
+| Outlines | partition at most 20,700 um2, top at most 155,000 um2 | 20,622 um2 and 154,378 um2 | met | 24 |
+| Static IR drop | 1% partition, 2% top | partition 0.44%, top 1.06% (ideal supplies at the pins) | met | 24 |
+| Scan | chains of at most 800 flops | 7 chains per partition, 44 at the top; the shift simulation flushes all of them | met | 24 |
 | Setup and hold uncertainty, OCV | 30 ps and 8 ps, 5% | in every SDC | met | constraints/ |
 
 ## RTL freeze
@@ -211,7 +219,12 @@ with an empty build folder), the scan shift simulation of both levels, the
 four-state power-up run, the hand-off views (`make views`, written from the
 run 18 databases), and the partition's clock latency budget in its SDC.
 
-Open (signoff/pending holds each miss with its figure):
+Open (signoff/pending holds each miss with its figure). Run 24's flat
+timing (commit `e73003a`): skew 162.2 ps at SS and 125.3 ps at FF, boundary
+skew up to -49.5 ps at SS (356 of 877 pairs over 20 ps, worst on the cost
+port pairs from `u_corr2` to the fusion's receivers), functional-mode setup
+-43.1 ps on 7 top scan inputs; all 28 memory taps in their window. The
+items below give the history from release 1.1 (run 18):
 - Clock structure, on flat timing: skew 158.0 ps at SS over both levels (the
   partition's own registers spread over about 127 ps, because its tree
   balances the clock gates' branches with delay buffers) and boundary skew up
@@ -266,9 +279,9 @@ Open (signoff/pending holds each miss with its figure):
   at SS by that estimate, against 56 with the old rule (run 22b): a
   trade-off against the boundary skew target, not yet measured flat.
 - The partition's new tree (run 22) widens its flops' spread at SS from
-  74.1 to 91.7 ps (routed, scripts/port_band.tcl), which adds to the flat
-  skew miss above, and takes 307 more clock buffers; flat timing with it was
-  not run.
+  74.1 to 91.7 ps (routed, scripts/port_band.tcl) and takes 307 more clock
+  buffers; with it, flat skew at SS is 162.2 ps (run 24) against 158.0 ps
+  at release 1.1.
 - The router stops an ECO pass with DRT-1231 on pins of nets that the pass
   did not change (in run 24: `net6170` in the partition's hold pass,
   `u_fusion/g_port[1].long_fifo[124]` in the top's setup pass). The pass
