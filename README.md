@@ -99,7 +99,7 @@ step `flat-timing`).
 | Mask state update | one cycle | assertions on both dilation counters pass in every engine run; the recurrence is timed as a single-cycle path with no exception | met | bench |
 | Line pair time | at most 8,600 cycles | 8,192 cycles (`FIGURE line_pair_cycles`) | met | 24 (bench) |
 | Bus latency | constant, at most 7 cycles | 6 register stages on the flat netlist | met | 24 |
-| Partition size | 24,000 cells planned | 28,713 cells after synthesis at `SHIFTS` = 16 | noted | 24 |
+| Partition size | 24,000 cells planned | 28,713 cells after synthesis at `SHIFTS` = 16 (an estimate of the specification, not a limit) | missed | 24 |
 | Top size | at most 99,000 cells (size check) | 49,890 cells after synthesis | met | 24 |
 | SLVT share | at most 35% of cells | partition 19.2%, top 21.9% | met | 24 |
 | Hold buffers | under 10% of cell area | partition 6.50%, top 3.53% | met | 24 |
