@@ -456,18 +456,19 @@ module pdaf_corr
     .HAS_LOST_COUNT(1'b0),
     .ID            (NODE_ID)
   ) u_ring_node (
-    .ring_clk      (ring_clk),
-    .ring_rst_n    (ring_reset_n),
-    .flit_in       (ring_in),
-    .flit_out      (ring_out),
-    .clk           (clk),
-    .rst_n         (core_reset_n),
-    .cfg_load      (load),
-    .cfg_working   (cfg_working),
-    .load_request  (unused_request),
-    .load_ack      (1'b0),
-    .status_set    (lost_event),
-    .lost_increment(1'b0)
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_reset_n),
+    .ring_rst_early_n(1'b1),
+    .flit_in         (ring_in),
+    .flit_out        (ring_out),
+    .clk             (clk),
+    .rst_n           (core_reset_n),
+    .cfg_load        (load),
+    .cfg_working     (cfg_working),
+    .load_request    (unused_request),
+    .load_ack        (1'b0),
+    .status_set      (lost_event),
+    .lost_increment  (1'b0)
   );
 
 endmodule

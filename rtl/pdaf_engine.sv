@@ -114,20 +114,22 @@ module pdaf_engine
     .CFG_MASK      (TOP_MASK),
     .STATUS_BITS   (4),
     .HAS_LOST_COUNT(1'b1),
-    .ID            ({8'd1, 8'(SHIFTS)})
+    .ID            ({8'd1, 8'(SHIFTS)}),
+    .EARLY_RESET   (1'b1)
   ) u_node (
-    .ring_clk      (ring_clk),
-    .ring_rst_n    (ring_reset_n),
-    .flit_in       (ring_in),
-    .flit_out      (ring_hop[0]),
-    .clk           (clk),
-    .rst_n         (core_reset_n),
-    .cfg_load      (cfg_load_node),
-    .cfg_working   (cfg_working),
-    .load_request  (load_request),
-    .load_ack      (load_ack),
-    .status_set    (status_set),
-    .lost_increment(lost_increment)
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_reset_n),
+    .ring_rst_early_n(ring_rst_n),
+    .flit_in         (ring_in),
+    .flit_out        (ring_hop[0]),
+    .clk             (clk),
+    .rst_n           (core_reset_n),
+    .cfg_load        (cfg_load_node),
+    .cfg_working     (cfg_working),
+    .load_request    (load_request),
+    .load_ack        (load_ack),
+    .status_set      (status_set),
+    .lost_increment  (lost_increment)
   );
 
   assign ring_out = ring_hop[4];
@@ -140,8 +142,8 @@ module pdaf_engine
   wire [7:0]  motion_k = cfg_working[87:80];
   wire [2:0]  dilate_radius = cfg_working[98:96];
 
-  // Load at the first quad of a frame; hold the acknowledge until the
-  // request drops
+  // Load at the first quad of a frame and hold the acknowledge until the
+  // request drops. The node passes on only a request that is fit to take.
   logic frame_start;
 
   wire load_now = frame_start & load_request & ~load_ack;

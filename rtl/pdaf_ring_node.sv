@@ -10,10 +10,12 @@ module pdaf_ring_node
   parameter logic [16*CFG_COUNT-1:0] CFG_MASK = '1,
   parameter int STATUS_BITS = 1,
   parameter bit HAS_LOST_COUNT = 1'b0,
-  parameter logic [15:0] ID = 16'h0
+  parameter logic [15:0] ID = 16'h0,
+  parameter bit EARLY_RESET = 1'b0
 ) (
   input  logic                     ring_clk,
   input  logic                     ring_rst_n,
+  input  logic                     ring_rst_early_n,
   input  logic [FLIT_WIDTH-1:0]    flit_in,
   output logic [FLIT_WIDTH-1:0]    flit_out,
   input  logic                     clk,
@@ -30,6 +32,40 @@ module pdaf_ring_node
   localparam int CLEAR_BITS = STATUS_BITS + 1;
 
   localparam logic [16*CFG_COUNT-1:0] CFG_RESET = CFG_DEFAULT & CFG_MASK;
+
+  // Ring reset as the core sees it
+
+  // The core stops taking this node's requests once its copy of the ring
+  // reset falls, before the node's reset withdraws them or changes what
+  // they carry. That reset acts a ring_clk cycle after its register falls,
+  // and the pin ahead of the reset synchronizer gives the top three more.
+  logic ring_node_sync;
+  logic ring_up;
+
+  pdaf_sync u_ring_node_sync (
+    .clk  (clk),
+    .rst_n(1'b1),
+    .d    (ring_rst_n),
+    .q    (ring_node_sync)
+  );
+
+  if (EARLY_RESET) begin : g_early
+    logic ring_early_sync;
+
+    pdaf_sync u_ring_early_sync (
+      .clk  (clk),
+      .rst_n(1'b1),
+      .d    (ring_rst_early_n),
+      .q    (ring_early_sync)
+    );
+
+    assign ring_up = ring_early_sync && ring_node_sync;
+  end else begin : g_no_early
+    assign ring_up = ring_node_sync;
+
+    logic unused_early;
+    assign unused_early = ring_rst_early_n;
+  end
 
   // Ring side
 
@@ -113,11 +149,13 @@ module pdaf_ring_node
 
   // Declare the state type at module level, because Icarus cannot bind
   // enum labels that are declared inside a generate block
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     DRAIN,
     REQUEST,
-    RELEASE
+    RELEASE,
+    CHECK,
+    WAIT
   } commit_state_t;
 
   if (TOP) begin : g_commit
@@ -125,12 +163,19 @@ module pdaf_ring_node
     logic [2:0]    drain_count;
     logic          request;
     logic          ack_sync;
+    logic          mark_sync;
+    logic          request_sync;
+    logic          armed;
+    logic          mark;
+    logic          mark_ack;
+    logic [4:0]    mark_count;
 
     logic commit_write;
     assign commit_write = write_hit && flit.address == ADDR_COMMIT && flit.data[0];
 
     // Let the flits ahead of the commit leave the last partition, then
-    // hold the request until the core acknowledges and withdraws
+    // hold the request until the core acknowledges and withdraws. A core
+    // reset mark sends a pending commit back to its request.
     always_ff @(posedge ring_clk) begin
       if (!ring_rst_n) begin
         state <= IDLE;
@@ -147,20 +192,40 @@ module pdaf_ring_node
           DRAIN: begin
             if (drain_count != 3'd0) begin
               drain_count <= drain_count - 3'd1;
-            end else if (!ack_sync) begin
+            end else if (!ack_sync && !mark_sync) begin
               state <= REQUEST;
               request <= 1'b1;
             end
           end
           REQUEST: begin
-            if (ack_sync) begin
+            if (mark_sync) begin
+              state <= WAIT;
+              request <= 1'b0;
+            end else if (ack_sync) begin
               state <= RELEASE;
               request <= 1'b0;
             end
           end
-          default: begin
-            if (!ack_sync) begin
+          RELEASE: begin
+            if (mark_sync) begin
+              state <= WAIT;
+            end else if (!ack_sync) begin
+              state <= CHECK;
+            end
+          end
+          // A core reset drops the acknowledge and raises the mark in one
+          // clk cycle, and the two synchronizers can part by a cycle
+          CHECK: begin
+            if (mark_sync) begin
+              state <= WAIT;
+            end else begin
               state <= IDLE;
+            end
+          end
+          default: begin
+            if (!mark_sync && !ack_sync) begin
+              state <= REQUEST;
+              request <= 1'b1;
             end
           end
         endcase
@@ -171,17 +236,59 @@ module pdaf_ring_node
 
     pdaf_sync u_ack_sync (
       .clk  (ring_clk),
-      .rst_n(ring_rst_n),
+      .rst_n(1'b1),
       .d    (load_ack),
       .q    (ack_sync)
     );
 
+    pdaf_sync u_mark_sync (
+      .clk  (ring_clk),
+      .rst_n(1'b1),
+      .d    (mark),
+      .q    (mark_sync)
+    );
+
     pdaf_sync u_request_sync (
       .clk  (clk),
-      .rst_n(rst_n),
+      .rst_n(1'b1),
       .d    (request),
-      .q    (load_request)
+      .q    (request_sync)
     );
+
+    pdaf_sync u_mark_ack_sync (
+      .clk  (clk),
+      .rst_n(1'b1),
+      .d    (mark_sync),
+      .q    (mark_ack)
+    );
+
+    // Take a request only once it has been seen low with the core and the
+    // ring side both out of reset
+    always_ff @(posedge clk) begin
+      if (!rst_n || !ring_node_sync) begin
+        armed <= 1'b0;
+      end else if (!request_sync) begin
+        armed <= 1'b1;
+      end
+    end
+
+    assign load_request = request_sync && armed && ring_up;
+
+    // Hold the core reset mark until the ring side has shown it for 31
+    // cycles, longer than two ring_clk cycles and the way back, so that
+    // an acknowledge left over from an earlier reset cannot end it
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        mark <= 1'b1;
+        mark_count <= '0;
+      end else if (!mark_ack) begin
+        mark_count <= '0;
+      end else if (mark_count != 5'd31) begin
+        mark_count <= mark_count + 5'd1;
+      end else begin
+        mark <= 1'b0;
+      end
+    end
   end else begin : g_no_commit
     assign pending = 1'b0;
     assign load_request = 1'b0;
@@ -205,18 +312,28 @@ module pdaf_ring_node
   logic [15:0]            lost_count;
   logic [CLEAR_BITS-1:0]  clear_bits;
   logic                   clear_request_sync;
-  logic                   clear_seen;
+  logic                   clear_done;
   logic                   clear_pulse;
 
-  assign clear_pulse = clear_request_sync && !clear_seen;
+  assign clear_pulse = clear_request_sync && !clear_done && ring_up;
+
+  // Count a request that stands as the core leaves reset as done, so a
+  // clear from before the reset cannot act on the new status
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_done <= 1'b1;
+    end else if (!clear_request_sync) begin
+      clear_done <= 1'b0;
+    end else if (clear_pulse) begin
+      clear_done <= 1'b1;
+    end
+  end
 
   // Collect events, which win over a clear in the same cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status <= '0;
-      clear_seen <= 1'b0;
     end else begin
-      clear_seen <= clear_request_sync;
       status <= (status & ~(clear_pulse ? clear_bits[STATUS_BITS-1:0] : '0)) | status_set;
     end
   end
@@ -248,24 +365,33 @@ module pdaf_ring_node
   logic                 hold_request;
   logic                 hold_ack_sync;
   logic                 hold_request_sync;
+  logic                 hold_seen;
   logic                 core_reset_sync;
 
-  // Copy the status when the previous hand-over has fully ended
+  // Copy the status when the previous hand-over has fully ended. A core
+  // reset leaves the holding register alone, because the ring side may
+  // still copy it for a request that the reset withdrew.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      holding <= '0;
       hold_request <= 1'b0;
     end else if (!hold_request && !hold_ack_sync) begin
-      holding <= {lost_count, status};
       hold_request <= 1'b1;
     end else if (hold_request && hold_ack_sync) begin
       hold_request <= 1'b0;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst_n && !hold_request && !hold_ack_sync) begin
+      holding <= {lost_count, status};
+    end
+  end
+
+  // Both synchronizers run through resets, so each side sees where the
+  // other one stands as it leaves reset
   pdaf_sync u_hold_request_sync (
     .clk  (ring_clk),
-    .rst_n(ring_rst_n),
+    .rst_n(1'b1),
     .d    (hold_request),
     .q    (hold_request_sync)
   );
@@ -273,10 +399,20 @@ module pdaf_ring_node
   // The synchronized request is the acknowledge
   pdaf_sync u_hold_ack_sync (
     .clk  (clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d    (hold_request_sync),
     .q    (hold_ack_sync)
   );
+
+  // Copy once for each request, and not for one that stood through a ring
+  // reset
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      hold_seen <= 1'b1;
+    end else begin
+      hold_seen <= hold_request_sync;
+    end
+  end
 
   pdaf_sync u_core_reset_sync (
     .clk  (ring_clk),
@@ -290,7 +426,7 @@ module pdaf_ring_node
     if (!ring_rst_n || core_reset_sync) begin
       status_copy <= '0;
       lost_copy <= '0;
-    end else if (hold_request_sync) begin
+    end else if (hold_request_sync && !hold_seen) begin
       status_copy <= holding[STATUS_BITS-1:0];
       lost_copy <= holding[HOLD_BITS-1:STATUS_BITS];
     end
@@ -335,14 +471,14 @@ module pdaf_ring_node
 
   pdaf_sync u_clear_request_sync (
     .clk  (clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d    (clear_request),
     .q    (clear_request_sync)
   );
 
   pdaf_sync u_clear_ack_sync (
     .clk  (ring_clk),
-    .rst_n(ring_rst_n),
+    .rst_n(1'b1),
     .d    (clear_request_sync),
     .q    (clear_ack_sync)
   );

@@ -90,19 +90,25 @@ from = ["core_reset_n"]
 reason = "the registered core reset enters the ring domain only through its two-flop synchronizer, which clears the status copy"
 
 [[crossing]]
+scheme = "reset"
+from = ["ring_reset_n"]
+to = ["u_ring_node.u_ring_node_sync.meta"]
+reason = "the node's registered ring reset enters the clk domain only through a two-flop synchronizer, whose output stops the core taking the node's requests a ring_clk cycle before that reset can withdraw them"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.holding[0]"]
 to = ["u_ring_node.status_copy"]
-reason = "the holding register is loaded only while no hand-over is open and is copied when the synchronized hold request is seen, so it is stable when sampled"
+reason = "the holding register is loaded only once the core has seen the previous hand-over end, a core reset leaves it as it is, and the ring side copies it once, in the cycle after its synchronized hold request rises, so it is stable when sampled"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.clear_bits[0]"]
 to = ["u_ring_node.status"]
-reason = "the clear bits are loaded when a hand-over opens and read in the clk domain only in the cycle after the synchronized clear request rises"
+reason = "the clear bits are loaded when a hand-over opens and read in the clk domain only in the cycle that takes the synchronized clear request, and only while the core's copy of the node's ring reset shows the ring side out of reset, which it stops showing within three clk cycles of that reset's register falling, a ring_clk cycle before the reset can clear them"
 
 [[crossing]]
 scheme = "other"
 from = ["u_ring_node.staged"]
 to = ["u_ring_node.cfg_working"]
-reason = "the working registers copy the staged ones on cfg_load, which the top raises only while a commit is pending and every ring write is turned away, five ring cycles after the last accepted write"
+reason = "the working registers copy the staged ones on cfg_load, four clk cycles after the top decides the load. The top decides it only while a commit is pending, so every ring write is turned away, and only while its copy of the ring reset pin shows the ring out of reset. That copy falls within three clk cycles of the pin, and a ring reset reaches the staged registers at least three ring_clk cycles after the pin, so nothing changes them within the crossing bound before the copy"

@@ -68,14 +68,14 @@ reason = "load_ack falls within three clk cycles of the request, which is low in
 # at the pins (the interface description, Ring and Resets)
 [[crossing]]
 scheme = "synchroniser"
-from = ["load_ack", "u_node.clear_request", "u_node.g_commit.request", "u_node.hold_request", "u_node.u_clear_request_sync.q", "u_node.u_hold_request_sync.q"]
-reason = "request and acknowledge levels of the load, status and clear hand-overs, each held until the other side answers, into two-flop synchronizers"
+from = ["load_ack", "u_node.clear_request", "u_node.g_commit.request", "u_node.g_commit.mark", "u_node.g_commit.u_mark_sync.q", "u_node.hold_request", "u_node.u_clear_request_sync.q", "u_node.u_hold_request_sync.q"]
+reason = "request and acknowledge levels of the load, core reset mark, status and clear hand-overs, each held until the other side answers, into two-flop synchronizers"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset_sync.meta"]
-reason = "the asynchronous ring reset pin enters only its reset synchronizer"
+to = ["u_ring_reset_sync.meta", "u_node.g_early.u_ring_early_sync.meta"]
+reason = "the asynchronous ring reset pin enters only its reset synchronizer and the top node's clk-domain synchronizer, which lets the core stop taking ring requests before the ring reset acts"
 
 [[crossing]]
 scheme = "reset"
@@ -89,19 +89,25 @@ from = ["core_reset_n"]
 reason = "the registered core reset enters the ring domain only through the node's two-flop synchronizer, which clears the status copy"
 
 [[crossing]]
+scheme = "reset"
+from = ["ring_reset_n"]
+to = ["u_node.u_ring_node_sync.meta"]
+reason = "the top node's registered ring reset enters the clk domain only through a two-flop synchronizer, which tells the core when the ring side has left reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_node.clear_bits"]
 to = ["u_node.lost_count", "u_node.status"]
-reason = "the clear bits are loaded when a hand-over opens and read in the clk domain only in the cycle after the synchronized clear request rises"
+reason = "the clear bits are loaded when a hand-over opens and read in the clk domain only in the cycle that takes the synchronized clear request, and only while the core's copy of the ring reset pin shows the ring side out of reset, which it stops showing at least two ring_clk cycles before the node's reset can clear them"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_node.holding"]
 to = ["u_node.lost_copy", "u_node.status_copy"]
-reason = "the holding register is loaded only while no hand-over is open and is copied when the synchronized hold request is seen"
+reason = "the holding register is loaded only once the core has seen the previous hand-over end, a core reset leaves it as it is, and the ring side copies it once, in the cycle after its synchronized hold request rises"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_node.staged"]
 to = ["u_node.cfg_working"]
-reason = "the working registers copy the staged ones on the load, which follows the synchronized commit request while every ring write is turned away"
+reason = "the working registers copy the staged ones four clk cycles after the core decides a load. It decides one only while the commit is pending, so every ring write is turned away, and only while its copy of the ring reset pin shows the ring out of reset. That copy falls within three clk cycles of the pin, and a ring reset reaches the staged registers at least three ring_clk cycles after the pin, so nothing changes them within the crossing bound before the copy"
