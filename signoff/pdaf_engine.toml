@@ -48,6 +48,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
+# Resets and load, status and clear hand-overs against the interface
+# description (Staged and working registers). The power-up runs start from
+# random flop values, one seed each.
+[[extra_bench]]
+top = "pdaf_engine_handshake_tb"
+files = ["tb/pdaf_engine_handshake_tb.sv"]
+plusargs = [
+  "+test=ring_reset_commit",
+  "+test=both_resets_commit",
+  "+test=power_up +verilator+rand+reset+2 +verilator+seed+11",
+  "+test=power_up +verilator+rand+reset+2 +verilator+seed+55",
+  "+test=power_up +verilator+rand+reset+2 +verilator+seed+85",
+  "+test=power_up +verilator+rand+reset+2 +verilator+seed+19",
+  "+test=status_clear",
+  "+test=core_reset_commit",
+]
+
 [[coverage.exclude]]
 module = "pdaf_window_acc"
 text = ["end else if (head_next.valid) begin"]
