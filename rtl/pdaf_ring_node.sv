@@ -211,13 +211,16 @@ module pdaf_ring_node
               state <= WAIT;
             end else if (!ack_sync) begin
               state <= CHECK;
+              drain_count <= 3'd3;
             end
           end
-          // A core reset drops the acknowledge and raises the mark in one
-          // clk cycle, and the two synchronizers can part by a cycle
+          // Stay pending until the mark of a core reset that took effect
+          // before the acknowledge was seen low has had time to arrive
           CHECK: begin
             if (mark_sync) begin
               state <= WAIT;
+            end else if (drain_count != 3'd0) begin
+              drain_count <= drain_count - 3'd1;
             end else begin
               state <= IDLE;
             end
