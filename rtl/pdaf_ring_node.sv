@@ -67,6 +67,43 @@ module pdaf_ring_node
     assign unused_early = ring_rst_early_n;
   end
 
+  // Core reset mark
+
+  // Hold the mark until the ring side has shown it for 31 cycles, longer
+  // than two ring_clk cycles and the way back, so that an acknowledge left
+  // over from an earlier reset cannot end it
+  logic       mark;
+  logic       mark_sync;
+  logic       mark_ack;
+  logic [4:0] mark_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark <= 1'b1;
+      mark_count <= '0;
+    end else if (!mark_ack) begin
+      mark_count <= '0;
+    end else if (mark_count != 5'd31) begin
+      mark_count <= mark_count + 5'd1;
+    end else begin
+      mark <= 1'b0;
+    end
+  end
+
+  pdaf_sync u_mark_sync (
+    .clk  (ring_clk),
+    .rst_n(1'b1),
+    .d    (mark),
+    .q    (mark_sync)
+  );
+
+  pdaf_sync u_mark_ack_sync (
+    .clk  (clk),
+    .rst_n(1'b1),
+    .d    (mark_sync),
+    .q    (mark_ack)
+  );
+
   // Ring side
 
   flit_t flit;
@@ -163,12 +200,8 @@ module pdaf_ring_node
     logic [2:0]    drain_count;
     logic          request;
     logic          ack_sync;
-    logic          mark_sync;
     logic          request_sync;
     logic          armed;
-    logic          mark;
-    logic          mark_ack;
-    logic [4:0]    mark_count;
 
     logic commit_write;
     assign commit_write = write_hit && flit.address == ADDR_COMMIT && flit.data[0];
@@ -244,25 +277,11 @@ module pdaf_ring_node
       .q    (ack_sync)
     );
 
-    pdaf_sync u_mark_sync (
-      .clk  (ring_clk),
-      .rst_n(1'b1),
-      .d    (mark),
-      .q    (mark_sync)
-    );
-
     pdaf_sync u_request_sync (
       .clk  (clk),
       .rst_n(1'b1),
       .d    (request),
       .q    (request_sync)
-    );
-
-    pdaf_sync u_mark_ack_sync (
-      .clk  (clk),
-      .rst_n(1'b1),
-      .d    (mark_sync),
-      .q    (mark_ack)
     );
 
     // Take a request only once it has been seen low with the core and the
@@ -276,22 +295,6 @@ module pdaf_ring_node
     end
 
     assign load_request = request_sync && armed && ring_up;
-
-    // Hold the core reset mark until the ring side has shown it for 31
-    // cycles, longer than two ring_clk cycles and the way back, so that
-    // an acknowledge left over from an earlier reset cannot end it
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        mark <= 1'b1;
-        mark_count <= '0;
-      end else if (!mark_ack) begin
-        mark_count <= '0;
-      end else if (mark_count != 5'd31) begin
-        mark_count <= mark_count + 5'd1;
-      end else begin
-        mark <= 1'b0;
-      end
-    end
   end else begin : g_no_commit
     assign pending = 1'b0;
     assign load_request = 1'b0;
@@ -318,10 +321,11 @@ module pdaf_ring_node
   logic                   clear_done;
   logic                   clear_pulse;
 
-  assign clear_pulse = clear_request_sync && !clear_done && ring_up;
+  assign clear_pulse = clear_request_sync && !clear_done && ring_up && !mark;
 
-  // Count a request that stands as the core leaves reset as done, so a
-  // clear from before the reset cannot act on the new status
+  // Count a request that stands as the core leaves reset as done, and take
+  // none while the mark is up, so a clear from before the reset cannot act
+  // on the new status
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_done <= 1'b1;
@@ -453,16 +457,29 @@ module pdaf_ring_node
     end
   end
 
-  assign clear_launch = !clear_request && !clear_ack_sync && clear_pending != '0;
+  logic                  mark_seen;
+  logic                  mark_rise;
 
-  // Gather clears while a hand-over is busy and send them together
+  assign mark_rise = mark_sync && !mark_seen;
+  assign clear_launch = !clear_request && !clear_ack_sync && clear_pending != '0 && !mark_sync;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      mark_seen <= 1'b0;
+    end else begin
+      mark_seen <= mark_sync;
+    end
+  end
+
+  // Gather clears while a hand-over is busy and send them together. Drop
+  // those gathered before a core reset, and hold new ones until its mark ends.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       clear_pending <= '0;
       clear_bits <= '0;
       clear_request <= 1'b0;
     end else begin
-      clear_pending <= (clear_launch ? '0 : clear_pending) | clear_write;
+      clear_pending <= (clear_launch || mark_rise ? '0 : clear_pending) | clear_write;
       if (clear_launch) begin
         clear_bits <= clear_pending;
         clear_request <= 1'b1;

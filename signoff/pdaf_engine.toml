@@ -62,6 +62,7 @@ plusargs = [
   "+test=power_up +verilator+rand+reset+2 +verilator+seed+85",
   "+test=power_up +verilator+rand+reset+2 +verilator+seed+19",
   "+test=status_clear",
+  "+test=status_clear_queued",
   "+test=core_reset_commit",
 ]
 
@@ -85,7 +86,7 @@ reason = "load_ack falls within three clk cycles of the request, which is low in
 # at the pins (the interface description, Ring and Resets)
 [[crossing]]
 scheme = "synchroniser"
-from = ["load_ack", "u_node.clear_request", "u_node.g_commit.request", "u_node.g_commit.mark", "u_node.g_commit.u_mark_sync.q", "u_node.hold_request", "u_node.u_clear_request_sync.q", "u_node.u_hold_request_sync.q"]
+from = ["load_ack", "u_node.clear_request", "u_node.g_commit.request", "u_node.mark", "u_node.u_mark_sync.q", "u_node.hold_request", "u_node.u_clear_request_sync.q", "u_node.u_hold_request_sync.q"]
 reason = "request and acknowledge levels of the load, core reset mark, status and clear hand-overs, each held until the other side answers, into two-flop synchronizers"
 
 [[crossing]]

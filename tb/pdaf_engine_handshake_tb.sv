@@ -522,6 +522,43 @@ module pdaf_engine_handshake_tb;
   endtask
 
   // Case 4: a commit pending as a core reset starts
+  task automatic status_clear_queued(input int offset);
+    logic [15:0] status;
+    logic [15:0] status_later;
+    logic [27:0] first_reply;
+    logic [27:0] second_reply;
+    int first_id;
+    int second_id;
+    start_subcase($sformatf("two STATUS writes of e, the second queued, taken %0d cycles before a short core reset",
+                            offset), $sformatf("queued %0d", offset));
+    reset_both();
+
+    // Queue the second clear behind the first, then pulse the reset pin
+    ring_launch(make_flit(1'b1, 0, ADDR_STATUS, 'hE), first_id);
+    ring_launch(make_flit(1'b1, 0, ADDR_STATUS, 'hE), second_id);
+    repeat (offset) @(posedge clk);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    clk_cycles(8);
+    rst_n <= 1'b1;
+    ring_collect(first_id, first_reply);
+    ring_collect(second_id, second_reply);
+    if (first_reply !== taken(make_flit(1'b1, 0, ADDR_STATUS, 'hE), 'hE) ||
+        second_reply !== taken(make_flit(1'b1, 0, ADDR_STATUS, 'hE), 'hE)) begin
+      miss($sformatf("STATUS writes came back as %h and %h", first_reply, second_reply));
+    end
+
+    // Read STATUS twice, 20 ring cycles apart
+    ring_cycles(8);
+    read_status(status);
+    ring_cycles(8);
+    read_status(status_later);
+    if (status !== CORE_RESET || status_later !== CORE_RESET) begin
+      miss($sformatf("STATUS reads %h, then %h after the reset, expected %h", status, status_later, CORE_RESET));
+    end
+    end_subcase($sformatf("STATUS %h, then %h", status, status_later));
+  endtask
+
   task automatic core_reset_commit(input int offset);
     realtime fall_ns;
     realtime frame_ns;
@@ -680,6 +717,11 @@ module pdaf_engine_handshake_tb;
           end
           for (int offset = 0; offset <= 20; offset++) begin
             status_clear(1'b1, offset);
+          end
+        end
+        "status_clear_queued": begin
+          for (int offset = 0; offset <= 80; offset += 2) begin
+            status_clear_queued(offset);
           end
         end
         "core_reset_commit": begin
