@@ -277,13 +277,15 @@ To power up an engine:
    releases ``rst_n`` after 16 ``clk`` cycles and ``ring_rst_n`` after 8
    ``ring_clk`` cycles.
 4. Write the configuration over the ring and then write 1 to ``COMMIT`` (see
-   Configuration ring). Until the first commit, the working registers hold
-   their defaults.
+   Configuration ring). The first ring write may be sent from the fifth
+   ``ring_clk`` edge after ``ring_rst_n`` rises. Until the first commit, the
+   working registers hold their defaults.
 5. Start the sensor stream. The aligner discards the sensor until the first
-   long row of a frame, and a frame must hold an even number of window rows
-   (the interface description, Sensor stream).
+   long row of a frame, and a frame must hold an even number of complete window
+   rows (the interface description, Sensor stream).
 
-In the first cycle after a reset ends, every port works normally.
+The edges at which a reset acts and ends at the ports are given in the
+interface description (Clocks and resets).
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -295,9 +297,9 @@ Core alone         The datapath, FIFOs and working registers return to their def
                    ``result_valid`` is low during the reset. No result is sent for the frame
                    that the reset interrupted. The staged registers keep their values, and
                    nothing is loaded until the host writes ``COMMIT``. A commit that was
-                   pending stays pending and is served at the first frame that starts a few
-                   ``clk`` cycles after the reset ends. ``STATUS.core_reset`` is set. The
-                   ring keeps working, and status registers read as zero.
+                   pending stays pending and is served at a later frame start (the interface
+                   description, Staged and working registers). ``STATUS.core_reset`` is set.
+                   The ring keeps working, and status registers read as zero.
 Ring alone         The staged registers return to their defaults and a pending commit is
                    cancelled. ``ring_out`` is zero and ``ring_in`` is ignored during the
                    reset. The core keeps its working registers, keeps sending results and

@@ -30,6 +30,13 @@ partition leaves reset in the same cycle. All flops reset synchronously. A reset
 needs its clock running: hold ``rst_n`` low for at least 8 ``clk`` cycles and
 ``ring_rst_n`` low for at least 8 ``ring_clk`` cycles.
 
+A reset takes effect at the fifth edge of its own clock after its pin falls, and
+a port takes a quad or flit again from the fifth edge after the pin rises (each
+one edge later when the pin changes close to an edge). Until then each port
+works as it did before the pin changed. Results and flits in flight still move,
+and quads and flits sent on the first four edges after the pin rises are
+ignored.
+
 The bus stations have no reset. They carry ``bus_in`` to ``bus_out`` through a
 core reset unchanged.
 
@@ -131,9 +138,16 @@ name. The aligner times each row by count. The row starts at a valid quad with
 ``first`` set and takes the next ``64 * LINE_WINDOWS - 1`` cycles as the rest of
 the row, whatever ``sensor_valid`` says. It sets ``STATUS.stream_error`` when,
 inside a counted row, ``sensor_valid`` is low, ``first`` is set again, or ``last``
-is missing from the counted last quad or set elsewhere, and when a short row does
-not follow a long row. Data taken in such a row stands as it was sampled, so
-results of that window row are not defined.
+is missing from the counted last quad or set elsewhere, and when a long row is
+followed by another long row, or a short row has no long row before it. Data
+taken in such a row stands as it was sampled, so results of that window row are
+not defined.
+
+A quad with ``first`` and ``frame`` set inside a counted row is such an error.
+It starts no frame and loads no commit. When the working ``LINE_WINDOWS`` is
+wider than your rows, as after a core reset, leave ``64 * LINE_WINDOWS``
+(working value) cycles from the start of a frame's last row to the frame start
+that is to load your commit.
 
 Rows may follow one another back to back. A line pair (long and short row) needs
 ``128 * LINE_WINDOWS`` cycles. The engine sustains one line pair in every 8,192
@@ -143,7 +157,8 @@ A frame is counted in quad rows from its first long row. Window row ``n`` is qua
 rows ``32n`` to ``32n + 31``. Results are produced only for complete window
 rows: a window row cut short by the next frame gives no results. The window
 statistics bank follows the parity of the window row in its frame, so a frame
-must hold an even number of window rows (96 at the sensor's full height). With an
+must hold an even number of complete window rows (96 at the sensor's full
+height). Quad rows after the last complete window row do not count. With an
 odd number, the last window row of a frame and the first of the next share a
 bank, and a result stall of about one line pair at the frame boundary can
 overwrite statistics before the fusion has read them.
@@ -156,7 +171,8 @@ The engine writes one 64-bit result per window, in window order (column 0 to
 ``result_valid`` and ``result_ready``. A beat moves in a cycle in which both are
 high. Once ``result_valid`` is high it stays high, with ``result_data`` unchanged,
 until the beat moves. ``result_ready`` may be low for any time. The result FIFO
-holds 8 results.
+holds 8 results. With ``result_ready`` high, a window's result is offered at most
+166 ``clk`` cycles after the last quad of the window's last short row.
 
 ==========  ==============  ====================================================
 Bits        Field           Meaning
@@ -181,14 +197,16 @@ A window's costs stay in the partitions' cost memories from its last line until
 the first line of the next window row overwrites them, one line pair period
 ``P`` later (8,192 cycles at full width and full rate). Each partition reads a
 window out as soon as its last write is done and holds one window in its readout
-buffer. The fusion takes the four cost ports in parallel, one window per 64
-cycles, and puts results into the 8-entry result FIFO. The fusion takes a
-window's header, and reads its window statistics, as soon as the partitions
-offer it, and waits for space in the result FIFO at the first cost beat, so a
-window that waits in the readout buffers through a stall keeps the statistics
-of its own window row. A stall of ``result_ready``
-therefore costs nothing until the FIFO, the fusion and the readout buffers are
-full, and then delays the readout of the rest of the window row.
+buffer. The fusion takes the four cost ports in parallel, at the rate given in
+the plan (Throughput), and puts results into the 8-entry result FIFO. The
+fusion takes a window's header, and reads its window statistics, as soon as the
+partitions offer it, and waits for space in the result FIFO at the first cost
+beat, so a window that waits in the readout buffers through a stall keeps the
+statistics of its own window row. A stall of ``result_ready`` therefore costs
+nothing until the FIFO, the fusion and the readout buffers are
+full, and then delays the readout of the rest of the window row. After a stall
+that has filled the result FIFO, the next result follows the FIFO's last one by
+up to 83 cycles.
 
 With back-to-back line pairs of period ``P``, a stall of ``result_ready`` that
 starts at any time and lasts at most ``P`` cycles loses no window. With
@@ -202,11 +220,14 @@ cost ports stay aligned, and it counts in ``STATUS.window_lost`` and
 ``LOST_COUNT``.
 
 A partition queues at most three window rows for readout behind a stall: the
-row being read, a row that a later row could not join (a line width change or
-a frame start), and the newest. A row that is overwritten in full joins the
-row ahead of it as further lost rows, up to 127. When a fourth row can join
-neither queued row, or a row already carries 127 lost rows, the oldest row is
-dropped, its remaining windows are not sent, and ``STATUS.window_lost`` is set.
+row being read, a middle row and the newest. A row that is overwritten in full
+joins the row ahead of it as a further lost row if it has the same line width,
+the row ahead carries fewer than 127 lost rows, and the run crosses no more than
+one frame start. A row that cannot join the row being read waits as the middle
+row, and later rows join the middle row by the same rule. When a row can join
+neither, the row being read is dropped, with any lost rows that it carries. Its
+remaining windows are not sent and do not count in ``LOST_COUNT``, and the
+partition's ``STATUS.window_lost`` is set.
 
 Configuration ring
 ------------------
@@ -255,10 +276,12 @@ write on the commit is pending and the top node turns writes away. Five
 ``ring_clk`` cycles later, when every flit that passed the top node before the
 commit has left ``u_corr3``, the top node raises its load request to the core
 over a four-phase level handshake. At the first quad of the next frame (a valid
-quad with ``first`` and ``frame`` set in a long row), the core raises
-``cfg_load`` for one cycle and acknowledges the request. It registers
-``cfg_load`` to the four partitions with the same latency as ``rst_n``. The
-pending state ends when the acknowledge has been seen and then withdrawn.
+quad with ``first`` and ``frame`` set in a long row) outside a counted row (see
+Sensor stream), the core raises ``cfg_load`` for one cycle and acknowledges the
+request. It registers ``cfg_load`` to the four partitions with the same latency
+as ``rst_n``. The pending state ends when the acknowledge has been seen and then
+withdrawn, within 8 ``ring_clk`` cycles after the frame start that loads the
+commit.
 
 Every quad of the frame that started the load is processed with the new working
 registers, in the top and in the partitions. Results of a window row are computed
@@ -271,12 +294,12 @@ registers to their defaults, ends any ``cfg_load`` in progress and sets
 ``STATUS.core_reset`` as the core leaves reset. The staged registers
 keep their values, and nothing is loaded until the host writes ``COMMIT``. A
 commit that was pending when the core reset started stays pending and is served
-at the first frame that starts after its request has crossed to the core again,
-a few ``clk`` cycles after the reset ends. A ring reset alone returns the staged
-registers and the ring side of every handshake to their defaults and cancels a
-pending commit. The core keeps running on its working registers, and its side of
-the handshake returns to idle once it sees the request withdrawn. Neither reset
-alone can make the other side see a request that was never made.
+at the first frame start after its request has crossed to the core again,
+within 8 ``ring_clk`` cycles after ``rst_n`` rises. A ring reset alone returns
+the staged registers and the ring side of every handshake to their defaults and
+cancels a pending commit. The core keeps running on its working registers, and
+its side of the handshake returns to idle once it sees the request withdrawn.
+Neither reset alone can make the other side see a request that was never made.
 
 Top node registers (hop 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,7 +343,12 @@ Status registers are read through a holding register. The core copies its
 status into a holding register in the ``clk`` domain, hands it across by a
 four-phase handshake, and the ring side keeps the last copy that it received. A
 read returns that copy, which is at most 8 ``ring_clk`` cycles old. A write 1 to
-clear crosses back by a handshake of its own.
+clear crosses back by a handshake of its own. It acts in the core within 2
+``ring_clk`` cycles after the node takes it, or within 7 when it waits behind an
+earlier clear, and a read shows it once the copy is refreshed. In the core, a
+stream error sets its bit 2 ``clk`` cycles after the edge that takes the quad
+that causes it. A lost result sets ``STATUS.window_lost`` and counts in
+``LOST_COUNT`` by the ``clk`` edge at which its beat can first move.
 
 Quad chain word
 ---------------
@@ -432,9 +460,13 @@ Reset              Effect
 =================  ==================================================================================
 Core alone         Datapath, FIFOs and working registers return to defaults. ``result_valid`` and
                    every ``cost_valid`` are low during reset. The aligner ignores the sensor during
-                   reset and then discards it until the first long row of a frame, so no result is
-                   sent for the frame that the reset interrupted. Staged registers keep their values.
-                   ``STATUS.core_reset`` is set. Bus stations carry on.
+                   reset and then discards it, without setting ``STATUS.stream_error``, until the
+                   first long row of a frame, so no result is sent for the frame that the reset
+                   interrupted. Staged registers keep their values. The top's ``STATUS`` and
+                   ``LOST_COUNT`` and each partition's ``STATUS`` return to zero, and then
+                   ``STATUS.core_reset`` is set. A status clear taken before the reset does not act
+                   after it if ``rst_n`` is held low for at least 7 ``ring_clk`` cycles. Bus
+                   stations carry on.
 Ring alone         Staged registers return to defaults, a pending commit is cancelled, ``ring_out``
                    is zero and ``ring_in`` is ignored. The core keeps its working registers, sends
                    results and keeps ``STATUS`` and ``LOST_COUNT``.
@@ -442,5 +474,5 @@ Ring alone         Staged registers return to defaults, a pending commit is canc
 
 No port accepts a transfer while the logic behind it is in reset: the sensor
 during a core reset, the ring during a ring reset, and the cost and result
-ports during a core reset. In the first cycle after a reset ends each port
-works normally.
+ports during a core reset. The edges at which a reset acts and ends at the
+ports are given under Clocks and resets.

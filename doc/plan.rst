@@ -215,8 +215,8 @@ The result word is in the interface description.
 The aligner emits one quad per cycle during each short row, so a line pair
 occupies ``2N`` cycles at the sensor, 8,192 at full width. The chain, the lanes
 and the read-modify-write keep up with every cycle. The partitions finish a
-window every 64 cycles on the last line of a window row, and the fusion takes one
-window per 64 cycles or faster.
+window every 64 cycles on the last line of a window row. The fusion takes a window
+every 51 cycles while windows wait, so it keeps up with one window per 64 cycles.
 
 Sizing
 ------
