@@ -280,7 +280,7 @@ quad with ``first`` and ``frame`` set in a long row) outside a counted row (see
 Sensor stream), the core raises ``cfg_load`` for one cycle and acknowledges the
 request. It registers ``cfg_load`` to the four partitions with the same latency
 as ``rst_n``. The pending state ends when the acknowledge has been seen and then
-withdrawn, within 8 ``ring_clk`` cycles after the frame start that loads the
+withdrawn, within 11 ``ring_clk`` cycles after the frame start that loads the
 commit.
 
 Every quad of the frame that started the load is processed with the new working
@@ -295,7 +295,11 @@ registers to their defaults, ends any ``cfg_load`` in progress and sets
 keep their values, and nothing is loaded until the host writes ``COMMIT``. A
 commit that was pending when the core reset started stays pending and is served
 at the first frame start after its request has crossed to the core again,
-within 8 ``ring_clk`` cycles after ``rst_n`` rises. A ring reset alone returns
+within 8 ``ring_clk`` cycles after ``rst_n`` rises. The ring side learns of a
+core reset only about 3 ``ring_clk`` cycles after it takes effect, so a core
+reset that takes effect in the last 3 ``ring_clk`` cycles of the pending state
+can end the commit without a load. ``STATUS.core_reset`` then tells you to
+commit again. A ring reset alone returns
 the staged registers and the ring side of every handshake to their defaults and
 cancels a pending commit. The core keeps running on its working registers, and
 its side of the handshake returns to idle once it sees the request withdrawn.
@@ -464,9 +468,9 @@ Core alone         Datapath, FIFOs and working registers return to defaults. ``r
                    first long row of a frame, so no result is sent for the frame that the reset
                    interrupted. Staged registers keep their values. The top's ``STATUS`` and
                    ``LOST_COUNT`` and each partition's ``STATUS`` return to zero, and then
-                   ``STATUS.core_reset`` is set. A status clear taken before the reset does not act
-                   after it if ``rst_n`` is held low for at least 7 ``ring_clk`` cycles. Bus
-                   stations carry on.
+                   ``STATUS.core_reset`` is set. A status clear taken before the reset, or within
+                   3 ``ring_clk`` cycles after it takes effect, is dropped. One taken later waits
+                   until the core has left reset. Bus stations carry on.
 Ring alone         Staged registers return to defaults, a pending commit is cancelled, ``ring_out``
                    is zero and ``ring_in`` is ignored. The core keeps its working registers, sends
                    results and keeps ``STATUS`` and ``LOST_COUNT``.
