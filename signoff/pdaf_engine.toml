@@ -76,11 +76,6 @@ module = "pdaf_fusion"
 text = ["24'hffffff"]
 reason = "a window cost is at most 2,048 pairs of 1,023 (2,095,104, below 2^21), and the fused cost is at most the larger curve, so min_cost never reaches 2^24"
 
-[[coverage.exclude]]
-module = "pdaf_ring_node"
-text = ["end else if (!ack_sync) begin"]
-reason = "load_ack falls within three clk cycles of the request, which is low in IDLE and DRAIN, and a commit ends DRAIN at least five ring_clk cycles after RELEASE saw the acknowledge low or a ring reset cleared the request, so ack_sync is always low there"
-
 # Crossings of the top: the top ring node's hand-overs, which work as in
 # every partition, the commit's load request, and the two reset synchronizers
 # at the pins (the interface description, Ring and Resets)
