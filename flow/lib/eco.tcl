@@ -413,6 +413,18 @@ dict for {name pins} [net_signatures] {
   }
 }
 
+# Pass the database through when the repair changed no net. The partition's
+# setup pass of run 25 found only slew misses that repair_design left as they
+# were, and its detailed route of the unchanged block then found 286 spacing
+# violations on M1 and M2 that no iteration cleared.
+if {[llength $touched] == 0} {
+  foreach extension {odb sdc spef} {
+    file copy -force $input.$extension $output.$extension
+  }
+  puts "ECO: the repair changed no net, database passed through"
+  exit
+}
+
 # Route the signal nets of the cells beside each new or resized cell again
 # too. Their old wires can short with the new cell, and their pins can lose
 # the access point that the wires used (DRT-1231), which the router finds only
@@ -461,9 +473,9 @@ if {[file exists $reroute_file]} {
   }
   close $file
 }
-# A session that follows one stopped on DRT-1231 (flow/make/eco_pass.sh sets
-# ECO_REROUTE_ALL) routes every signal net from scratch on its global-route
-# guides. Run 23's top stopped twice, each time on one more untouched net
+# With ECO_REROUTE_ALL, which flow/make/eco_pass.sh sets, a session routes
+# every signal net from scratch on its global-route guides. Run 23's top
+# stopped twice on DRT-1231, each time on one more untouched net
 # (u_fusion/g_port[1].long_fifo[124], then [189]), so routing the named nets
 # alone did not converge. The clock nets keep their wires.
 set everything 0

@@ -1,17 +1,22 @@
 #!/usr/bin/env bash
-# One pass of the routed ECO (flow/lib/eco.tcl). When the router stops on
-# DRT-1231 (a pin without an access point), the pass writes the nets of those
-# pins to its list and fails; this script then runs the pass once more in a
-# fresh session with ECO_REROUTE_ALL=1, which routes every signal net from
-# scratch on its global-route guides. Routing only the named nets again took
-# one more session for each new net in run 23's top, and did not converge in
-# two. At most two sessions.
+# One pass of the routed ECO (flow/lib/eco.tcl)
+#
+# Every session routes every signal net from scratch on its global-route
+# guides (ECO_REROUTE_ALL=1). A routed block read back into a new session
+# gave the router 286 spacing violations on M1 and M2 that it did not clear
+# with no net changed (run 25's partition), and the first, incremental
+# session of every ECO pass that changed cells in runs 22b to 24 stopped on
+# DRT-1231 (a pin without an access point) but one, while the routes from
+# scratch were clean. When a session still stops on DRT-1231, the pass writes
+# the nets of those pins to its list and fails, and this script runs it once
+# more in a fresh session. At most two sessions.
 
 set -uo pipefail
 
 list=$1
 shift
 
+export ECO_REROUTE_ALL=1
 before=$(cat "$list" 2>/dev/null | wc -l)
 "$@"
 status=$?
@@ -22,10 +27,10 @@ after=$(cat "$list" 2>/dev/null | wc -l)
 if (( after <= before )); then
   exit "$status"
 fi
-echo "eco_pass: session 1 stopped on DRT-1231, $((after - before)) nets in $(basename "$list"); session 2 routes every signal net from scratch"
-ECO_REROUTE_ALL=1 "$@"
+echo "eco_pass: session 1 stopped on DRT-1231, $((after - before)) nets in $(basename "$list"); session 2 follows"
+"$@"
 status=$?
 if (( status != 0 )); then
-  echo "eco_pass: session 2, with every signal net routed from scratch, failed too"
+  echo "eco_pass: session 2 failed too"
 fi
 exit "$status"
