@@ -14,7 +14,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* A*xp*_ASAP7* HAxp5_ASAP7* I*xp*_ASAP7* M*xp*_ASAP
 # router's iteration limit
 ECO_SETTINGS := ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R ECO_HOLD_MARGIN=5 ECO_HOLD_PASSES=4 ECO_HOLD_SETUP_KEEP=10 ECO_HOLD_CELL_COST=35 \
   ECO_HOLD_SMALL_CELL=BUFx2_ASAP7_75t_SL ECO_HOLD_SMALL_COST=20 ECO_SETUP_MARGIN=5 \
-  ECO_NEIGHBOUR_SITES=4 ECO_PAD_SITES=1 ECO_ROUTE_ITERATIONS=64
+  ECO_NEIGHBOUR_SITES=4 ECO_PAD_SITES=1 ECO_ROUTE_ITERATIONS=64 ECO_TRIM_COST=12
 
 # Settings outside the design's files that every stage key holds
 STAMP_SETTINGS = $(FLOW_HOME) $(NUM_CORES) $(DONT_USE_CELLS)
@@ -42,8 +42,8 @@ $(1)-$(2): build/$(1)/stamps/$(2)
 endef
 
 # ECO on the routed block, as the flow variant eco: one pass at SS for setup
-# and slew, one at FF for hold, and a check at SS, each with that corner
-# alone. The routed database, its SDC and its SPEF go in, and the final
+# and slew, one at FF for hold, a Vt trim of buffers at FF without routing,
+# and a check at SS, each with that corner alone. The routed database, its SDC and its SPEF go in, and the final
 # report and the GDS then write 6_final.{odb,def,v,spef,sdc,gds} there.
 # $(1) block
 define block_eco
@@ -52,7 +52,7 @@ ORFS_ECO_$(1) = $$(ORFS_$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$$(CURDIR)/flow/li
 
 build/$(1)/keys/eco.key: build/$(1)/keys/gds.key $$($(1)_ECO_KEYS) FORCE
 	@flow/make/stamp.sh $$@ '$$(ECO_SETTINGS) $$($(1)_ECO_VARS) $$(STAMP_SETTINGS)' build/$(1)/keys/gds.key \
-	  $$($(1)_ECO_KEYS) flow/lib/eco.tcl flow/make/eco_pass.sh
+	  $$($(1)_ECO_KEYS) flow/lib/eco.tcl flow/lib/eco_trim.tcl flow/make/eco_pass.sh
 
 build/$(1)/stamps/eco: build/$(1)/keys/eco.key build/$(1)/stamps/gds $$($(1)_ECO_STAMPS)
 	@rm -rf $$($(1)_ECO_RESULTS)
@@ -63,6 +63,8 @@ build/$(1)/stamps/eco: build/$(1)/keys/eco.key build/$(1)/stamps/gds $$($(1)_ECO
 	  ECO_INPUT=eco_input ECO_OUTPUT=eco_setup RUN_LOG_NAME_STEM=6_eco_setup
 	@flow/make/eco_pass.sh $$($(1)_ECO_RESULTS)/eco_fast_reroute.txt flow/make/run_stage.sh build/$(1) eco_hold $$(ORFS_ECO_$(1)) CORNERS=fast ECO_CORNER=fast \
 	  ECO_INPUT=eco_setup ECO_OUTPUT=6_1_fill RUN_LOG_NAME_STEM=6_eco_hold
+	@flow/make/run_stage.sh build/$(1) eco_trim $$(ORFS_ECO_$(1)) RUN_SCRIPT=$$(CURDIR)/flow/lib/eco_trim.tcl CORNERS=fast \
+	  ECO_INPUT=6_1_fill ECO_OUTPUT=6_1_fill RUN_LOG_NAME_STEM=6_eco_trim
 	@flow/make/run_stage.sh build/$(1) eco_check $$(ORFS_ECO_$(1)) CORNERS=slow ECO_CORNER=slow ECO_CHECK=1 \
 	  ECO_INPUT=6_1_fill ECO_OUTPUT=6_1_fill RUN_LOG_NAME_STEM=6_eco_check
 	@flow/make/run_stage.sh build/$(1) eco_final $$(ORFS_$(1)) $$($(1)_ECO_VARS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
