@@ -1,0 +1,82 @@
+Run 25: both levels rebuilt on the mended ring handshakes
+=========================================================
+
+The handshakes between ``clk`` and ``ring_clk`` acted on requests that a reset
+of the other side had withdrawn or was about to withdraw, and on requests that
+stood before a reset of their own side. Directed runs of the new reset bench
+(tb/pdaf_engine_handshake_tb.sv) showed each case on the RTL of commit
+``217c26a``:
+
+===========================  ==========================================================  ==================
+Run                          Input                                                       Sub-cases missed
+===========================  ==========================================================  ==================
+``ring_reset_commit``        ring reset meets the frame start that takes a commit        5 of 19
+``both_resets_commit``       both resets, ``rst_n`` released first, commit pending       8 of 10
+``power_up`` (4 seeds)       random start, ``rst_n`` released first, no commit           4 of 4 runs
+``status_clear``             STATUS clear 0 to 20 cycles before a core reset or both     37 of 42
+``status_clear_queued``      a second, queued clear before a short core reset            39 of 41
+``core_reset_commit``        core reset 20 to 50 cycles after the loading frame start    31 of 31
+===========================  ==========================================================  ==================
+
+The RTL (commits ``21f6c7c``, ``b410d1a`` and ``b915ae7``) now works as
+follows. The core takes a ring request only while a ``clk``-domain copy of the
+node's ring reset shows the ring up, and at the top also a copy of the
+``ring_rst_n`` pin, which falls at least three ``ring_clk`` cycles before the
+nodes' reset acts, so no load is decided within the crossing bound of a ring
+reset reaching the staged registers. A request is taken only after the core
+has seen it low since leaving reset. Each node holds a core reset mark until
+its ring side has shown it, a pending commit returns to its request when the
+mark arrives, clears gathered before the mark are dropped, and the commit
+state machine waits four ``ring_clk`` cycles after the acknowledge falls
+before it ends the pending state. Every handshake synchronizer runs through
+resets. All nine runs of the reset bench pass on this RTL, as do the engine's
+11 and the partition's 12 bench runs and the four-state power-up run.
+
+The first launch of this run, at ``bae5ad9``, took the partition's own
+``ring_rst_n`` pin into a ``clk`` synchronizer. That pin carries a 6 ns input
+budget against the 2 ns bound on ``ring_clk`` to ``clk`` paths, so it was
+stopped at synthesis and the partition uses its registered ring reset
+instead, which still leads the node's reset by one ``ring_clk`` cycle. Two
+further launches were stopped before detailed routing for the RTL changes of
+``b410d1a`` and ``b915ae7``.
+
+Partition
+---------
+
+``make -j2 -k signoff`` at ``b915ae7``: synthesis 28,813 cells (28,713 in
+run 24), global route setup +6.99 ps, hold -6.70 ps before the ECO (``load``
+and ``core_reset_n``, the two edge registers behind ``cfg_load`` and
+``rst_n``), detailed route 1,483 s with 0 violations.
+
+The ECO's setup pass found setup met and only slew misses that
+``repair_design`` left as they were, so it changed no net. Its detailed route
+of the unchanged block then stood at 286 spacing violations on M1 and M2
+through two iterations (log ``6_eco_slow_route.log``)::
+
+   [INFO DRT-0199]   Number of violations = 286.
+   Viol/Layer          M1     M2
+   Metal Spacing       97    189
+
+The pass was stopped. Commit ``293ffc6`` passes the database through when the
+repair changes no net, and routes every signal net from scratch in every
+session of a pass (before, only after a first session had stopped on
+DRT-1231, which happened in nearly every pass of runs 22b to 24). With it the
+setup pass took 36 s and the hold pass 2,201 s (routed from scratch, 0
+violations, beside the top's detailed route)::
+
+   ECO before (fast): worst hold -9.85, 2 endpoints below 0
+   ECO: hold miss at core_reset_n$_DFF_P_/D takes BUFx2_ASAP7_75t_SL, setup at SS keeps 42.9 ps
+   ECO: hold miss at load$_DFF_P_/D left alone, setup at SS keeps 10.0 ps
+   ECO after (fast): worst hold -0.11, 1 endpoints below 0
+
+The partition's sign-off on that database failed on slack (hold -0.15 ps at
+FF on ``core_reset_n``) and on the record (120 excepted endpoints against 108,
+from the new synchronizers); all 27 other checks passed, crossings included.
+Commit ``fac76d0`` adds a trim step after the hold pass, which swaps an SLVT
+buffer on a path that still misses hold for its RVT twin (same footprint, no
+routing) where the setup figure at SS allows::
+
+   ECO trim: eco_hold_17989 at core_reset_n$_DFF_P_/D (hold -0.15 ps) from BUFx2_ASAP7_75t_SL to BUFx2_ASAP7_75t_R
+   ECO trim after (fast): 1 cells swapped, 0 endpoints below 0
+
+Picture: runs/images/pdaf_corr_routed_r25.png (after the ECO).

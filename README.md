@@ -131,6 +131,15 @@ aligner also carries assertions that its mask dilation counters follow their
 input in one cycle (the specification's mask state target), which synthesis
 ignores.
 
+A fourth change mends the handshakes between `clk` and `ring_clk`, which
+acted on requests that a reset of the other side had withdrawn or was about
+to withdraw, and on requests that stood before a reset of their own side. A
+ring reset could load the staged registers' defaults, a commit pending
+through a core reset was dropped, and a status clear from before a core reset
+could erase `STATUS.core_reset`. The reset bench (tb/pdaf_engine_handshake_tb.sv,
+nine runs) failed on the earlier RTL in each of these cases and passes on the
+mended one (commits `21f6c7c`, `b410d1a` and `b915ae7`, run 25).
+
 The outlines that the frozen RTL gives, as goals for `die_area_um2`:
 
 | Level | Die | Core | Utilization | Run |
@@ -210,9 +219,9 @@ its ASAP7 platform, and Python 3.11.
 ## Status
 
 Closed: the specification, the bit-exact models, the full-size RTL of both
-levels at `SHIFTS` = 16, both testbenches (partition 12 of 12 runs, engine 11
-of 11), coverage (partition 100% of lines and branches), mutants above the
-bars, the constraints of both levels and modes, both levels routed at their
+levels at `SHIFTS` = 16, the testbenches (partition 12 of 12 runs, engine 11
+of 11, reset bench 9 of 9), coverage (partition 100% of lines and branches),
+the partition's mutants above the bars, the constraints of both levels and modes, both levels routed at their
 outlines of RTL freeze without routing violations, the routed ECO of both
 levels, SIGNOFF PASS at both levels at release 1.1 (run 18, rebuilt from the RTL
 with an empty build folder), the scan shift simulation of both levels, the
@@ -299,6 +308,27 @@ items below give the history from release 1.1 (run 18):
   view (up to 543 ps on `ring_in`, driven by the neighbouring partition's
   `ring_out`, within the 10 ns ring clock); no limit applies to them, and
   they were not repaired.
+- The engine's mutants miss their bar at 25 of 30 in the draw over all
+  modules (85% needed; `signoff run --only mutants` at commit `b915ae7`).
+  The new survivor holds `u_corr0`'s core reset mark acknowledge at 1, which
+  ends that partition's mark 32 cycles after a core reset; a partition's mark
+  only holds back clears of `window_lost`, which no legal input can set
+  again that soon, so no test at the ports can see it. The other four
+  survivors are those of run 4. signoff/pending holds the miss.
+- A core reset that takes effect in the last 3 `ring_clk` cycles of a
+  commit's pending state can end the commit without a load, because the
+  ring side learns of the reset only two to three `ring_clk` cycles after it
+  acts (the interface description, Staged and working registers). A probe
+  with the reset bench's `core_reset_commit` run swept to 140 cycles showed
+  it for `rst_n` falling 70 to 94 `clk` cycles after the loading frame start;
+  the committed run sweeps 20 to 50, where every reset falls well inside the
+  pending state. `STATUS.core_reset` tells the host to commit again.
+- The reset bench's power-up runs each fix one random start by their seed
+  (4 of 200 seeds scanned failed on the earlier RTL), so a later RTL change
+  can move them onto starts that would pass on a faulty design. The
+  `both_resets_commit` run checks the same fault without a seed. A clear
+  taken by a partition's node before a core reset has no test, since a
+  partition's only status bit reads zero after the reset anyway.
 - Three of the tests that answer mutants catch them only at the present
   latencies (runs/ run 4). Survivors with no possible test are listed there
   and in run 10.
