@@ -80,3 +80,31 @@ routing) where the setup figure at SS allows::
    ECO trim after (fast): 1 cells swapped, 0 endpoints below 0
 
 Picture: runs/images/pdaf_corr_routed_r25.png (after the ECO).
+
+The ECO was run again from its start with the trim (``make pdaf_corr-eco``
+at ``fac76d0``): setup pass 39 s (passed through), hold pass as before, trim
+as above, check pass setup met at SS. Whole sign-off run, ``signoff run
+signoff/pdaf_corr.toml --record`` (the design's figures moved with the RTL,
+so the record was written, not compared)::
+
+   PASS  crossings    8 of 8 items passed, 71 s
+   PASS  slack        36 of 36 items passed, 93 s
+   PASS  mutants      2 of 2 items passed, 397 s
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   figures: synth_cells=28813 die_area_um2=20622 core_area_um2=19994 cell_area_um2=4639.9 wire_length_um=2.5754e+05 power_mw=38.503 period_ns=1 setup_slack_ns=0.009537 hold_slack_ns=0.002614 timed_endpoints=22266 exceptions=5 excepted_endpoints=120 max_delays_ns=2
+   SIGNOFF PASS pdaf_corr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=================  ==============================  ==============================
+Figure             Run 24 (``e73003a``)            Run 25
+=================  ==============================  ==============================
+Cells, synthesis   28,713                          28,813
+Setup at SS        +3.3 ps                         +9.5 ps, ``bus_in[1]`` to ``bus_out[1]``
+Hold at FF         +5.2 ps                         +2.6 ps, ``cfg_load`` to ``load``
+Clock slew at TT   49.3 ps                         57.3 ps (limit 60)
+IR drop            0.44% VDD, 0.37% VSS            0.36% VDD, 0.37% VSS
+Power              38.41 mW                        38.50 mW
+=================  ==============================  ==============================
+
+The trim step was seen to fail once: on the database before the hold pass
+(two misses of -9.85 and -8.91 ps, no SLVT buffer on either path) it swapped
+nothing and stopped with "ECO trim: 2 hold misses left at FF".

@@ -1,17 +1,17 @@
 name,figure,value
-pdaf_corr,cell_area_um2,4603.5
+pdaf_corr,cell_area_um2,4639.92
 pdaf_corr,core_area_um2,19993.7
 pdaf_corr,die_area_um2,20622
-pdaf_corr,excepted_endpoints,108
+pdaf_corr,excepted_endpoints,120
 pdaf_corr,exceptions,5
-pdaf_corr,hold_slack_ns,0.00537
+pdaf_corr,hold_slack_ns,0.002614
 pdaf_corr,max_delays_ns,2
 pdaf_corr,period_ns,1
-pdaf_corr,power_mw,38.4146
-pdaf_corr,setup_slack_ns,0.004593
-pdaf_corr,synth_cells,28713
-pdaf_corr,timed_endpoints,22210
-pdaf_corr,wire_length_um,256405
+pdaf_corr,power_mw,38.503
+pdaf_corr,setup_slack_ns,0.009537
+pdaf_corr,synth_cells,28813
+pdaf_corr,timed_endpoints,22266
+pdaf_corr,wire_length_um,257545
 pdaf_engine,bench_line_pair_cycles,8192
 pdaf_engine,cell_area_um2,9081.97
 pdaf_engine,core_area_um2,138568
