@@ -108,3 +108,90 @@ Power              38.41 mW                        38.50 mW
 The trim step was seen to fail once: on the database before the hold pass
 (two misses of -9.85 and -8.91 ps, no SLVT buffer on either path) it swapped
 nothing and stopped with "ECO trim: 2 hold misses left at FF".
+
+Top
+---
+
+Stage times at ``b915ae7``: synthesis 93 s (49,094 cells against 49,890 in
+run 24), global placement 388 s, tree 352 s, global route 352 s (setup
++50.35 ps, hold +10.00 ps, no overflow), detailed route 1,949 s beside the
+partition's ECO, 0 violations, final report 308 s.
+
+Routed ECO at ``293ffc6`` (setup and hold passes each routed from scratch),
+on the partition's views before its trim:
+
+- setup pass, 2,723 s: before repair ``u_corr0/scan_in[5]`` missed by
+  2.59 ps at SS. The pass buffered the four ``scan_out[3]`` pins (edges
+  205.5, 175.5, 271.6 and 117.5 ps), upsized 12 partition-pin drivers (6
+  still over 280 ps) and routed clean; lowest setup slack after it
+  ``scan_out[41]`` +29.6 ps, ``scan_out[20]`` +38.6 ps.
+- hold pass, 2,402 s: hold met at FF before repair, 16 delay cells for the
+  5 ps margin, routed clean, hold met after.
+- check pass: setup met at SS.
+
+The partition's ECO was then run again with the trim, so the top's views
+for sign-off (``make pdaf_engine-abstract-signoff``) were written again from
+the trimmed partition, and its GDS merge read the trimmed partition. The
+top's own ECO ran on the views before the trim, which differ only in the
+``rst_n`` pin's arcs. A whole ``make signoff`` from a clean checkout runs the
+top's ECO on the trimmed views.
+
+Whole sign-off run, ``signoff run signoff/pdaf_engine.toml --record`` (26 min;
+a first start inside ``make signoff`` on the old views was stopped)::
+
+   PASS  crossings    10 of 10 items passed, 145 s
+   PASS  slack        36 of 36 items passed, 128 s
+   OPEN  mutants      1 of 2 items passed, 657 s
+   PASS  drc          3 of 3 items passed, 1450 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_line_pair_cycles=8192 synth_cells=49094 die_area_um2=1.5438e+05 core_area_um2=1.3857e+05 cell_area_um2=9001.3 wire_length_um=3.1712e+05 power_mw=245.86 period_ns=1 setup_slack_ns=0.028948 hold_slack_ns=0.004594 timed_endpoints=52142 exceptions=7 excepted_endpoints=460 max_delays_ns=2
+   SIGNOFF OPEN pdaf_engine (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+The mutants check draws 25 of 30 caught over all modules (85% needed). The
+new survivor holds ``u_corr0``'s core reset mark acknowledge at 1, which
+ends that partition's mark 32 cycles after a core reset. In a partition the
+mark holds back only clears of ``window_lost``, which a core reset zeroes
+and no legal input sets again within the mark's 40 ns or more, so no test at
+the ports can see it. The other four survivors are those of run 4. The miss
+stands in signoff/pending, so the top's verdict is OPEN, not PASS.
+
+=================  ==============================  ==============================
+Figure             Run 24 (``e73003a``)            Run 25
+=================  ==============================  ==============================
+Setup at SS        +10.2 ps                        +28.9 ps, ``u_corr3/scan_out[4]`` to ``scan_out[41]``
+Hold at FF         +5.0 ps                         +4.6 ps, inside the aligner
+IR drop            1.06% VDD, 1.06% VSS            1.39% VDD, 1.06% VSS
+Clock slew at TT   41.5 ps                         36.8 ps
+Power              245.71 mW                       245.86 mW
+Verdict            PASS, 30 passed                 OPEN on mutants, 28 passed
+=================  ==============================  ==============================
+
+The scan shift simulation of both levels passed (``make signoff`` step
+``scan-shift``, exit 0, on the trimmed partition).
+
+Picture: runs/images/pdaf_engine_routed_r25.png (after the ECO).
+
+Flat timing
+-----------
+
+scripts/flat_timing.sh and scripts/targets.py on the two sign-off runs'
+netlists and parasitics (the step ``flat-timing`` that ``make signoff``
+started read the top's sign-off folder while the new run rewrote it, so it
+was stopped and run again by hand). Flat timing itself: between registers
+met at SS and FF in both modes, hold met everywhere; functional-mode setup
+at SS -50.7 ps on 12 endpoints, top scan inputs into the partitions' first
+scan flops (run 24: -43.1 ps on 7). Targets, 8 passed and 7 failed:
+
+=====================  ===============================  ===============================
+Target                 Run 24                           Run 25
+=====================  ===============================  ===============================
+Clock skew             162.2 ps SS, 125.3 ps FF         136.4 ps SS, 112.2 ps FF
+Boundary skew          -49.5 ps SS, 356 of 877 over     +61.2 ps SS, 525 of 877 over
+Partition latency      7.2 ps SS, 3.9 ps FF             17.8 ps SS, 15.2 ps FF (limit 15)
+Memory taps at FF      28 of 28 in 30 to 50 ps          24 of 28, g_memory[0] of each partition at +51.7 ps
+Insertion delay        550.5 ps SS                      558.6 ps SS
+=====================  ===============================  ===============================
+
+Bus latency, SLVT share, hold buffer area and the partition's utilization
+passed. Each miss stands in signoff/pending with these figures.

@@ -13,16 +13,16 @@ pdaf_corr,synth_cells,28813
 pdaf_corr,timed_endpoints,22266
 pdaf_corr,wire_length_um,257545
 pdaf_engine,bench_line_pair_cycles,8192
-pdaf_engine,cell_area_um2,9081.97
+pdaf_engine,cell_area_um2,9001.28
 pdaf_engine,core_area_um2,138568
 pdaf_engine,die_area_um2,154378
-pdaf_engine,excepted_endpoints,440
+pdaf_engine,excepted_endpoints,460
 pdaf_engine,exceptions,7
-pdaf_engine,hold_slack_ns,0.000279
+pdaf_engine,hold_slack_ns,0.004594
 pdaf_engine,max_delays_ns,2
 pdaf_engine,period_ns,1
-pdaf_engine,power_mw,242.312
-pdaf_engine,setup_slack_ns,0.012169
-pdaf_engine,synth_cells,49890
-pdaf_engine,timed_endpoints,52070
-pdaf_engine,wire_length_um,322047
+pdaf_engine,power_mw,245.864
+pdaf_engine,setup_slack_ns,0.028948
+pdaf_engine,synth_cells,49094
+pdaf_engine,timed_endpoints,52142
+pdaf_engine,wire_length_um,317118

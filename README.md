@@ -17,36 +17,42 @@ The routed engine of run 16 after its ECO, which run 18 rebuilt unchanged
 M8 and M9 grid, the row buffers and the mask line memory along the south edge
 of the west half, and the statistics memory in the east half.
 
-Both levels pass the project's sign-off command (`signoff`, SIGNOFF PASS) at
-release 1.1 and again in run 24 (commit `e73003a`), but the design is **not
-signed off against the whole specification**: flat timing across the two
-levels still misses three of its targets (see State after release 1.1 and
-Status).
+The partition passes the project's sign-off command (`signoff`, SIGNOFF
+PASS) in run 25, on the RTL with the mended ring handshakes (commit
+`b915ae7`), and the top gives SIGNOFF OPEN: every check passes but its
+mutants, which miss their bar by one mutant that no test at the ports can
+see (signoff/pending). The design is **not signed off against the whole
+specification**: flat timing across the two levels misses five of its
+targets (see State and Status). Both levels gave SIGNOFF PASS at release 1.1
+and in run 24, on the RTL before the handshake change.
 
-## State after release 1.1
+## State
 
-Run 24 (runs/) rebuilt both levels from an empty build folder at commit
-`e73003a` with `make -j2 -k signoff`, and both levels give SIGNOFF PASS
-(`pdaf_corr`: 29 passed; `pdaf_engine`: 30 passed, its levels check
-included; both records compared), and the scan shift simulation of both
-levels passes. Flat timing across both levels now misses three targets of
-the specification, each in signoff/pending: skew over all core flops
-(162.2 ps at SS), boundary skew (up to -49.5 ps at SS, from -73.3 ps at
-release 1.1) and functional-mode setup on 7 top scan inputs into the
-partitions' first scan flops (-43.1 ps, from -135.7 ps). All 28 memory
-clock taps now lie in their window (+35.8 to +47.0 ps at FF). So `make
-signoff` still exits with an error (step `flat-timing`), and the design is
-not signed off against the whole specification.
+Run 25 (runs/) rebuilt both levels on the mended handshakes between `clk`
+and `ring_clk` (commit `b915ae7`, with the routed ECO of commits `293ffc6`
+and `fac76d0`). The partition gives SIGNOFF PASS (28 passed, crossings
+included; setup +9.5 ps at SS, hold +2.6 ps at FF), and the top SIGNOFF
+OPEN (28 passed; open: mutants, 25 of 30 caught where 26 are needed; setup
++28.9 ps, hold +4.6 ps). The figures moved with the RTL, so run 25 wrote
+both levels' records. The scan shift simulation of both levels passes.
+Flat timing across both levels misses five targets, each in
+signoff/pending: skew over all core flops (136.4 ps at SS), boundary skew
+(up to +61.2 ps at SS), partition latency matching (17.8 ps at SS against
+15), four memory clock taps at FF (51.7 ps ahead, against 30 to 50) and
+functional-mode setup on 12 top scan inputs into the partitions' first scan
+flops (-50.7 ps). So `make signoff` still exits with an error, and the
+design is not signed off against the whole specification.
 
-Since release 1.1: the partition's tree has a fourth H-tree level (run 22);
-the top's clock balance step centres the top's mean register on the
-partitions' (commit `e07f5c2`, run 23); the top's routed ECO buffers
-partition output pins with slow edges (commit `ea9925f`), which took
-`scan_out[19]` from -30.3 ps to +58.0 ps at SS; and an ECO pass that the
-router stops with DRT-1231 runs once more routing every signal net from
-scratch (commit `e73003a`), which routed the partition's hold pass and the
-top's setup pass clean in run 24. Release 1.1 (tag `release-1.1`) is the
-last tagged release.
+Since run 24: the ring handshakes respect each side's reset, with a reset
+bench of nine runs (RTL freeze, below); the interface description gives the
+port timing of resets, the status clear, result and commit latencies and the
+readout queue as the RTL has them; every session of a routed ECO pass routes
+all signal nets from scratch, and a pass that changes no net passes its
+database through (commit `293ffc6`); and the ECO trims a hold miss that the
+hold pass left for its setup by swapping an SLVT buffer for its RVT twin
+(commit `fac76d0`). The top's ECO in run 25 ran on the partition's views
+from before that trim, and its sign-off read the views after it. Release
+1.1 (tag `release-1.1`) is the last tagged release.
 
 ## Release 1.1
 
@@ -79,34 +85,34 @@ flops (-135.7 ps).
 
 ## Targets
 
-Figures from run 24 (commit `e73003a`, both levels rebuilt from an empty
-build folder): the whole `signoff` runs of both levels after their routed
+Figures from run 25 (commit `b915ae7`, both levels rebuilt on the mended
+ring handshakes): the whole `signoff` runs of both levels after their routed
 ECOs, and flat timing across both levels on their sign-off netlists and
 parasitics (scripts/flat_timing.sh and scripts/targets.py, `make signoff`
 step `flat-timing`).
 
 | Target | Specified | Measured | Result | Run |
 |---|---|---|---|---|
-| Clock `clk` | 1.0 GHz, setup met at SS | partition +3.3 ps, top +10.2 ps; flat between registers: no violating endpoint | met | 24 |
-| Hold | met at FF | partition +5.2 ps, top +5.0 ps; flat: no violating endpoint, +6.3 ps on port paths at FF | met | 24 |
-| Flat timing over port paths | met | functional mode -43.1 ps at SS on 7 top scan inputs into the partitions' first scan flops; shift mode met | missed | 24 |
-| Skew over all core flops | at most 100 ps | 162.2 ps at SS, 125.3 ps at FF | missed | 24 |
-| Insertion delay | at most 595 ps | 550.5 ps at SS, 345.1 ps at FF | met | 24 |
-| Partition latency matching | within 15 ps | 7.2 ps at SS, 3.9 ps at FF | met | 24 |
-| Top boundary registers against partition port registers | within 20 ps | up to -49.5 ps at SS, 356 of 877 pairs over | missed | 24 |
-| Memory clock taps | 30 to 50 ps ahead of their flops at FF | all 28 in the window, +35.8 to +47.0 ps | met | 24 |
-| Clock pin slew | at most 60 ps at TT | partition 49.3 ps, top 41.5 ps | met | 24 |
+| Clock `clk` | 1.0 GHz, setup met at SS | partition +9.5 ps, top +28.9 ps; flat between registers: no violating endpoint | met | 25 |
+| Hold | met at FF | partition +2.6 ps, top +4.6 ps; flat: no violating endpoint | met | 25 |
+| Flat timing over port paths | met | functional mode -50.7 ps at SS on 12 top scan inputs into the partitions' first scan flops; shift mode met | missed | 25 |
+| Skew over all core flops | at most 100 ps | 136.4 ps at SS, 112.2 ps at FF | missed | 25 |
+| Insertion delay | at most 595 ps | 558.6 ps at SS, 342.9 ps at FF | met | 25 |
+| Partition latency matching | within 15 ps | 17.8 ps at SS, 15.2 ps at FF | missed | 25 |
+| Top boundary registers against partition port registers | within 20 ps | up to +61.2 ps at SS, 525 of 877 pairs over | missed | 25 |
+| Memory clock taps | 30 to 50 ps ahead of their flops at FF | 24 of 28 in the window, +34.8 to +51.7 ps (each partition's `g_memory[0]` at +51.7) | missed | 25 |
+| Clock pin slew | at most 60 ps at TT | partition 57.3 ps, top 36.8 ps | met | 25 |
 | Mask state update | one cycle | assertions on both dilation counters pass in every engine run; the recurrence is timed as a single-cycle path with no exception | met | bench |
-| Line pair time | at most 8,600 cycles | 8,192 cycles (`FIGURE line_pair_cycles`) | met | 24 (bench) |
-| Bus latency | constant, at most 7 cycles | 6 register stages on the flat netlist | met | 24 |
-| Partition size | 24,000 cells planned | 28,713 cells after synthesis at `SHIFTS` = 16 (an estimate of the specification, not a limit) | missed | 24 |
-| Top size | at most 99,000 cells (size check) | 49,890 cells after synthesis | met | 24 |
-| SLVT share | at most 35% of cells | partition 19.2%, top 21.9% | met | 24 |
-| Hold buffers | under 10% of cell area | partition 6.50%, top 3.53% | met | 24 |
-| Partition utilization | 54% routed | 54.5% of the 117.504 x 175.5 um outline's core | met | 24 |
-| Outlines | partition at most 20,700 um2, top at most 155,000 um2 | 20,622 um2 and 154,378 um2 | met | 24 |
-| Static IR drop | 1% partition, 2% top | partition 0.44%, top 1.06% (ideal supplies at the pins) | met | 24 |
-| Scan | chains of at most 800 flops | 7 chains per partition, 44 at the top; the shift simulation flushes all of them | met | 24 |
+| Line pair time | at most 8,600 cycles | 8,192 cycles (`FIGURE line_pair_cycles`) | met | 25 (bench) |
+| Bus latency | constant, at most 7 cycles | 6 register stages on the flat netlist | met | 25 |
+| Partition size | 24,000 cells planned | 28,813 cells after synthesis at `SHIFTS` = 16 (an estimate of the specification, not a limit) | missed | 25 |
+| Top size | at most 99,000 cells (size check) | 49,094 cells after synthesis | met | 25 |
+| SLVT share | at most 35% of cells | partition 18.7%, top 21.4% | met | 25 |
+| Hold buffers | under 10% of cell area | partition 6.73%, top 3.56% | met | 25 |
+| Partition utilization | 54% routed | 54.6% of the 117.504 x 175.5 um outline's core | met | 25 |
+| Outlines | partition at most 20,700 um2, top at most 155,000 um2 | 20,622 um2 and 154,378 um2 | met | 25 |
+| Static IR drop | 1% partition, 2% top | partition 0.37%, top 1.39% (ideal supplies at the pins) | met | 25 |
+| Scan | chains of at most 800 flops | 7 chains per partition, 44 at the top; the shift simulation flushes all of them | met | 25 |
 | Setup and hold uncertainty, OCV | 30 ps and 8 ps, 5% | in every SDC | met | constraints/ |
 
 ## RTL freeze
@@ -229,11 +235,16 @@ with an empty build folder), the scan shift simulation of both levels, the
 four-state power-up run, the hand-off views (`make views`, written from the
 run 18 databases), and the partition's clock latency budget in its SDC.
 
-Open (signoff/pending holds each miss with its figure). Run 24's flat
-timing (commit `e73003a`): skew 162.2 ps at SS and 125.3 ps at FF, boundary
-skew up to -49.5 ps at SS (356 of 877 pairs over 20 ps, worst on the cost
-port pairs from `u_corr2` to the fusion's receivers), functional-mode setup
--43.1 ps on 7 top scan inputs; all 28 memory taps in their window. The
+Open (signoff/pending holds each miss with its figure). Run 25's flat
+timing (commit `b915ae7`): skew 136.4 ps at SS and 112.2 ps at FF, boundary
+skew up to +61.2 ps at SS (525 of 877 pairs over 20 ps, worst from the
+aligner's chain registers into `u_corr0`), partition latency matching 17.8
+ps at SS, four memory taps 51.7 ps ahead at FF (each partition's
+`g_memory[0]`), functional-mode setup -50.7 ps on 12 top scan inputs. Run
+24, on the RTL before the handshake change, had met partition latency and
+every memory tap; run 25 changed no clock tree setting, so these two moved
+with the rebuilt placement and trees and have not been worked on. The
+engine's mutants miss their bar (see below). The
 items below give the history from release 1.1 (run 18):
 - Clock structure, on flat timing: skew 158.0 ps at SS over both levels (the
   partition's own registers spread over about 127 ps, because its tree
