@@ -305,11 +305,13 @@ items below give the history from release 1.1 (run 18):
   at release 1.1.
 - The router stops an ECO pass with DRT-1231 on pins of nets that the pass
   did not change (in run 24: `net6170` in the partition's hold pass,
-  `u_fusion/g_port[1].long_fifo[124]` in the top's setup pass). The pass
-  then runs once more in a fresh session that routes every signal net from
-  scratch on its global-route guides (run 24: 4,619 s for the partition's
-  whole session, beside the top's route, and 4,749 s for the top's); both
-  routed clean. The cause inside the router was not found.
+  `u_fusion/g_port[1].long_fifo[124]` in the top's setup pass), and in
+  run 25 it left 286 spacing violations on M1 and M2 uncleared on a
+  partition whose nets the pass had not changed. Since commit `293ffc6`
+  every session of a pass routes every signal net from scratch on its
+  global-route guides (run 25: 2,201 s for the partition's hold pass, 2,723
+  s and 2,402 s for the top's passes, all clean). The cause inside the
+  router was not found.
 - The partition met hold at FF by 0.8 ps on `rst_n` to `core_reset_n` at
   release 1.1 (run 16's leaf driver). With run 22's tree those registers are
   clocked 2.0 ps after the mean register at FF, and the partition meets hold
