@@ -213,7 +213,7 @@ its ASAP7 platform, and Python 3.11.
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `sim/` | behavioural models of the four fakeram macros, and of the clock gate cell for Icarus |
-| `tb/` | the engine and partition testbenches, and the four-state power-up bench |
+| `tb/` | the engine and partition testbenches, the engine's reset bench, and the four-state power-up bench |
 | `model/` | the bit-exact reference models and the case generators |
 | `tests/cases/` | cases written by the generators |
 | `constraints/` | SDC of each level and mode |
