@@ -184,10 +184,10 @@ ran beside it; the same checks passed at `b479186`. The two levels' function
 checks now run one after the other, which makes the failure less likely but
 does not rule it out, since the fault is inside the command. The partition now
 runs through detailed placement in CI, since the top's early check reads the
-placed partition's views. The last CI run on record, at commit `2aedb0e`
-in a clean clone with an empty home folder, passed in 27 min 2 s while two
-detailed routing runs of run 25 shared the machine (14 min 26 s at
-`e73003a` beside one build).
+placed partition's views. The last CI run on record, at commit `da04f29`
+in a clean clone with an empty home folder, passed in 10 min 21 s on an
+otherwise idle machine (27 min 2 s at `2aedb0e` while two detailed routing
+runs of run 25 shared it).
 
 Other targets: `make pdaf_corr` and `make pdaf_engine` (each level to GDS), `make views` (the hand-off views of both levels from their final databases into build/views/: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner, the SDC of each mode, and the clock latency budget table),
 `make signoff` (both levels from a clean checkout to GDS, both whole sign-off
