@@ -88,6 +88,13 @@ set liberty $output_dir/${block}_$corner.lib
 write_timing_model -library_name ${block}_$corner -cell_name $block $liberty
 step "wrote $liberty"
 
+# The fast corner is the next level's hold corner: its clock-to-output arcs
+# take the early arrival (see early_outputs.tcl)
+if {$corner eq "FF"} {
+  source [file dirname [info script]]/early_outputs.tcl
+  early_output_arcs $liberty
+}
+
 # Give each clock pin's tree path the mean register latency, as the top's
 # own views of the partition have it. The model takes the earliest and the
 # latest sink, memory taps included, and a tree builder at the next level

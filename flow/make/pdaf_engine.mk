@@ -31,7 +31,7 @@ abstract_pdaf_engine = env PARTITION_ODB=$(CURDIR)/$(1) \
 
 build/pdaf_engine/keys/abstract_place.key: FORCE build/pdaf_corr/stamps/place
 	@flow/make/stamp.sh $@ '$(PDAF_CORR_PLACED) $(STAMP_SETTINGS)' $(PDAF_CORR_PLACED) constraints/pdaf_corr.sdc \
-	  flow/pdaf_corr/config.mk flow/pdaf_engine/abstract.tcl
+	  flow/pdaf_corr/config.mk flow/pdaf_engine/abstract.tcl flow/lib/early_outputs.tcl
 
 build/pdaf_engine/stamps/abstract_place: build/pdaf_engine/keys/abstract_place.key
 	@for corner in WC BC TC; do flow/make/run_stage.sh build/pdaf_engine abstract_place_$$corner \
@@ -42,7 +42,7 @@ build/pdaf_engine/stamps/abstract_place: build/pdaf_engine/keys/abstract_place.k
 
 build/pdaf_engine/keys/abstract.key: FORCE build/pdaf_corr/stamps/gds
 	@flow/make/stamp.sh $@ '$(PDAF_CORR_FINAL) $(STAMP_SETTINGS)' $(PDAF_CORR_FINAL) constraints/pdaf_corr.sdc \
-	  flow/pdaf_corr/config.mk flow/pdaf_engine/abstract.tcl
+	  flow/pdaf_corr/config.mk flow/pdaf_engine/abstract.tcl flow/lib/early_outputs.tcl
 
 build/pdaf_engine/stamps/abstract: build/pdaf_engine/keys/abstract.key
 	@flow/make/run_stage.sh build/pdaf_engine abstract_slow \
@@ -59,7 +59,7 @@ PDAF_CORR_SIGNOFF := build/pdaf_corr/results/asap7/pdaf_corr/eco/6_final.odb
 
 build/pdaf_engine/keys/abstract_signoff.key: FORCE build/pdaf_corr/stamps/eco
 	@flow/make/stamp.sh $@ '$(PDAF_CORR_SIGNOFF) $(STAMP_SETTINGS)' $(PDAF_CORR_SIGNOFF) constraints/pdaf_corr.sdc \
-	  flow/pdaf_corr/config.mk flow/pdaf_engine/abstract.tcl
+	  flow/pdaf_corr/config.mk flow/pdaf_engine/abstract.tcl flow/lib/early_outputs.tcl
 
 build/pdaf_engine/stamps/abstract_signoff: build/pdaf_engine/keys/abstract_signoff.key
 	@for corner in WC BC TC; do flow/make/run_stage.sh build/pdaf_engine abstract_signoff_$$corner \

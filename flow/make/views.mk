@@ -54,7 +54,7 @@ $$($(1)_VIEWS)/$(1)_%.spef: $$($(1)_VIEWS_FINAL).spef $(call views_flow_stamp,$(
 
 # Liberty of each corner in a session of its own, and the abstract with
 # the slow one
-$(VIEWS_STAMPS)/$(1)_%.lib: $$($(1)_VIEWS_FINAL).odb $$($(1)_VIEWS_FINAL).spef constraints/$(1).sdc flow/lib/views.tcl \
+$(VIEWS_STAMPS)/$(1)_%.lib: $$($(1)_VIEWS_FINAL).odb $$($(1)_VIEWS_FINAL).spef constraints/$(1).sdc flow/lib/views.tcl flow/lib/early_outputs.tcl \
     $(call views_flow_stamp,$(1)) $(if $(2),$(VIEWS_STAMPS)/$(2)_%.lib)
 	@flow/make/run_stage.sh $(VIEWS_DIR) liberty_$(1)_$$* env VIEWS_BLOCK=$(1) VIEWS_CORNER=$$* \
 	  VIEWS_OUT=$$($(1)_VIEWS) VIEWS_ODB=$$($(1)_VIEWS_FINAL).odb VIEWS_SPEF=$$($(1)_VIEWS_FINAL).spef \

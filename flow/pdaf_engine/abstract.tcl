@@ -89,6 +89,13 @@ if {$built && $corner eq "WC"} {
 # Write the timing model of this corner
 write_timing_model -library_name pdaf_corr_$corner -cell_name pdaf_corr $output_dir/pdaf_corr_$corner.lib
 
+# The fast corner is the top's hold corner: its clock-to-output arcs take
+# the early arrival (see early_outputs.tcl)
+if {$corner eq "BC"} {
+  source $::env(PROJECT_ROOT)/flow/lib/early_outputs.tcl
+  early_output_arcs $output_dir/pdaf_corr_$corner.lib
+}
+
 # Give each clock pin's tree path the mean register latency. The model takes
 # the earliest and the latest sink, memory taps included, and the top's tree
 # builder starts the partition pin by the latest of them, which left the
