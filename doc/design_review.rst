@@ -155,7 +155,7 @@ Findings
      - The power and ir checks of the top's whole sign-off run, which count
        each partition copy at its own run's power (its note: "each pdaf_corr
        counts with the 38.53 mW of its own run"; 246.1 mW for the engine at
-       TT in run 26, commit 7f2f3e4): static drop 1.12% on VDD (7.86 mV at
+       TT in run 27, commit e040072): static drop 1.12% on VDD (7.85 mV at
        a memory clock delay cell) and 1.06% on VSS (7.41 mV at the window
        statistics memory) at the top, against 2%; 0.46% and 0.34% inside
        the partition in the same run, against 1%. Runs 13 and 15 gave the

@@ -293,7 +293,10 @@ allows 285 ps at SS to the mean register (the measured 283.2 ps rounded up to
 abstract step fails when its built tree's mean lies above the budget or more
 than 20 ps below it.
 The top builds its trunk against the mean, which the partition's timing views
-carry as the clock tree path of the ``clk`` pin.
+carry as the clock tree path of the ``clk`` pin. A view keeps one
+clock-to-output arc for each output: the fast view, which the top reads for
+hold, takes each output's early arrival, and the slow and typical views the
+late one, which setup reads.
 
 ==========  ==========  ========  ========  ========
 Corner      Sinks       Earliest  Mean      Latest
