@@ -87,11 +87,8 @@ across both levels on their sign-off netlists and parasitics
 ## RTL freeze
 
 The RTL was frozen at commit `fdddc11`. Each later change to `rtl/` names in
-its commit the report, review item or failing test that called for it: the
-readout's tail row (design review C1), the aligner's packed arrays and its
-mask counter assertions, the ring handshakes across resets (the reset bench,
-tb/pdaf_engine_handshake_tb.sv) and the core reset mark kept in the top
-node only (the engine's mutants). The last change to `rtl/` is commit
+its commit the report, review item or failing test that called for it (`git
+log fdddc11.. -- rtl/` lists them). The last change to `rtl/` is commit
 `e20a527`. CI runs coverage with the benches and mutants.
 
 The outlines that the RTL gives, as goals for `die_area_um2`:
