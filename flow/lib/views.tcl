@@ -36,14 +36,24 @@ step "reading $::env(VIEWS_ODB)"
 read_db $::env(VIEWS_ODB)
 set ::clock_tree_built 1
 
-# Read the constraints without set_driving_cell. write_timing_model counts
-# the driving cell of the clock port into every arc (25 ps), which the
-# driver at the next level would then count again.
-rename set_driving_cell kept_set_driving_cell
-proc set_driving_cell {args} {}
+# Read the constraints without set_driving_cell and set_load.
+# write_timing_model counts the driving cell of the clock port into every
+# arc (25 ps), which the driver at the next level would then count again.
+# It also sets the output loads aside and takes each clock-to-output arc as
+# the arrival at the port plus the driver's delay into the next level's
+# load, less its delay into the block's own wire; but the timer keeps each
+# net's reduced model from the first arrival asked for (the timing below),
+# so with set_load the arrival held its 5 fF and the arc counted that load
+# twice (6.8 ps on the correlator partition's cost_data[13] at FF).
+foreach command {set_driving_cell set_load} {
+  rename $command kept_$command
+  proc $command {args} {}
+}
 read_sdc $::env(VIEWS_SDC)
-rename set_driving_cell {}
-rename kept_set_driving_cell set_driving_cell
+foreach command {set_driving_cell set_load} {
+  rename $command {}
+  rename kept_$command $command
+}
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 

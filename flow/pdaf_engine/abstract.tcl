@@ -18,14 +18,25 @@ if {[info exists stage] && $stage >= 4} {
   set ::clock_tree_built 1
 }
 
-# Read the constraints without set_driving_cell. write_timing_model counts
-# the driving cell of the clock port into every arc (25 ps), which the top's
-# own driver would then count again.
-rename set_driving_cell kept_set_driving_cell
-proc set_driving_cell {args} {}
+# Read the constraints without set_driving_cell and set_load.
+# write_timing_model counts the driving cell of the clock port into every
+# arc (25 ps), which the top's own driver would then count again. It also
+# sets the output loads aside and takes each clock-to-output arc as the
+# arrival at the port plus the driver's delay into the top's load, less its
+# delay into the block's own wire; but the timer keeps each net's reduced
+# model from the first arrival asked for (the mean register arrivals
+# below), so the arrival still held the 5 fF of set_load and the arc counted
+# that load twice: 6.8 ps at FF on cost_data[13], where the model read
+# 241.6 ps at 5.1 fF against the path's 234.6 ps.
+foreach command {set_driving_cell set_load} {
+  rename $command kept_$command
+  proc $command {args} {}
+}
 read_sdc $::env(PARTITION_SDC)
-rename set_driving_cell {}
-rename kept_set_driving_cell set_driving_cell
+foreach command {set_driving_cell set_load} {
+  rename $command {}
+  rename kept_$command $command
+}
 
 # Time a partition with a built tree (stage 4 on) with propagated clocks
 if {[info exists stage] && $stage >= 4} {
