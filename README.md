@@ -118,12 +118,11 @@ claims and case sensitivity checks on model variants.
 `.ci/run` installs its packages, checks that the tools are present and runs
 `make -j4 test`. In a clean clone with an empty home folder it passed at
 commit `e040072` in 9 min 27 s, while run 27's partition stages shared the
-machine. `signoff`'s mutants check once could not start one of the top's
-benches ("Text file busy": the bench script was still open for writing when
-it was started, at commit `8be2bc9`, with the partition's function checks
-running beside it). The two levels' function
-checks run one after the other, which makes this less likely but does not
-rule it out, since the fault is inside the command. CI takes the partition
+machine. The two levels' function checks run one after the other, because
+`signoff`'s mutants check can fail to start a bench with "Text file busy"
+while another check still holds a bench script open for writing; the order
+makes that less likely but does not rule it out, since the fault is inside
+the command. CI takes the partition
 through detailed placement, since the top's early check reads the placed
 partition's views.
 
@@ -213,11 +212,11 @@ Open, with each flat timing miss also in signoff/pending:
   top's ECO mends what the partition's ECO changed at its pins.
 - Every session of a routed ECO pass routes every signal net from scratch
   on its global-route guides (run 27: 2,514 and 2,365 s for the partition's
-  setup and hold passes, 2,736 and 2,202 s for the top's). Incremental routing of a routed
-  block stopped on DRT-1231 on pins of nets that the pass had not changed
-  (runs 22b to 24) and left 286 spacing violations on M1 and M2 on a
-  partition whose nets were unchanged (run 25). The cause inside the router
-  is not known.
+  setup and hold passes, 2,736 and 2,202 s for the top's). Incremental
+  routing of a routed block is not used: on this design it stopped on
+  DRT-1231 on pins of nets that the pass had not changed, or left spacing
+  violations on M1 and M2 on unchanged nets (runs/, runs 22b to 25). The
+  cause inside the router is not known.
 - Many partition input pins at the top see slow edges by the top's sign-off
   view (up to 543 ps on `ring_in`, driven by the neighbouring partition's
   `ring_out`, within the 10 ns ring clock, on the layout of release 1.0);
