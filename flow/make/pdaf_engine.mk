@@ -106,7 +106,7 @@ pdaf_engine_ECO_VARS := PARTITION_ABSTRACT=$(CURDIR)/build/pdaf_engine/abstract_
   ECO_PIN_SLEW_MASTERS=pdaf_corr ECO_PIN_SLEW=280 \
   ECO_LEVEL_TCL=$(CURDIR)/flow/pdaf_engine/eco_level.tcl ECO_PIN_OUT_SLEW=110 \
   ECO_PIN_OUT_SLACK=200 ECO_PIN_OUT_CELL=BUFx4_ASAP7_75t_SL \
-  ECO_PIN_OUT_GAP=3 ECO_PIN_OUT_KEEPOUT=2
+  ECO_PIN_OUT_GAP=3 ECO_PIN_OUT_KEEPOUT=2 ECO_SLEW_LIMIT=300
 pdaf_engine_ECO_KEYS := build/pdaf_engine/keys/abstract_signoff.key flow/pdaf_engine/eco_level.tcl \
   flow/pdaf_engine/eco_pin_outputs.tcl flow/pdaf_engine/eco_pin_buffers.tcl
 ifeq ($(PDAF_ENGINE_PIN_REPEATERS),1)

@@ -1,5 +1,6 @@
 # The top's own steps of the routed ECO, which flow/lib/eco.tcl runs in its
-# slow pass ahead of repair_design: delay stages ahead of the top's register
+# slow pass ahead of repair_design: drivers of nets near their slew limit
+# upsized (below), delay stages ahead of the top's register
 # tree (below), a buffer beside each slow partition output pin
 # (flow/pdaf_engine/eco_pin_outputs.tcl), and repeaters on the top's nets into
 # slow partition input pins (flow/pdaf_engine/eco_pin_buffers.tcl) where
@@ -173,7 +174,31 @@ proc balance_steps {} {
   }
 }
 
+# Buffers that drive a pin over ECO_SLEW_LIMIT at SS, one size up a round
+# (upsize_slew_drivers in flow/lib/eco.tcl), judged against a design limit
+# set for this step alone, below the library's 320 ps. The pass routes every
+# net again from scratch, which moves the extracted slew of a long net: in
+# run 28 the SE pins of u_aligner's above_hold and long_hold registers (39
+# loads of a BUFx5) went from 315.3 ps to 325.7 ps at SS, over the limit,
+# and the pass failed. The partitions' pins have no limit of their own and
+# count against the design limit here too; the drivers of their nets that
+# are buffers are upsized with the rest. The design limit is then raised to
+# 1000 ps, far above every library limit, so that each pin's own limit
+# applies again in the checks that follow.
+proc slew_margin_steps {} {
+  if {![env_var_exists_and_non_empty ECO_SLEW_LIMIT]} {
+    return
+  }
+  set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+  set count [sta::max_slew_violation_count]
+  puts "ECO: $count pins over $::env(ECO_SLEW_LIMIT) ps of slew at SS"
+  upsize_slew_drivers
+  puts "ECO: [sta::max_slew_violation_count] pins still over $::env(ECO_SLEW_LIMIT) ps"
+  set_max_transition 1000 [current_design]
+}
+
 proc eco_level_setup_steps {} {
+  slew_margin_steps
   balance_steps
   pin_output_steps
   if {[pin_repeaters_on]} {
