@@ -155,8 +155,8 @@ Findings
      - The power and ir checks of the top's whole sign-off run, which count
        each partition copy at its own run's power (its note: "each pdaf_corr
        counts with the 38.53 mW of its own run"; 246.1 mW for the engine at
-       TT in run 27, commit e040072): static drop 1.12% on VDD (7.85 mV at
-       a memory clock delay cell) and 1.06% on VSS (7.41 mV at the window
+       TT in run 28, commit 0137b42): static drop 1.17% on VDD (8.18 mV at
+       an aligner register) and 1.06% on VSS (7.41 mV at the window
        statistics memory) at the top, against 2%; 0.46% and 0.34% inside
        the partition in the same run, against 1%. Runs 13 and 15 gave the
        same top figures with and without the partitions' power, so whether

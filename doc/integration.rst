@@ -11,15 +11,16 @@ floorplan and clocking in the plan.
 
 Figures that later runs will change are given in tables, with the run that
 produced them. Run numbers refer to the run records (runs/). The present
-layouts are those of run 27: both levels built from the RTL with the mended
-ring handshakes by one ``make signoff`` in an empty build folder, each after
-its routed ECO, with the whole sign-off run of each level, flat timing across
-both levels and the scan shift simulation on them. A figure from an earlier
-run is marked with its run where no later one exists. Run 27's partition
-repeats run 26's (the same inputs, sign-off figures and picture), and its
-top has run 26's pins and partition placements (the final DEFs' pin and
-partition sections compared equal), so figures read from run 26's placed
-database stand for run 27.
+layouts are those of run 28: both levels built from the RTL with the mended
+ring handshakes from an empty build folder by two ``make signoff`` runs (the
+first stopped in the top's routed ECO, and the second built the top from
+that ECO on), each level after its routed ECO, with the whole sign-off run
+of each level, flat timing across both levels and the scan shift simulation
+on them. A figure from an earlier run is marked with its run where no later
+one exists. Run 28's partition repeats runs 26 and 27 (the same inputs,
+sign-off figures and final DEF), and its top has run 26's pins and
+partition placements (the final DEFs' pin and partition sections compared
+equal), so figures read from run 26's placed database stand for run 28.
 
 Placement
 ---------
@@ -119,14 +120,14 @@ Figure                                          Value                     Limit 
 ==============================================  ========================  ======  ======
 M9 supply pins                                  25 ``VDD`` and 25                 13
                                                 ``VSS`` straps
-Static IR drop, partition (estimate)            0.46% ``VDD``,            1%      27
+Static IR drop, partition (estimate)            0.46% ``VDD``,            1%      28
                                                 0.34% ``VSS``
-Static IR drop, top grid (estimate)             1.12% ``VDD``,            2%      27
+Static IR drop, top grid (estimate)             1.17% ``VDD``,            2%      28
                                                 1.06% ``VSS``
-Static IR drop, both added (estimate)           1.58% ``VDD``,            3%      27
+Static IR drop, both added (estimate)           1.63% ``VDD``,            3%      28
                                                 1.40% ``VSS``
-Power, partition (estimate)                     38.53 mW                          27
-Power, engine (estimate)                        246.1 mW                          27
+Power, partition (estimate)                     38.53 mW                          28
+Power, engine (estimate)                        246.1 mW                          28
 ==============================================  ========================  ======  ======
 
 The power and IR figures come from the sign-off workload runs at TT. The
@@ -162,10 +163,10 @@ clock pins. ``ring_clk`` has its own small tree.
 ==================================================  ==========  ==========  ==========  ======
 Figure                                              SS          FF          Limit       Run
 ==================================================  ==========  ==========  ==========  ======
-Insertion delay from the ``clk`` pin                541.7 ps    338.8 ps    595 ps      27
-Skew over all ``clk`` flops                         93.3 ps     88.7 ps     100 ps      27
-Spread of the partitions' mean register arrivals    9.2 ps      9.1 ps      15 ps       27
-Partition clock latency to its mean register        267.6 ps    158.7 ps    285 ps at   27
+Insertion delay from the ``clk`` pin                535.5 ps    335.5 ps    595 ps      28
+Skew over all ``clk`` flops                         94.9 ps     88.6 ps     100 ps      28
+Spread of the partitions' mean register arrivals    2.2 ps      3.1 ps      15 ps       28
+Partition clock latency to its mean register        267.6 ps    158.7 ps    285 ps at   28
                                                                             SS
 ==================================================  ==========  ==========  ==========  ======
 
@@ -213,22 +214,24 @@ the ISP's side against the same edge.
 =================================================================  ==========  ======
 Figure                                                             Value       Run
 =================================================================  ==========  ======
-Setup, worst slack over every corner and mode, top (estimate)      +48.1 ps    27
-Setup, worst slack over corners and modes, partition (estimate)    +4.9 ps     27
-Setup, flat over both levels with the port paths, at SS            -29.7 ps    27
-Hold, flat over both levels with the port paths, at SS             +10.6 ps    27
-Hold, flat over both levels with the port paths, at FF             +2.4 ps     27
+Setup, worst slack over every corner and mode, top (estimate)      +56.7 ps    28
+Setup, worst slack over corners and modes, partition (estimate)    +4.9 ps     28
+Setup, flat over both levels with the port paths, at SS            -5.0 ps     28
+Hold, flat over both levels with the port paths, at SS             +1.4 ps     28
+Hold, flat over both levels with the port paths, at FF             +3.5 ps     28
 =================================================================  ==========  ======
 
 The top's setup slack is that of the top on its partition views. Flat timing
 reports port paths without judging them, because it counts them from the
 mean clock arrival over both levels, while the sign-off runs judge them. Its
-setup figure at SS is that of 6 paths in the functional mode from
+setup figure at SS is that of 4 paths in the functional mode from
 ``scan_in`` pins to scan inputs of the partitions' first scan flops, which
 carry data only in shift mode, where flat timing meets them; it is listed
-under Open misses. Its hold figure at FF is that of a path from
-``u_corr3``'s ``cost_data[13]`` register into the fusion, which the top's
-sign-off reads 4.9 ps better (+7.3 ps) on the partition's views.
+under Open misses. Its hold figure at SS is that of a path from
+``u_corr1``'s ``cost_data[30]`` register into the fusion. Between the two
+levels at FF its worst hold is +6.4 ps (``u_corr0``'s ``cost_data[8]``
+into the fusion), which the top's sign-off reads as +5.0 ps on the
+partition's views.
 
 Budgets inside the engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -377,7 +380,7 @@ driven, without a reset.
 =================================  ==================================  ======  ======
 Figure                             Value                               Limit   Run
 =================================  ==================================  ======  ======
-Bus latency                        6 register stages on the flat       7       27
+Bus latency                        6 register stages on the flat       7       28
                                    netlist, 6 cycles in the engine
                                    testbench
 =================================  ==================================  ======  ======
@@ -407,8 +410,8 @@ Chains              Clock       Owner
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. In shift mode both
 clocks run at 10,000 ps, ``scan_en`` is 1 and every port has 4 ns. Sign-off
 holds ``scan_en`` constant in each mode, and its tree is not built to settle
-within a functional cycle: in run 27 the path from the pin into ``u_corr0``'s
-scan enables missed a 1,000 ps cycle at SS by 55.9 ps at the top's global
+within a functional cycle: in run 28 the path from the pin into ``u_corr0``'s
+scan enables missed a 1,000 ps cycle at SS by 19.7 ps at the top's global
 route, behind a hold cell at the partition's pin. So ``scan_en`` must change
 only before and after shifting, with the clocks at the shift period. SDFH has only an
 inverted output, and every second flop of a chain holds the inverse of the
@@ -425,7 +428,7 @@ Longest chain of the top's own           774 flops      26
 Flops in all 44 chains                   30,899         26
 =======================================  =============  ======
 
-The scan shift simulation of run 27 flushed all 7 chains of the partition's
+The scan shift simulation of run 28 flushed all 7 chains of the partition's
 netlist after its routed ECO and all 44 chains of the routed top after its
 ECO.
 
@@ -445,24 +448,25 @@ as well. These figures are marked "(estimate)" in the tables.
 Open misses
 -----------
 
-Both levels pass the project's sign-off (SIGNOFF PASS, run 27), but flat
+Both levels pass the project's sign-off (SIGNOFF PASS, run 28), but flat
 timing across the levels misses these, so the engine is not signed off
 against all of the specification.
 
 ==============================================  ===========================================================  ======
 Miss                                            Figure                                                       Run
 ==============================================  ===========================================================  ======
-Boundary registers against partitions (20 ps)   -47.3 ps at SS, -37.0 ps at FF, from the top's ``bus_west``  27
-                                                registers to ``u_corr0``'s ``bus_out`` registers, 443 of
+Boundary registers against partitions (20 ps)   -51.5 ps at SS, -42.1 ps at FF, from the top's ``bus_west``  28
+                                                registers to ``u_corr0``'s ``bus_out`` registers, 323 of
                                                 877 pairs over at SS
-Flat setup over port paths, functional mode     -29.7 ps at SS on 6 paths from top ``scan_in`` pins into     27
+Flat setup over port paths, functional mode     -5.0 ps at SS on 4 paths from top ``scan_in`` pins into      28
                                                 the partitions' first scan flops
 ==============================================  ===========================================================  ======
 
 The top's mean register meets the partitions' mean register, and the
 boundary pairs spread with both trees: at SS the top's registers arrive
-450.2 to 541.7 ps after the clock pin and the partitions' 448.4 to 541.6
-ps. The scan input paths carry data only in shift mode, where they meet.
+440.6 to 535.5 ps after the clock pin and the partitions' 444.4 to 530.5
+ps, and the top's ``bus_west`` registers are among its latest. The scan
+input paths carry data only in shift mode, where they meet.
 
 Hand-off views
 --------------
@@ -490,10 +494,12 @@ File                                              Content
 ASAP7 has a single set of extraction rules, so the three SPEF files hold the
 same extraction.
 
-A timing model keeps one clock-to-output arc for each output. The FF model,
-the one for hold, takes each output's early arrival; the SS and TT models
-take the late one, which setup reads. Between the two the engine's outputs
-differ by up to 15.4 ps at FF (run 27); the difference at SS and TT was not
-measured. Hold at SS or TT on paths out of the engine is therefore read
+A timing model keeps one clock-to-output arc for each output, indexed by
+the load that you put on the output; the models are written without the
+engine's own 5 fF output load, so that load is not counted in the arcs. The
+FF model, the one for hold, takes each output's early arrival; the SS and
+TT models take the late one, which setup reads. Between the two the
+engine's outputs differ by up to 15.3 ps at FF (run 28); the difference at
+SS and TT was not measured. Hold at SS or TT on paths out of the engine is therefore read
 optimistically from the SS and TT models: time it with the netlist and the
 parasitics.

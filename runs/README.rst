@@ -60,6 +60,9 @@ Run  Level        SHIFTS    Stage              Cells   WNS       TNS       Hold 
 27   pdaf_corr    16        one make, ECO      34,155  +4.9 ps   0.0       +2.7 ps    0         0    19,994 um2, 55%   e040072
 27   pdaf_engine  16        one make, ECO      58,686  +48.1 ps  0.0       +4.8 ps    0         0    138,568 um2       e040072
 27   both (flat)  16        flat timing        --      -29.7 ps  --        +2.4 ps    --        --   --                e040072
+28   pdaf_corr    16        two makes, ECO     34,155  +4.9 ps   0.0       +2.7 ps    0         0    19,994 um2, 55%   d1d4a1b
+28   pdaf_engine  16        two makes, ECO     58,509  +56.7 ps  0.0       +3.5 ps    0         0    138,568 um2       0137b42
+28   both (flat)  16        flat timing        --      -5.0 ps   --        +1.4 ps    --        --   --                0137b42
 ===  ===========  ========  =================  ======  ========  ========  =========  ========  ===  ================  =======
 
 Each run has a record in this folder, titled with its number: the first
@@ -93,10 +96,16 @@ partition and the top's tree centred on the partitions in its ECO, each
 giving SIGNOFF PASS, with flat timing (26), and both levels built again by
 one uninterrupted ``make signoff`` in an empty build folder, with the fast
 views' clock-to-output arcs taken from the early path, each giving SIGNOFF
-PASS, with flat timing that meets hold (27). Run 25's stages ran at
+PASS, with flat timing that meets hold (27), and both levels built from an
+empty build folder in two makes with views written without the output
+load and the top's ECO upsizing drivers near their slew limit, each giving
+SIGNOFF PASS, with flat timing that meets hold and misses boundary skew by
+more than run 27 (28). Run 25's stages ran at
 b915ae7 up to each level's route, its ECOs from 293ffc6 (top) and fac76d0
 (partition). Run 26's stages ran at the commits that its record lists, and
-its last make from ``7f2f3e4``. Run 27 ran at ``e040072`` from its start. The commits of runs 14 to
+its last make from ``7f2f3e4``. Run 27 ran at ``e040072`` from its start. Run 28's first make ran at
+``d1d4a1b`` from an empty build folder up to the top's ECO setup pass,
+and its second make at ``0137b42`` from that pass on. The commits of runs 14 to
 16 name the flow as it ran; the ECO's slew step of run 15 ran from the commit
 that follows. Run 18's partition stages ran from commits a1c7da2 to caf4c75
 and its top ECO and sign-off from b8617fb, whose flow inputs equal each

@@ -12,36 +12,40 @@ the partitions.
 
 <img src="runs/images/pdaf_engine_small.png" alt="Routed PDAF engine" width="480">
 
-The routed engine of run 27 after its ECO (554.04 x 278.64 um, drawn by
+The routed engine of run 28 after its ECO (554.04 x 278.64 um, drawn by
 flow/lib/layout_image.py): the four partitions along the north edge under
 the M8 and M9 grid, the row buffers and the mask line memory along the south
 edge of the west half, and the statistics memory in the east half.
 
 Both levels pass the project's sign-off command (`signoff`, SIGNOFF PASS)
-in run 27, on the RTL with the mended ring handshakes: `pdaf_corr` with 28
+in run 28, on the RTL with the mended ring handshakes: `pdaf_corr` with 28
 checks passed and `pdaf_engine` with 29. The design is **not signed off
 against the whole specification**: flat timing across the two levels misses
-boundary skew and functional-mode setup on six top scan inputs (see Targets
+boundary skew and functional-mode setup on four top scan inputs (see Targets
 and Status), so `make signoff` exits with an error.
 
 ## State
 
-Run 27 (runs/) is one uninterrupted `make -j2 signoff
-SIGNOFF_RECORD=--record` at commit `e040072` in an empty build folder, with
-nothing in the checkout changed while it ran: both levels from the RTL to
-GDS with their routed ECOs, the whole sign-off run of each, the scan shift
-simulation of both levels and flat timing across both levels on the
-sign-off runs' databases. The partition gives SIGNOFF PASS (setup +4.9 ps
-at SS, hold +2.7 ps at FF) and the top SIGNOFF PASS (setup +48.1 ps, hold
-+4.8 ps); the run wrote both levels' records. The scan shift simulation of
-both levels passes. Flat timing meets 13 of its 15 target checks, skew over
-all core flops among them (93.3 ps at SS), and misses boundary skew at SS
-and FF (worst -47.3 ps); beside the targets it meets hold (+2.4 ps at FF)
-and finds functional-mode setup -29.7 ps on 6 top scan inputs, in
-signoff/pending.
+Run 28 (runs/) built both levels from an empty build folder in two `make
+-j2 signoff SIGNOFF_RECORD=--record` runs: the first, at commit `d1d4a1b`,
+built the partition to its whole sign-off run and the top to its final
+report, and stopped in the top's routed ECO setup pass on 15 pins over the
+slew limit; the second, at commit `0137b42` in the same build folder, found
+every earlier stage's inputs unchanged and built the top's ECO, both
+levels' whole sign-off runs, the scan shift simulation of both levels and
+flat timing across both levels on the sign-off runs' databases. Nothing in
+the checkout changed while either ran. One uninterrupted `make signoff` at
+`0137b42` has not been run. The partition gives SIGNOFF PASS (setup +4.9
+ps at SS, hold +2.7 ps at FF) and the top SIGNOFF PASS (setup +56.7 ps,
+hold +3.5 ps); the runs wrote both levels' records. The scan shift
+simulation of both levels passes. Flat timing meets 13 of its 15 target
+checks, skew over all core flops among them (94.9 ps at SS), and misses
+boundary skew at SS and FF (worst -51.5 ps); beside the targets it meets
+hold (+1.4 ps at SS, +3.5 ps at FF) and finds functional-mode setup -5.0 ps
+on 4 top scan inputs, in signoff/pending.
 
-`make views` at the same commit wrote the hand-off views of both levels
-from run 27's databases (the integration notes, Hand-off views).
+`make views` after the second make wrote the hand-off views of both levels
+from run 28's databases (the integration notes, Hand-off views).
 
 ## Releases
 
@@ -50,38 +54,38 @@ Release 1.1 is commit `cfbed3d` (tag `release-1.1`) and release 1.0 commit
 `21f6c7c`, `b410d1a` and `b915ae7`. Each gave SIGNOFF PASS at both levels,
 passed the scan shift simulation and `signoff run --release` at both levels,
 and missed four flat timing targets (runs/, runs 17 and 18). The layout of
-run 27 is not a tagged release.
+run 28 is not a tagged release.
 
 ## Targets
 
-Figures from run 27 (`make signoff` at commit `e040072`): the whole
-`signoff` runs of both levels after their routed ECOs, and flat timing
-across both levels on their sign-off netlists and parasitics
-(scripts/flat_timing.sh and scripts/targets.py, `make signoff` step
-`flat-timing`).
+Figures from run 28 (`make signoff` at commits `d1d4a1b` and `0137b42`, see
+State): the whole `signoff` runs of both levels after their routed ECOs,
+and flat timing across both levels on their sign-off netlists and
+parasitics (scripts/flat_timing.sh and scripts/targets.py, `make signoff`
+step `flat-timing`).
 
 | Target | Specified | Measured | Result | Run |
 |---|---|---|---|---|
-| Clock `clk` | 1.0 GHz, setup met at SS | partition +4.9 ps, top +48.1 ps; flat between registers: no violating endpoint | met | 27 |
-| Hold | met at FF | partition +2.7 ps, top +4.8 ps; flat +2.4 ps at FF and +10.6 ps at SS | met | 27 |
-| Flat timing over port paths | met | functional mode -29.7 ps at SS on 6 top scan inputs into the partitions' first scan flops; shift mode met | missed | 27 |
-| Skew over all core flops | at most 100 ps | 93.3 ps at SS, 88.7 ps at FF | met | 27 |
-| Insertion delay | at most 595 ps | 541.7 ps at SS, 338.8 ps at FF | met | 27 |
-| Partition latency matching | within 15 ps | 9.2 ps at SS, 9.1 ps at FF | met | 27 |
-| Top boundary registers against partition port registers | within 20 ps | up to -47.3 ps at SS, 443 of 877 pairs over | missed | 27 |
-| Memory clock taps | 30 to 50 ps ahead of their flops at FF | 28 of 28, +34.7 to +43.1 ps | met | 27 |
-| Clock pin slew | at most 60 ps at TT | partition 43.1 ps, top 38.0 ps | met | 27 |
+| Clock `clk` | 1.0 GHz, setup met at SS | partition +4.9 ps, top +56.7 ps; flat between registers: no violating endpoint | met | 28 |
+| Hold | met at FF | partition +2.7 ps, top +3.5 ps; flat +3.5 ps at FF and +1.4 ps at SS | met | 28 |
+| Flat timing over port paths | met | functional mode -5.0 ps at SS on 4 top scan inputs into the partitions' first scan flops; shift mode met | missed | 28 |
+| Skew over all core flops | at most 100 ps | 94.9 ps at SS, 88.6 ps at FF | met | 28 |
+| Insertion delay | at most 595 ps | 535.5 ps at SS, 335.5 ps at FF | met | 28 |
+| Partition latency matching | within 15 ps | 2.2 ps at SS, 3.1 ps at FF | met | 28 |
+| Top boundary registers against partition port registers | within 20 ps | up to -51.5 ps at SS, 323 of 877 pairs over | missed | 28 |
+| Memory clock taps | 30 to 50 ps ahead of their flops at FF | 28 of 28, +31.2 to +43.1 ps | met | 28 |
+| Clock pin slew | at most 60 ps at TT | partition 43.1 ps, top 53.3 ps | met | 28 |
 | Mask state update | one cycle | assertions on both dilation counters pass in every engine run; the recurrence is timed as a single-cycle path with no exception | met | bench |
-| Line pair time | at most 8,600 cycles | 8,192 cycles (`FIGURE line_pair_cycles`) | met | 27 (bench) |
-| Bus latency | constant, at most 7 cycles | 6 register stages on the flat netlist | met | 27 |
-| Partition size | 24,000 cells planned | 29,191 cells after synthesis at `SHIFTS` = 16 (an estimate of the specification, not a limit) | missed | 27 |
-| Top size | at most 99,000 cells (size check) | 49,862 cells after synthesis | met | 27 |
-| SLVT share | at most 35% of cells | partition 18.9%, top 20.1% | met | 27 |
-| Hold buffers | under 10% of cell area | partition 6.90%, top 3.62% | met | 27 |
-| Partition utilization | 54% routed | 54.7% of the 117.504 x 175.5 um outline's core | met | 27 |
-| Outlines | partition at most 20,700 um2, top at most 155,000 um2 | 20,622 um2 and 154,378 um2 | met | 27 |
-| Static IR drop | 1% partition, 2% top | partition 0.46%, top 1.12% (ideal supplies at the pins) | met | 27 |
-| Scan | chains of at most 800 flops | 7 chains per partition (longest 789 flops), 44 at the top; the shift simulation flushes all of them | met | 27 |
+| Line pair time | at most 8,600 cycles | 8,192 cycles (`FIGURE line_pair_cycles`) | met | 28 (bench) |
+| Bus latency | constant, at most 7 cycles | 6 register stages on the flat netlist | met | 28 |
+| Partition size | 24,000 cells planned | 29,191 cells after synthesis at `SHIFTS` = 16 (an estimate of the specification, not a limit) | missed | 28 |
+| Top size | at most 99,000 cells (size check) | 49,862 cells after synthesis | met | 28 |
+| SLVT share | at most 35% of cells | partition 18.9%, top 20.2% | met | 28 |
+| Hold buffers | under 10% of cell area | partition 6.90%, top 3.52% | met | 28 |
+| Partition utilization | 54% routed | 54.7% of the 117.504 x 175.5 um outline's core | met | 28 |
+| Outlines | partition at most 20,700 um2, top at most 155,000 um2 | 20,622 um2 and 154,378 um2 | met | 28 |
+| Static IR drop | 1% partition, 2% top | partition 0.46%, top 1.17% (ideal supplies at the pins) | met | 28 |
+| Scan | chains of at most 800 flops | 7 chains per partition (longest 789 flops), 44 at the top; the shift simulation flushes all of them | met | 28 |
 | Setup and hold uncertainty, OCV | 30 ps and 8 ps, 5% | in every SDC | met | constraints/ |
 
 ## RTL freeze
@@ -95,8 +99,8 @@ The outlines that the RTL gives, as goals for `die_area_um2`:
 
 | Level | Die | Core | Utilization | Run |
 |---|---|---|---|---|
-| `pdaf_corr` | 117.504 x 175.5 um, 20,622 um2 | 19,994 um2 | 54.7% routed (4,655 um2 of cells, 59 um2 of taps and 6,224 um2 of memories) | 27 |
-| `pdaf_engine` | 554.04 x 278.64 um, 154,378 um2 | 138,568 um2 | 71.9% routed, with the memories and partitions | 27 |
+| `pdaf_corr` | 117.504 x 175.5 um, 20,622 um2 | 19,994 um2 | 54.7% routed (4,655 um2 of cells, 59 um2 of taps and 6,224 um2 of memories) | 28 |
+| `pdaf_engine` | 554.04 x 278.64 um, 154,378 um2 | 138,568 um2 | 71.9% routed, with the memories and partitions | 28 |
 
 ## Use
 
@@ -117,7 +121,7 @@ claims and case sensitivity checks on model variants.
 
 `.ci/run` installs its packages, checks that the tools are present and runs
 `make -j4 test`. In a clean clone with an empty home folder it passed at
-commit `e040072` in 9 min 27 s, while run 27's partition stages shared the
+commit `d1d4a1b` in 9 min 11 s, while run 28's partition stages shared the
 machine. The two levels' function checks run one after the other, because
 `signoff`'s mutants check can fail to start a bench with "Text file busy"
 while another check still holds a bench script open for writing; the order
@@ -181,27 +185,33 @@ levels at `SHIFTS` = 16, the testbenches (partition 12 of 12 runs, engine 11
 of 11, reset bench 9 of 9), coverage (partition 100% of lines and
 branches), the mutants of both levels above their bars, the constraints of
 both levels and modes, both levels routed at their outlines without routing
-violations with their routed ECOs, SIGNOFF PASS at both levels (run 27,
-one uninterrupted `make signoff` in an empty build folder), flat hold
-across both levels, the scan shift simulation of both levels, the
-four-state power-up run, the hand-off views (`make views`, from run 27's
-databases), and the partition's clock latency budget in its SDC.
+violations with their routed ECOs, SIGNOFF PASS at both levels (run 28,
+from an empty build folder in two makes), flat hold across both levels,
+the scan shift simulation of both levels, the four-state power-up run, the
+hand-off views (`make views`, from run 28's databases), and the
+partition's clock latency budget in its SDC.
 
 Open, with each flat timing miss also in signoff/pending:
-- Flat timing across both levels (run 27): boundary skew up to -47.3 ps at
-  SS, 443 of 877 top and partition register pairs over 20 ps, set by the
-  spread of both trees (the top's registers arrive 450.2 to 541.7 ps at
-  SS, the partitions' 448.4 to 541.6 ps) around means that meet; and
-  functional-mode setup -29.7 ps on 6 top scan inputs into the partitions'
-  first scan flops, paths that carry data only in shift mode, where they
-  meet.
-- The partition's fast timing view takes each output's early
-  clock-to-output arrival (flow/lib/early_outputs.tcl), but the top's
-  sign-off still reads partition-to-top hold better than flat timing: +7.3
-  ps against +2.4 ps at FF on `u_corr3/cost_data[13]` into the fusion in
-  run 27, so flat timing is the check of those paths. The slow and typical
-  views keep the late arc, which setup reads, so the top's hold at SS on
-  those paths is read from the late arc; flat timing meets it (+10.6 ps).
+- Flat timing across both levels (run 28): boundary skew up to -51.5 ps at
+  SS, 323 of 877 top and partition register pairs over 20 ps, worse at SS
+  than run 26's -49.0 ps and run 27's -47.3 ps; the top's `bus_west`
+  registers, the latest of its tree (535.5 ps at SS), launch into
+  `u_corr0`'s `bus_in` up to 51.5 ps after the partition's `bus_out`
+  registers capture, around means that meet (+1.4 ps). Its cause in run
+  28's tree has not been analysed. Functional-mode setup -5.0 ps on 4 top
+  scan inputs into the partitions' first scan flops, paths that carry data
+  only in shift mode, where they meet.
+- The figures of run 28 come from two makes in one build folder (the first
+  stopped in the top's ECO setup pass on slew, which commit `0137b42`
+  mends); one uninterrupted `make signoff` at `0137b42` from an empty build
+  folder has not been run.
+- The top's views of the partition read partition-to-top hold at FF 1.4 ps
+  worse than flat timing (+5.0 against +6.4 ps, `u_corr0/cost_data[8]`
+  into the fusion, run 28): the fast view takes each output's early
+  clock-to-output arrival (flow/lib/early_outputs.tcl), and the views are
+  written without the SDC's output load. The slow and typical views keep
+  the late arc, which setup reads, so the top's hold at SS on those paths
+  is read from the late arc; flat timing meets it (+1.4 ps at SS).
 - `scan_en` is timed at the functional clock by no sign-off mode, and the
   top's ECO judges setup with it at 0; its path into `u_corr0` misses a
   functional cycle (the integration notes, Scan), because the partition's
@@ -211,8 +221,8 @@ Open, with each flat timing miss also in signoff/pending:
   before its ECO, and the top's ECO and sign-off the views after it, so the
   top's ECO mends what the partition's ECO changed at its pins.
 - Every session of a routed ECO pass routes every signal net from scratch
-  on its global-route guides (run 27: 2,514 and 2,365 s for the partition's
-  setup and hold passes, 2,736 and 2,202 s for the top's). Incremental
+  on its global-route guides (run 28: 2,512 and 2,082 s for the partition's
+  setup and hold passes, 2,832 and 2,265 s for the top's). Incremental
   routing of a routed block is not used: on this design it stopped on
   DRT-1231 on pins of nets that the pass had not changed, or left spacing
   violations on M1 and M2 on unchanged nets (runs/, runs 22b to 25). The
