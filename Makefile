@@ -82,7 +82,7 @@ define signoff_step
 endef
 
 .PHONY: signoff signoff-pdaf_corr signoff-pdaf_engine scan-shift
-signoff: signoff-pdaf_corr signoff-pdaf_engine scan-shift flat-timing
+signoff: signoff-pdaf_corr signoff-pdaf_engine scan-shift flat-timing clock-slew
 	@failed=0; for step in $^; do \
 	  status=$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null || echo missing); \
 	  echo "$$step: $$status"; [ "$$status" = 0 ] || failed=1; done; exit $$failed
@@ -100,6 +100,12 @@ scan-shift: pdaf_corr-eco pdaf_engine-eco
 	  --netlist $(PDAF_ENGINE_FINAL_DIR)/6_final.v --chains $(PDAF_ENGINE_CHAINS) \
 	  --partition-netlist $(PDAF_CORR_FINAL_DIR)/6_final.v --partition-chains $(PDAF_CORR_CHAINS) \
 	  --out build/scan_shift/pdaf_engine)
+
+# Clock pin slew of both levels in each mode at SS, TT and FF against the
+# SDC's clock path limit, on the sign-off runs' netlists and parasitics
+.PHONY: clock-slew
+clock-slew: | signoff-pdaf_engine
+	$(call signoff_step,clock-slew,scripts/clock_slew.sh --out build/clock_slew)
 
 # Flat timing across both levels on the sign-off runs' netlists and
 # parasitics, then the targets that sign-off does not measure

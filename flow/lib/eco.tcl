@@ -170,6 +170,14 @@ proc level_pending {} {
   return [expr {[info procs eco_level_pending] eq "" ? 0 : [eco_level_pending]}]
 }
 
+# Clock pins over the SDC's clock path limit, less a margin for the
+# extraction of the routing that follows
+source [file join [file dirname [info script]] clock_slew.tcl]
+set clock_slew_target [expr {[clock_slew_limit] - $::env(ECO_CLOCK_SLEW_MARGIN)}]
+proc clock_misses {} {
+  return [llength [clock_slew_misses $::clock_slew_target]]
+}
+
 proc electrical_misses {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
@@ -213,8 +221,11 @@ if {$eco_corner eq "slow" && !$check_only} {
 # read it met
 set fast_work [expr {$eco_corner eq "fast" && ([llength [misses min $::env(ECO_HOLD_MARGIN)]] > 0 || $memory_misses > 0)}]
 set slow_work [expr {$eco_corner eq "slow" && ([llength $before] > 0 || [electrical_misses] > 0
-  || [llength [partition_pin_drivers]] > 0 || [level_pending] > 0)}]
+  || [llength [partition_pin_drivers]] > 0 || [level_pending] > 0 || [clock_misses] > 0)}]
 if {$check_only || !($fast_work || $slow_work)} {
+  if {$check_only && $eco_corner eq "slow"} {
+    puts "ECO check: [clock_misses] clock pins over $clock_slew_target ps"
+  }
   if {$check_only && [info procs eco_level_pending] ne ""} {
     puts "ECO check: [eco_level_pending] items left to the level's own steps"
   }
@@ -342,6 +353,8 @@ if {$eco_corner eq "fast"} {
   # wire. Such registers need their clock changed in the tree.
   puts "ECO: $inserted delay cells, [llength $failing] endpoints still under $hold_margin ps before routing"
 } else {
+  # Clock drivers first, since the level's own steps measure the tree
+  repair_clock_slew $clock_slew_target $::env(ECO_CLOCK_REPEATER) eco_clock_repeater 0 0
   if {[info procs eco_level_setup_steps] ne ""} {
     eco_level_setup_steps
   }

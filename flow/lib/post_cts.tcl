@@ -139,6 +139,14 @@ proc talker_mean {memory_name} {
   return [mean $arrivals]
 }
 
+# Size up the tree's drivers for the SDC's clock path limit, less a margin
+# for routing, and halve the wire in front of a pin that no size mends,
+# ahead of the memory taps, which then measure the repaired tree
+source $::env(PROJECT_ROOT)/flow/lib/clock_slew.tcl
+set clock_slew_target [expr {[clock_slew_limit] - $::env(CLOCK_SLEW_MARGIN)}]
+estimate_parasitics -placement
+repair_clock_slew $clock_slew_target $::env(CLOCK_SLEW_REPEATER) clock_slew_repeater
+
 # Each memory's 25 fF clock pin gets a buffer of its own beside it, driven
 # from the tap, so that the pin does not slow a leaf net and its flops
 set buffer_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
@@ -461,6 +469,9 @@ if {[info exists ::env(SCAN_IN_KEEP_PORT_NETS)] && $::env(SCAN_IN_KEEP_PORT_NETS
   }
   puts "Scan inputs: $kept pin nets kept out of the repair"
 }
+
+# Repair the clock slew again for the taps and delay cells
+repair_clock_slew $clock_slew_target $::env(CLOCK_SLEW_REPEATER) clock_slew_repeater
 
 repair_timing_helper
 detailed_placement

@@ -15,7 +15,8 @@ DONT_USE_CELLS := *x1p*_ASAP7* A*xp*_ASAP7* HAxp5_ASAP7* I*xp*_ASAP7* M*xp*_ASAP
 ECO_SETTINGS := ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R ECO_HOLD_MARGIN=5 ECO_HOLD_PASSES=4 ECO_HOLD_SETUP_KEEP=10 ECO_HOLD_CELL_COST=35 \
   ECO_HOLD_SMALL_CELL=BUFx2_ASAP7_75t_SL ECO_HOLD_SMALL_COST=20 ECO_SETUP_MARGIN=5 \
   ECO_NEIGHBOUR_SITES=4 ECO_PAD_SITES=1 ECO_ROUTE_ITERATIONS=64 ECO_TRIM_COST=12 \
-  ECO_MEMORY_LEAD=40 ECO_MEMORY_LEAD_SPAN=4 ECO_MEMORY_DELAY_CELL=BUFx6f_ASAP7_75t_L
+  ECO_MEMORY_LEAD=40 ECO_MEMORY_LEAD_SPAN=4 ECO_MEMORY_DELAY_CELL=BUFx6f_ASAP7_75t_L \
+  ECO_CLOCK_SLEW_MARGIN=3 ECO_CLOCK_REPEATER=BUFx8_ASAP7_75t_L
 
 # Settings outside the design's files that every stage key holds
 STAMP_SETTINGS = $(FLOW_HOME) $(NUM_CORES) $(DONT_USE_CELLS)
@@ -53,7 +54,7 @@ ORFS_ECO_$(1) = $$(ORFS_$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$$(CURDIR)/flow/li
 
 build/$(1)/keys/eco.key: build/$(1)/keys/gds.key $$($(1)_ECO_KEYS) FORCE
 	@flow/make/stamp.sh $$@ '$$(ECO_SETTINGS) $$($(1)_ECO_VARS) $$(STAMP_SETTINGS)' build/$(1)/keys/gds.key \
-	  $$($(1)_ECO_KEYS) flow/lib/eco.tcl flow/lib/eco_trim.tcl flow/lib/memory_lead.tcl flow/make/eco_pass.sh
+	  $$($(1)_ECO_KEYS) flow/lib/eco.tcl flow/lib/eco_trim.tcl flow/lib/memory_lead.tcl flow/lib/clock_slew.tcl flow/make/eco_pass.sh
 
 build/$(1)/stamps/eco: build/$(1)/keys/eco.key build/$(1)/stamps/gds $$($(1)_ECO_STAMPS)
 	@rm -rf $$($(1)_ECO_RESULTS)
@@ -98,7 +99,7 @@ $$(eval $$(call block_stage,$(1),pdn,tapcell,flow/$(1)/pdn.tcl flow/lib/pdn.tcl,
 $$(eval $$(call block_stage,$(1),global_place,pdn,flow/$(1)/place.mk flow/lib/global_connect.tcl flow/lib/post_global_place.tcl flow/lib/scan_stitch.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
 $$(eval $$(call block_stage,$(1),place,global_place,,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 $$(eval $$(call block_stage,$(1),place_report,place,flow/lib/report_place.tcl flow/lib/timing.tcl,run RUN_SCRIPT=flow/lib/report_place.tcl RUN_LOG_NAME_STEM=3_report))
-$$(eval $$(call block_stage,$(1),cts,place,flow/$(1)/cts.mk flow/lib/pre_cts.tcl flow/lib/post_cts.tcl,do-4_1_cts do-4_cts))
+$$(eval $$(call block_stage,$(1),cts,place,flow/$(1)/cts.mk flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/clock_slew.tcl,do-4_1_cts do-4_cts))
 $$(eval $$(call block_stage,$(1),grt,cts,flow/$(1)/route.mk flow/lib/constraints_after_cts.tcl flow/lib/grt_parasitics.tcl flow/lib/hold_fix.tcl,do-5_1_grt))
 $$(eval $$(call block_stage,$(1),route,grt,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 # The final report also renames nets that share an instance's name

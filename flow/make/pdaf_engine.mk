@@ -144,7 +144,7 @@ $(eval $(call block_stage,pdaf_engine,place,global_place,,do-3_4_place_resized d
 $(eval $(call block_stage,pdaf_engine,place_report,place,flow/pdaf_engine/report_place.tcl flow/lib/report_place.tcl \
   flow/lib/timing.tcl,run RUN_SCRIPT=$(CURDIR)/flow/pdaf_engine/report_place.tcl RUN_LOG_NAME_STEM=3_report))
 
-$(eval $(call block_stage,pdaf_engine,cts,place,flow/pdaf_engine/cts.mk flow/lib/pre_cts.tcl flow/lib/post_cts.tcl \
+$(eval $(call block_stage,pdaf_engine,cts,place,flow/pdaf_engine/cts.mk flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/clock_slew.tcl \
   flow/pdaf_engine/pre_cts.tcl flow/pdaf_engine/post_cts.tcl flow/pdaf_engine/clock_trunk.tcl \
   flow/pdaf_engine/clock_balance.tcl flow/pdaf_engine/far_sinks.tcl build/pdaf_engine/keys/abstract.key,do-4_1_cts do-4_cts))
 

@@ -50,3 +50,9 @@ export MEMORY_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 # Hold delay on the scan inputs goes behind each pin's own buffer
 export SCAN_IN_KEEP_PORT_NETS = 1
 export MEMORY_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+
+# Clock pins keep this much under the SDC's clock path limit at SS before
+# routing, by larger drivers or a repeater at the pin
+export CLOCK_SLEW_MARGIN = 5
+export CLOCK_SLEW_REPEATER = BUFx8_ASAP7_75t_L
+export CLOCK_SLEW_MACRO_SHIFT = 20

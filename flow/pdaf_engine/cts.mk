@@ -23,6 +23,16 @@ export FAR_SINK_UM = 60
 export BLOCK_SDC = $(PROJECT_ROOT)/constraints/pdaf_engine.sdc
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
+# Leaf clusters of up to 10 sinks within 30 um, driven by BUFx12. The
+# builder's own choice of 20 sinks within 50 um left leaves that even a
+# BUFx24 drove over the clock path limit at SS: on run 29's placement, 71
+# register pins, most of them in u_fusion, stayed over 55 ps once the clock
+# slew repair had raised every size, against 22 with these clusters, 7 of
+# them over 60 ps.
+# CTS_ARGS replaces the flow's own arguments, so they are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+  -sink_clustering_buffer BUFx12_ASAP7_75t_L -sink_clustering_size 10 -sink_clustering_max_diameter 30
+
 # Port budgets count from the built tree, so repair runs in the hook, after
 # the constraints are read again
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -30,3 +40,9 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
 export MEMORY_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export MEMORY_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+
+# Clock pins keep this much under the SDC's clock path limit at SS before
+# routing, by larger drivers or a repeater at the pin
+export CLOCK_SLEW_MARGIN = 5
+export CLOCK_SLEW_REPEATER = BUFx8_ASAP7_75t_L
+export CLOCK_SLEW_MACRO_SHIFT = 20

@@ -1,0 +1,266 @@
+# Clock path slew repair
+
+# Clock pins over the SDC's clock path limit at the loaded slow corner, as
+# {pin slew} pairs, worst first. The resizer's own slew repair leaves clock
+# nets alone, and the tree builder sizes its buffers for the library's limit.
+proc clock_slew_misses {limit} {
+  set misses {}
+  set pins 0
+  foreach cell [get_cells *] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin clocks] eq ""} {
+        continue
+      }
+      incr pins
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $limit} {
+        lappend misses [list $pin $slew]
+      }
+    }
+  }
+  if {$pins == 0} {
+    error "no pin carries a clock"
+  }
+  return [lsort -real -decreasing -index 1 $misses]
+}
+
+# Next drive strength of a clock buffer, inverter or clock gate, or nothing
+proc clock_next_size {master} {
+  set sizes(BUF) {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  set sizes(INV) {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  set sizes(ICG) {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+  if {![regexp {^((BUF|INV|ICG)x[0-9]+f?)_ASAP7_75t_(\w+)$} $master - size kind vt]} {
+    return ""
+  }
+  set index [lsearch $sizes($kind) $size]
+  if {$index < 0} {
+    return ""
+  }
+  foreach next [lrange $sizes($kind) [expr {$index + 1}] end] {
+    set cell [get_lib_cells -quiet */${next}_ASAP7_75t_$vt]
+    if {$cell ne ""} {
+      return [lindex $cell 0]
+    }
+  }
+  return ""
+}
+
+# Driver pin of the net at a pin, or nothing for a port
+proc clock_driver {pin} {
+  if {[get_property $pin direction] eq "output"} {
+    return $pin
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  return [get_pins -quiet -of_objects $net -filter "direction == output"]
+}
+
+# Upsize the driver of every clock pin over the limit, one size a round, and
+# the drivers above it on a later round when their own load grows. Returns
+# the misses that no size mends (the driver is a port or a macro, or is at
+# its largest size), for a repeater.
+proc upsize_clock_slew_drivers {limit {estimate 1}} {
+  set resized {}
+  for {set round 1} {$round <= 8} {incr round} {
+    set misses [clock_slew_misses $limit]
+    set count 0
+    set stuck {}
+    set drivers {}
+    foreach miss $misses {
+      set driver [clock_driver [lindex $miss 0]]
+      set name [expr {$driver eq "" ? "" : [get_full_name [get_cells -of_objects $driver]]}]
+      if {$name ne "" && ![dict exists $drivers $name]} {
+        # A fixed cell, such as a buffer of the top's trunk, keeps its size
+        set next [clock_next_size [get_property [get_cells $name] ref_name]]
+        if {[[sta::sta_to_db_inst [get_cells $name]] getPlacementStatus] ne "PLACED"} {
+          set next ""
+        }
+        if {$next eq ""} {
+          dict set drivers $name largest
+        } else {
+          replace_cell [get_cells $name] $next
+          dict set resized $name [get_name $next]
+          dict set drivers $name upsized
+          incr count
+        }
+      }
+      if {$name eq "" || [dict get $drivers $name] eq "largest"} {
+        lappend stuck $miss
+      }
+    }
+    puts [format "Clock slew: round %d, %d pins over %s ps, %d drivers upsized" $round [llength $misses] $limit $count]
+    if {$count == 0} {
+      break
+    }
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
+  }
+  dict for {name cell} $resized {
+    puts "Clock slew: $name now $cell"
+  }
+  return $stuck
+}
+
+# Location of a pin in database units: the middle of a port's shape or of an
+# instance pin's
+proc clock_pin_location {pin} {
+  set block [ord::get_db_block]
+  if {[string first / [get_full_name $pin]] < 0} {
+    set box [[$block findBTerm [get_full_name $pin]] getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] - x y
+  return [list $x $y]
+}
+
+# The driver of a clock net and the pins that it reaches, for a miss that no
+# size mends
+proc clock_miss_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet -of_objects $net -filter "direction == input"]
+  }
+  return $driver
+}
+
+# Halve the wire in front of each clock pin that no driver size mends: a
+# buffer with that pin as its only input moves halfway to its driver, and
+# any other pin gets a repeater there. A moved buffer then drives the far
+# half itself, and keeps the tree's depth, so a memory's clock keeps its
+# lead. With moves off (a routed database, whose placement the ECO keeps),
+# every pin gets a repeater.
+proc clock_slew_halves {misses limit cell prefix {moves 1}} {
+  set block [ord::get_db_block]
+  set edits 0
+  foreach miss $misses {
+    set pin [lindex $miss 0]
+    set driver [clock_miss_driver $pin]
+    if {[get_property $pin direction] ne "input" || $driver eq ""} {
+      puts [format "Clock slew: %s left at %.1f ps, no input or no driver" [get_full_name $pin] [lindex $miss 1]]
+      continue
+    }
+    lassign [clock_pin_location $driver] x0 y0
+    lassign [clock_pin_location $pin] x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [$inst getMaster]
+    set name [$inst getName]
+    set inputs 0
+    set macro_load 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr inputs
+      }
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[[[$load getInst] getMaster] isBlock]} {
+            set macro_load 1
+          }
+        }
+      }
+    }
+
+    # Worst slew among the loads of the pin's cell
+    set output_slew 0
+    foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"] {
+        set output_slew [expr {max($output_slew, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+      }
+    }
+    # A buffer at a macro's clock pin moves CLOCK_SLEW_MACRO_SHIFT toward
+    # its driver at a time, twice at most, while the macro's pin keeps 10 ps
+    # under the limit, since that pin at the end of a longer wire is slower
+    # still, and a repeater ahead of the buffer would start a memory later
+    # than its tap was chosen for
+    set buffer [expr {$inputs == 1 && [regexp {^(BUF|INV)x} [$master getName]]}]
+    if {$buffer && $macro_load} {
+      set length [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+      set shifts [expr {[info exists ::clock_slew_shifted($name)] ? $::clock_slew_shifted($name) : 0}]
+      if {!$moves || $shifts >= 2 || $length == 0 || $output_slew > $limit - 10
+          || [$inst getPlacementStatus] ne "PLACED"} {
+        puts [format "Clock slew: %s left at %.1f ps, its cell drives a macro" [get_full_name $pin] [lindex $miss 1]]
+        continue
+      }
+      set shift [ord::microns_to_dbu $::env(CLOCK_SLEW_MACRO_SHIFT)]
+      set fraction [expr {min(0.5, double($shift) / $length)}]
+      set ::clock_slew_shifted($name) [expr {$shifts + 1}]
+      lassign [$inst getLocation] old_x old_y
+      $inst setLocation [expr {$old_x + round($fraction * ($x0 - $x1))}] [expr {$old_y + round($fraction * ($y0 - $y1))}]
+      puts [format "Clock slew: %s moved %.1f um toward %s, was %.1f ps" [$inst getName] \
+        [ord::dbu_to_microns [expr {round($fraction * $length)}]] [get_full_name $driver] [lindex $miss 1]]
+      incr edits
+      continue
+    }
+
+    # A buffer moves only while its own loads keep 10 ps under the limit,
+    # since the move lengthens its output wire. A register keeps its pin on
+    # the leaf, since a repeater of its own would clock it apart from the
+    # rest of its cluster.
+    if {!$buffer && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      puts [format "Clock slew: %s left at %.1f ps, a register pin" [get_full_name $pin] [lindex $miss 1]]
+      continue
+    }
+    if {$buffer && (!$moves || $output_slew > $limit - 10 || [$inst getPlacementStatus] ne "PLACED")} {
+      puts [format "Clock slew: %s left at %.1f ps, its buffer's loads have no headroom" [get_full_name $pin] [lindex $miss 1]]
+      continue
+    }
+    if {$buffer} {
+      lassign [$inst getLocation] old_x old_y
+      $inst setLocation [expr {$old_x + $x - $x1}] [expr {$old_y + $y - $y1}]
+      puts [format "Clock slew: %s moved %.1f um toward %s, was %.1f ps" [$inst getName] \
+        [ord::dbu_to_microns [expr {(abs($x - $x1) + abs($y - $y1))}]] [get_full_name $driver] [lindex $miss 1]]
+    } else {
+      set name ${prefix}_$edits
+      while {[$block findInst $name] ne "NULL"} {
+        incr edits
+        set name ${prefix}_$edits
+      }
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+      set repeater [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      [sta::sta_to_db_net [get_nets -of_objects $pin]] setSigType CLOCK
+      puts [format "Clock slew: %s halfway from %s to %s, was %.1f ps" [get_full_name $repeater] \
+        [get_full_name $driver] [get_full_name $pin] [lindex $miss 1]]
+    }
+    incr edits
+  }
+  return $edits
+}
+
+# Sizes first, then halved wires, then sizes again for the halves
+proc repair_clock_slew {limit cell prefix {moves 1} {estimate 1}} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set stuck [upsize_clock_slew_drivers $limit $estimate]
+    if {$stuck eq {} || $pass == 3} {
+      break
+    }
+    clock_slew_halves $stuck $limit $cell $prefix $moves
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
+  }
+  set left [clock_slew_misses $limit]
+  puts "Clock slew: [llength $left] pins over $limit ps after repair"
+  foreach miss [lrange $left 0 9] {
+    puts [format "Clock slew:   %-60s %.1f ps" [get_full_name [lindex $miss 0]] [lindex $miss 1]]
+  }
+  return [llength $left]
+}
+
+# The clock path limit that the block's SDC sets for every clock
+proc clock_slew_limit {} {
+  set stream [open $::env(BLOCK_SDC)]
+  set text [read $stream]
+  close $stream
+  set settings [regexp -all -line -inline {^set_max_transition -clock_path (\S+) \[all_clocks\]$} $text]
+  if {[llength $settings] != 2 || ![string is double -strict [lindex $settings 1]]} {
+    error "expected one set_max_transition -clock_path on all clocks in $::env(BLOCK_SDC)"
+  }
+  return [lindex $settings 1]
+}
