@@ -11,21 +11,23 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Clock pins within the specification's 60 ps of slew at typical, which the
-# tree builder and repair then hold at every corner
+# Clock pins within 60 ps of slew. The specification sets it at typical,
+# and the SDC, which has no corners, at every corner. The tree builder and
+# the resizer leave this limit alone, so the flow's own clock slew repair
+# (flow/lib/clock_slew.tcl) holds it.
 set_max_transition -clock_path 60 [all_clocks]
 
 # Clock latency budget of the partition at SS, from its clk pin to the mean
 # register, which the top's tree allows for through the timing views. The
-# routed partition of run 16 after its ECO measured these arrivals from the
-# clk pin (ps; earliest, mean and latest; one corner a session), and the
-# budget is the SS mean register arrival rounded up to 5 ps. The partition's
-# timing views carry the measured mean of each corner as the clk pin's
-# clock tree path, and their abstract step fails when the built tree's mean
-# lies above the budget or more than 20 ps below it.
-#   SS registers 223.1 283.2 350.0   SS memories 202.5 232.9 257.3
-#   FF registers 132.4 167.7 212.2   FF memories 121.1 137.9 151.1
-set clock_latency_budget 285
+# partition's timing views carry the measured mean of each corner as the clk
+# pin's clock tree path, and their abstract step fails when the built tree's
+# mean lies above the budget or more than 20 ps below it. The routed tree of
+# run 28 measured 267.6 ps. The clock slew repair of the tree step sizes the
+# tree's drivers up, which took 21.6 ps off the mean register arrival at SS
+# on run 29's placement (placement estimate, 331.6 to 310.0 ps), so the
+# budget is 267.6 less that, rounded up to 5 ps, with 5 ps of room for the
+# routed tree.
+set clock_latency_budget 255
 
 # Scan enable
 if {[info exists scan_enable]} {

@@ -11,8 +11,10 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Clock pins within the specification's 60 ps of slew at typical, which the
-# tree builder and repair then hold at every corner
+# Clock pins within 60 ps of slew. The specification sets it at typical,
+# and the SDC, which has no corners, at every corner. The tree builder and
+# the resizer leave this limit alone, so the flow's own clock slew repair
+# (flow/lib/clock_slew.tcl) holds it.
 set_max_transition -clock_path 60 [all_clocks]
 
 # Scan enable
