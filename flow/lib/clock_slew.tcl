@@ -128,15 +128,16 @@ proc clock_miss_driver {pin} {
   return $driver
 }
 
-# Halve the wire in front of each clock pin that no driver size mends: a
-# buffer with that pin as its only input moves halfway to its driver, and
-# any other pin gets a repeater there. A moved buffer then drives the far
-# half itself, and keeps the tree's depth, so a memory's clock keeps its
-# lead. With moves off (a routed database, whose placement the ECO keeps),
-# every pin gets a repeater.
+# Shorten the wire in front of each clock pin that no driver size mends: a
+# buffer with that pin as its only input moves toward its driver, and a
+# macro pin or clock gate gets a repeater halfway. A moved buffer then
+# drives the far part itself, and keeps the tree's depth, so a memory's
+# clock keeps its lead. With moves off (a routed database, whose placement
+# the ECO keeps), only the repeaters go in.
 proc clock_slew_halves {misses limit cell prefix {moves 1}} {
   set block [ord::get_db_block]
   set edits 0
+  set shared {}
   foreach miss $misses {
     set pin [lindex $miss 0]
     set driver [clock_miss_driver $pin]
@@ -198,23 +199,33 @@ proc clock_slew_halves {misses limit cell prefix {moves 1}} {
       continue
     }
 
-    # A buffer moves only while its own loads keep 10 ps under the limit,
-    # since the move lengthens its output wire. A register keeps its pin on
+    # A buffer moves halfway toward its driver, or CLOCK_SLEW_BUFFER_SHIFT
+    # where that is set and shorter, twice at most, and only while its own
+    # loads keep 10 ps under the limit, since the move lengthens its output
+    # wire. A register keeps its pin on
     # the leaf, since a repeater of its own would clock it apart from the
     # rest of its cluster.
-    if {!$buffer && [$master isSequential] && ![string match ICG* [$master getName]]} {
+    if {!$buffer && [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
       puts [format "Clock slew: %s left at %.1f ps, a register pin" [get_full_name $pin] [lindex $miss 1]]
       continue
     }
-    if {$buffer && (!$moves || $output_slew > $limit - 10 || [$inst getPlacementStatus] ne "PLACED")} {
-      puts [format "Clock slew: %s left at %.1f ps, its buffer's loads have no headroom" [get_full_name $pin] [lindex $miss 1]]
+    set length [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+    set shifts [expr {[info exists ::clock_slew_shifted($name)] ? $::clock_slew_shifted($name) : 0}]
+    if {$buffer && (!$moves || $output_slew > $limit - 10 || [$inst getPlacementStatus] ne "PLACED"
+        || $shifts >= 2 || $length == 0)} {
+      dict lappend shared [get_full_name $driver] [list $pin $x0 $y0 $x1 $y1 [lindex $miss 1]]
       continue
     }
     if {$buffer} {
+      set fraction 0.5
+      if {[info exists ::env(CLOCK_SLEW_BUFFER_SHIFT)]} {
+        set fraction [expr {min(0.5, double([ord::microns_to_dbu $::env(CLOCK_SLEW_BUFFER_SHIFT)]) / $length)}]
+      }
+      set ::clock_slew_shifted($name) [expr {$shifts + 1}]
       lassign [$inst getLocation] old_x old_y
-      $inst setLocation [expr {$old_x + $x - $x1}] [expr {$old_y + $y - $y1}]
+      $inst setLocation [expr {$old_x + round($fraction * ($x0 - $x1))}] [expr {$old_y + round($fraction * ($y0 - $y1))}]
       puts [format "Clock slew: %s moved %.1f um toward %s, was %.1f ps" [$inst getName] \
-        [ord::dbu_to_microns [expr {(abs($x - $x1) + abs($y - $y1))}]] [get_full_name $driver] [lindex $miss 1]]
+        [ord::dbu_to_microns [expr {round($fraction * $length)}]] [get_full_name $driver] [lindex $miss 1]]
     } else {
       set name ${prefix}_$edits
       while {[$block findInst $name] ne "NULL"} {
@@ -229,6 +240,47 @@ proc clock_slew_halves {misses limit cell prefix {moves 1}} {
         [get_full_name $driver] [get_full_name $pin] [lindex $miss 1]]
     }
     incr edits
+  }
+
+  # Buffers that cannot move share a repeater with the other such loads of
+  # their driver within CLOCK_SLEW_GROUP_UM, halfway from the driver to
+  # their middle, which takes their wire and their input pins off the
+  # driver's long net
+  set reach [ord::microns_to_dbu [expr {[info exists ::env(CLOCK_SLEW_GROUP_UM)] ? $::env(CLOCK_SLEW_GROUP_UM) : 40}]]
+  dict for {driver_name entries} $shared {
+    set entries [lsort -integer -index 3 $entries]
+    while {$entries ne {}} {
+      lassign [lindex $entries 0] - x0 y0 first_x first_y
+      set group {}
+      set rest {}
+      foreach entry $entries {
+        lassign $entry - - - ex ey
+        if {abs($ex - $first_x) + abs($ey - $first_y) <= $reach} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set entries $rest
+      set pins [lmap entry $group { lindex $entry 0 }]
+      set middle_x [expr {round([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 3 }]] / double([llength $group]))}]
+      set middle_y [expr {round([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 4 }]] / double([llength $group]))}]
+      set x [expr {($x0 + $middle_x) / 2}]
+      set y [expr {($y0 + $middle_y) / 2}]
+      set name ${prefix}_$edits
+      while {[$block findInst $name] ne "NULL"} {
+        incr edits
+        set name ${prefix}_$edits
+      }
+      insert_buffer -buffer_cell $cell -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+      set net [get_nets -of_objects [lindex $pins 0]]
+      [sta::sta_to_db_net $net] setSigType CLOCK
+      puts [format "Clock slew: %s from %s to %d buffers, worst was %.1f ps" \
+        [get_full_name [get_pins -of_objects $net -filter "direction == output"]] $driver_name [llength $pins] \
+        [tcl::mathfunc::max {*}[lmap entry $group { lindex $entry 5 }]]]
+      incr edits
+    }
   }
   return $edits
 }

@@ -28,10 +28,14 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # BUFx24 drove over the clock path limit at SS: on run 29's placement, 71
 # register pins, most of them in u_fusion, stayed over 55 ps once the clock
 # slew repair had raised every size, against 22 with these clusters, 7 of
-# them over 60 ps.
+# them over 60 ps. The tree's own wires get a buffer every 50 um, and a
+# buffer that the clock slew repair moves toward its driver moves 20 um at
+# a time (CLOCK_SLEW_BUFFER_SHIFT), since a whole half of a long wire left
+# u_fusion's leaves driving their flops over the limit.
 # CTS_ARGS replaces the flow's own arguments, so they are repeated here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
-  -sink_clustering_buffer BUFx12_ASAP7_75t_L -sink_clustering_size 10 -sink_clustering_max_diameter 30
+  -sink_clustering_buffer BUFx12_ASAP7_75t_L -sink_clustering_size 10 -sink_clustering_max_diameter 30 \
+  -distance_between_buffers 50
 
 # Port budgets count from the built tree, so repair runs in the hook, after
 # the constraints are read again
@@ -46,3 +50,4 @@ export MEMORY_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export CLOCK_SLEW_MARGIN = 5
 export CLOCK_SLEW_REPEATER = BUFx8_ASAP7_75t_L
 export CLOCK_SLEW_MACRO_SHIFT = 20
+export CLOCK_SLEW_BUFFER_SHIFT = 20
