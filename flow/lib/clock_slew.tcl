@@ -138,6 +138,13 @@ proc clock_slew_halves {misses limit cell prefix {moves 1}} {
   set block [ord::get_db_block]
   set edits 0
   set shared {}
+  set counts {}
+  foreach miss $misses {
+    set driver [clock_miss_driver [lindex $miss 0]]
+    if {$driver ne ""} {
+      dict incr counts [get_full_name $driver]
+    }
+  }
   foreach miss $misses {
     set pin [lindex $miss 0]
     set driver [clock_miss_driver $pin]
@@ -202,7 +209,8 @@ proc clock_slew_halves {misses limit cell prefix {moves 1}} {
     # A buffer moves halfway toward its driver, or CLOCK_SLEW_BUFFER_SHIFT
     # where that is set and shorter, twice at most, and only while its own
     # loads keep 10 ps under the limit, since the move lengthens its output
-    # wire. A register keeps its pin on
+    # wire. Buffers that share their driver with another miss share a
+    # repeater instead (below). A register keeps its pin on
     # the leaf, since a repeater of its own would clock it apart from the
     # rest of its cluster.
     if {!$buffer && [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
@@ -212,7 +220,7 @@ proc clock_slew_halves {misses limit cell prefix {moves 1}} {
     set length [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
     set shifts [expr {[info exists ::clock_slew_shifted($name)] ? $::clock_slew_shifted($name) : 0}]
     if {$buffer && (!$moves || $output_slew > $limit - 10 || [$inst getPlacementStatus] ne "PLACED"
-        || $shifts >= 2 || $length == 0)} {
+        || $shifts >= 2 || $length == 0 || [dict get $counts [get_full_name $driver]] > 1)} {
       dict lappend shared [get_full_name $driver] [list $pin $x0 $y0 $x1 $y1 [lindex $miss 1]]
       continue
     }
@@ -287,9 +295,9 @@ proc clock_slew_halves {misses limit cell prefix {moves 1}} {
 
 # Sizes first, then halved wires, then sizes again for the halves
 proc repair_clock_slew {limit cell prefix {moves 1} {estimate 1}} {
-  for {set pass 1} {$pass <= 3} {incr pass} {
+  for {set pass 1} {$pass <= 4} {incr pass} {
     set stuck [upsize_clock_slew_drivers $limit $estimate]
-    if {$stuck eq {} || $pass == 3} {
+    if {$stuck eq {} || $pass == 4} {
       break
     }
     clock_slew_halves $stuck $limit $cell $prefix $moves
