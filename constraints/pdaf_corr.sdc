@@ -21,13 +21,11 @@ set_max_transition -clock_path 60 [all_clocks]
 # register, which the top's tree allows for through the timing views. The
 # partition's timing views carry the measured mean of each corner as the clk
 # pin's clock tree path, and their abstract step fails when the built tree's
-# mean lies above the budget or more than 20 ps below it. The routed tree of
-# run 28 measured 267.6 ps. The clock slew repair of the tree step sizes the
-# tree's drivers up, which took 21.6 ps off the mean register arrival at SS
-# on run 29's placement (placement estimate, 331.6 to 310.0 ps), so the
-# budget is 267.6 less that, rounded up to 5 ps, with 5 ps of room for the
-# routed tree.
-set clock_latency_budget 255
+# mean lies above the budget or more than 20 ps below it. The budget is the
+# mean that the routed tree measured at SS, rounded up to 5 ps: 257.0 ps on
+# the tree of run 29, whose clock slew repair sizes the drivers up (run 28:
+# 267.6 ps).
+set clock_latency_budget 260
 
 # Scan enable
 if {[info exists scan_enable]} {
