@@ -141,7 +141,7 @@ proc clock_slew_halves {misses limit cell prefix {moves 1}} {
   set counts {}
   foreach miss $misses {
     set driver [clock_miss_driver [lindex $miss 0]]
-    if {$driver ne ""} {
+    if {$driver ne "" && [string first / [get_full_name $driver]] >= 0} {
       dict incr counts [get_full_name $driver]
     }
   }
@@ -209,8 +209,9 @@ proc clock_slew_halves {misses limit cell prefix {moves 1}} {
     # A buffer moves halfway toward its driver, or CLOCK_SLEW_BUFFER_SHIFT
     # where that is set and shorter, twice at most, and only while its own
     # loads keep 10 ps under the limit, since the move lengthens its output
-    # wire. Buffers that share their driver with another miss share a
-    # repeater instead (below). A register keeps its pin on
+    # wire. Buffers that share a driving cell with another miss share a
+    # repeater instead (below); the loads of a port move, since a repeater
+    # there would add a stage to the whole tree below. A register keeps its pin on
     # the leaf, since a repeater of its own would clock it apart from the
     # rest of its cluster.
     if {!$buffer && [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
@@ -220,7 +221,8 @@ proc clock_slew_halves {misses limit cell prefix {moves 1}} {
     set length [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
     set shifts [expr {[info exists ::clock_slew_shifted($name)] ? $::clock_slew_shifted($name) : 0}]
     if {$buffer && (!$moves || $output_slew > $limit - 10 || [$inst getPlacementStatus] ne "PLACED"
-        || $shifts >= 2 || $length == 0 || [dict get $counts [get_full_name $driver]] > 1)} {
+        || $shifts >= 2 || $length == 0
+        || ([dict exists $counts [get_full_name $driver]] && [dict get $counts [get_full_name $driver]] > 1))} {
       dict lappend shared [get_full_name $driver] [list $pin $x0 $y0 $x1 $y1 [lindex $miss 1]]
       continue
     }
