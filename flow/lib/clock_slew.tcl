@@ -252,10 +252,12 @@ proc clock_slew_halves {misses limit cell prefix {moves 1}} {
     incr edits
   }
 
-  # Buffers that cannot move share a repeater with the other such loads of
-  # their driver within CLOCK_SLEW_GROUP_UM, halfway from the driver to
-  # their middle, which takes their wire and their input pins off the
-  # driver's long net
+  # Buffers that cannot move go with the other such loads of their driver
+  # within CLOCK_SLEW_GROUP_UM to a copy of the driver, halfway from it to
+  # their middle, fed from the driver's own input, which takes their wire and
+  # their input pins off the driver's long net without a stage more. A
+  # driver that is no placed buffer (a port, a clock gate or a fixed trunk
+  # buffer) gets a repeater there instead.
   set reach [ord::microns_to_dbu [expr {[info exists ::env(CLOCK_SLEW_GROUP_UM)] ? $::env(CLOCK_SLEW_GROUP_UM) : 40}]]
   dict for {driver_name entries} $shared {
     set entries [lsort -integer -index 3 $entries]
@@ -282,17 +284,57 @@ proc clock_slew_halves {misses limit cell prefix {moves 1}} {
         incr edits
         set name ${prefix}_$edits
       }
-      insert_buffer -buffer_cell $cell -load_pins $pins \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
-      set net [get_nets -of_objects [lindex $pins 0]]
-      [sta::sta_to_db_net $net] setSigType CLOCK
-      puts [format "Clock slew: %s from %s to %d buffers, worst was %.1f ps" \
+      set copy [clock_driver_copy $driver_name $pins $x $y $name]
+      if {$copy eq ""} {
+        insert_buffer -buffer_cell $cell -load_pins $pins \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+        set net [get_nets -of_objects [lindex $pins 0]]
+        [sta::sta_to_db_net $net] setSigType CLOCK
+        set kind repeater
+      } else {
+        set net [get_nets -of_objects [lindex $pins 0]]
+        set kind copy
+      }
+      puts [format "Clock slew: %s %s from %s to %d buffers, worst was %.1f ps" $kind \
         [get_full_name [get_pins -of_objects $net -filter "direction == output"]] $driver_name [llength $pins] \
         [tcl::mathfunc::max {*}[lmap entry $group { lindex $entry 5 }]]]
       incr edits
     }
   }
   return $edits
+}
+
+# A copy of a placed buffer or inverter at (x, y), fed from the driver's
+# input net, that takes over the given load pins; nothing for another driver
+proc clock_driver_copy {driver_name pins x y name} {
+  set driver [get_pins -quiet $driver_name]
+  if {$driver eq ""} {
+    return ""
+  }
+  set block [ord::get_db_block]
+  set source [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set master [$source getMaster]
+  if {![regexp {^(BUF|INV)x} [$master getName]] || [$source getPlacementStatus] ne "PLACED"} {
+    return ""
+  }
+  set input [[$source findITerm A] getNet]
+  if {$input eq "NULL"} {
+    return ""
+  }
+  set copy [odb::dbInst_create $block $master $name]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect $input
+  [$copy findITerm Y] connect $net
+  foreach pin $pins {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $copy
 }
 
 # Sizes first, then halved wires, then sizes again for the halves
