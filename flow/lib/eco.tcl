@@ -170,12 +170,16 @@ proc level_pending {} {
   return [expr {[info procs eco_level_pending] eq "" ? 0 : [eco_level_pending]}]
 }
 
-# Clock pins over the SDC's clock path limit, less a margin for the
-# extraction of the routing that follows
+# Clock pins over the SDC's clock path limit, counted but not repaired here.
+# The port budgets take their reference register once, when the constraints
+# are read, and a clock edit in this session moves that register's clock:
+# in run 29 a repeater ahead of a clock gate made the partition's input paths
+# read 14 to 18 ps worse here than on a fresh read (-18.35 against +3.9 ps on
+# bus_out[162] after routing), and the pass failed. The tree step repairs
+# the clock slew (flow/lib/clock_slew.tcl).
 source [file join [file dirname [info script]] clock_slew.tcl]
-set clock_slew_target [expr {[clock_slew_limit] - $::env(ECO_CLOCK_SLEW_MARGIN)}]
 proc clock_misses {} {
-  return [llength [clock_slew_misses $::clock_slew_target]]
+  return [llength [clock_slew_misses [clock_slew_limit]]]
 }
 
 proc electrical_misses {} {
@@ -221,10 +225,10 @@ if {$eco_corner eq "slow" && !$check_only} {
 # read it met
 set fast_work [expr {$eco_corner eq "fast" && ([llength [misses min $::env(ECO_HOLD_MARGIN)]] > 0 || $memory_misses > 0)}]
 set slow_work [expr {$eco_corner eq "slow" && ([llength $before] > 0 || [electrical_misses] > 0
-  || [llength [partition_pin_drivers]] > 0 || [level_pending] > 0 || [clock_misses] > 0)}]
+  || [llength [partition_pin_drivers]] > 0 || [level_pending] > 0)}]
 if {$check_only || !($fast_work || $slow_work)} {
   if {$check_only && $eco_corner eq "slow"} {
-    puts "ECO check: [clock_misses] clock pins over $clock_slew_target ps"
+    puts "ECO check: [clock_misses] clock pins over the SDC's clock path limit of [clock_slew_limit] ps"
   }
   if {$check_only && [info procs eco_level_pending] ne ""} {
     puts "ECO check: [eco_level_pending] items left to the level's own steps"
@@ -353,8 +357,7 @@ if {$eco_corner eq "fast"} {
   # wire. Such registers need their clock changed in the tree.
   puts "ECO: $inserted delay cells, [llength $failing] endpoints still under $hold_margin ps before routing"
 } else {
-  # Clock drivers first, since the level's own steps measure the tree
-  repair_clock_slew $clock_slew_target $::env(ECO_CLOCK_REPEATER) eco_clock_repeater 0 0
+  puts "ECO: [clock_misses] clock pins over the SDC's clock path limit of [clock_slew_limit] ps, left to the tree step"
   if {[info procs eco_level_setup_steps] ne ""} {
     eco_level_setup_steps
   }
