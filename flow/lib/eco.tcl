@@ -364,7 +364,10 @@ if {$eco_corner eq "fast"} {
   repair_design
   upsize_slew_drivers
   upsize_partition_pin_drivers
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+  # Buffers stay: on run 29's partition the resizer's buffer removal
+  # crashed OpenROAD (signal 11 in Resizer::stitchTrees, from UnbufferMove)
+  # on its first endpoint, chain_word[9]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_buffer_removal
 }
 
 # Legalise only the new and resized cells, each with ECO_PAD_SITES free
