@@ -154,8 +154,10 @@ The two clocks are asynchronous to each other. Every crossing between them is
 a four-phase handshake, and its delay is bounded at 2 ns against neither
 clock's edge. Both clocks carry 30 ps of setup and 8 ps of hold uncertainty,
 with 5% of on-chip variation on cells and nets (10% on the memories). Setup
-is specified at SS (0.63 V, 100 C) and hold at FF, sign-off checks both at
-every corner, and the clock pin slew limit of 60 ps holds at TT.
+is specified at SS (0.63 V, 100 C) and hold at FF, and sign-off checks both
+at every corner. Every pin that a clock reaches is held to 60 ps of slew at
+SS, TT and FF (``set_max_transition -clock_path`` in both SDCs), and
+``make signoff`` measures it on both levels (scripts/clock_slew.sh).
 
 ``clk`` reaches the top's flops, its twelve memories and the four partition
 clock pins. ``ring_clk`` has its own small tree.
@@ -166,12 +168,15 @@ Figure                                              SS          FF          Limi
 Insertion delay from the ``clk`` pin                535.5 ps    335.5 ps    595 ps      28
 Skew over all ``clk`` flops                         94.9 ps     88.6 ps     100 ps      28
 Spread of the partitions' mean register arrivals    2.2 ps      3.1 ps      15 ps       28
-Partition clock latency to its mean register        267.6 ps    158.7 ps    285 ps at   28
+Partition clock latency to its mean register        267.6 ps    158.7 ps    260 ps at   28
                                                                             SS
 ==================================================  ==========  ==========  ==========  ======
 
 The insertion delay, skew and spread are measured flat across the top and the
-partitions. The partition latency is that of the clock latency budget table
+partitions. The budget of 260 ps is that of the present flow, whose tree
+repair for clock slew gives the partition's routed tree 257.0 ps at SS (run
+29, not signed off); the views of run 28, the last written, carry that run's
+267.6 ps. The partition latency is that of the clock latency budget table
 of the hand-off views (``make views``), and the partition's timing view
 carries its latency as the clock tree path of its clock pin, which the top's
 tree allows for.

@@ -283,29 +283,23 @@ to 50 ps ahead of the flops that talk to them at FF, which covers the memories'
 50 ps input hold without hold buffers. The top's boundary registers are clocked
 within 20 ps of the partition port registers. ``ring_clk`` has its own small
 tree. Skew is at most 100 ps over all core flops of both levels and insertion
-delay at most 595 ps.
+delay at most 595 ps. Every pin that a clock reaches is held to 60 ps of slew
+at every corner: after the tree is built, its drivers are sized up, and a wire
+that no size mends is shortened by moving its load toward the driver, by a
+copy of the driver for a group of far loads, or by a repeater ahead of a macro
+pin or clock gate.
 
-Partition clock latency budget: the clock arrival from the partition's
-``clk`` pin on the routed partition of run 16 after its ECO (the flow's extraction, one
-corner a session, ``scripts/clock_budget.tcl``) is given below. The budget
-allows 285 ps at SS to the mean register (the measured 283.2 ps rounded up to
-5 ps), and the partition SDC states it with the table below. The partition's
-abstract step fails when its built tree's mean lies above the budget or more
-than 20 ps below it.
+Partition clock latency budget: the budget allows 260 ps at SS from the
+partition's ``clk`` pin to the mean register, the 257.0 ps of run 29's routed
+partition rounded up to 5 ps (152.5 ps at FF, measured by the top's abstract
+step on the flow's extraction, one corner a session), and the partition SDC
+states it. The partition's abstract step fails when its built tree's mean
+lies above the budget or more than 20 ps below it.
 The top builds its trunk against the mean, which the partition's timing views
 carry as the clock tree path of the ``clk`` pin. A view keeps one
 clock-to-output arc for each output: the fast view, which the top reads for
 hold, takes each output's early arrival, and the slow and typical views the
 late one, which setup reads.
-
-==========  ==========  ========  ========  ========
-Corner      Sinks       Earliest  Mean      Latest
-==========  ==========  ========  ========  ========
-SS          registers   223.1 ps  283.2 ps  350.0 ps
-SS          memories    202.5 ps  232.9 ps  257.3 ps
-FF          registers   132.4 ps  167.7 ps  212.2 ps
-FF          memories    121.1 ps  137.9 ps  151.1 ps
-==========  ==========  ========  ========  ========
 
 The tree builder puts the 42 clock gates on a tree of their own and pads the
 ungated register tree with delay buffers to match the gates' branches, so

@@ -21,10 +21,25 @@ Both levels pass the project's sign-off command (`signoff`, SIGNOFF PASS)
 in run 28, on the RTL with the mended ring handshakes: `pdaf_corr` with 28
 checks passed and `pdaf_engine` with 29. The design is **not signed off
 against the whole specification**: flat timing across the two levels misses
-boundary skew and functional-mode setup on four top scan inputs (see Targets
-and Status), so `make signoff` exits with an error.
+boundary skew and functional-mode setup on four top scan inputs, and clock
+pins of both levels exceed the SDC's 60 ps clock path slew limit (see
+Targets and Status), so `make signoff` exits with an error. The flow at the
+head of the repository repairs the clock path slew in its tree steps (run
+29) and has not been built to sign-off.
 
 ## State
+
+Run 29 (runs/) added the clock path slew repair to both levels' tree steps
+(flow/lib/clock_slew.tcl) and the clock slew check to `make signoff`
+(scripts/clock_slew.sh). Its make from an empty build folder, during which
+the checkout moved from commit `21bad89` to `194c5f6` (the record says
+which stage ran at which), built the partition to its routed ECO, whose
+setup pass failed on the port budgets' reference register after its own
+clock repair, and the top to its detailed route. Commit `5c4f182` then took
+the clock repair out of the routed ECO; nothing was built after it. By the
+check on the routed partition before its ECO (the flow's extraction at SS),
+3 clock pins stay over 60 ps, against 33 with the flow of commit `47a42e3`.
+The sign-off figures below are run 28's, on the flow before run 29.
 
 Run 28 (runs/) built both levels from an empty build folder in two `make
 -j2 signoff SIGNOFF_RECORD=--record` runs: the first, at commit `d1d4a1b`,
@@ -62,7 +77,8 @@ Figures from run 28 (`make signoff` at commits `d1d4a1b` and `0137b42`, see
 State): the whole `signoff` runs of both levels after their routed ECOs,
 and flat timing across both levels on their sign-off netlists and
 parasitics (scripts/flat_timing.sh and scripts/targets.py, `make signoff`
-step `flat-timing`).
+step `flat-timing`). The clock path slew row is run 29's, by the clock slew
+check (scripts/clock_slew.sh) on the flow's routed databases.
 
 | Target | Specified | Measured | Result | Run |
 |---|---|---|---|---|
@@ -74,7 +90,8 @@ step `flat-timing`).
 | Partition latency matching | within 15 ps | 2.2 ps at SS, 3.1 ps at FF | met | 28 |
 | Top boundary registers against partition port registers | within 20 ps | up to -51.5 ps at SS, 323 of 877 pairs over | missed | 28 |
 | Memory clock taps | 30 to 50 ps ahead of their flops at FF | 28 of 28, +31.2 to +43.1 ps | met | 28 |
-| Clock pin slew | at most 60 ps at TT | partition 43.1 ps, top 53.3 ps | met | 28 |
+| Clock pin slew | register clock pins at most 60 ps at TT | partition 43.1 ps, top 53.3 ps | met | 28 |
+| Clock path slew | every clock pin at most 60 ps at SS, TT and FF (both SDCs) | routed before the ECO, SS, the flow's extraction: partition 3 pins over (86.1 ps), top 13 (65.2 ps); the flow of `47a42e3`: partition 33 (85.3 ps); TT, FF and sign-off extraction not measured | missed | 29 |
 | Mask state update | one cycle | assertions on both dilation counters pass in every engine run; the recurrence is timed as a single-cycle path with no exception | met | bench |
 | Line pair time | at most 8,600 cycles | 8,192 cycles (`FIGURE line_pair_cycles`) | met | 28 (bench) |
 | Bus latency | constant, at most 7 cycles | 6 register stages on the flat netlist | met | 28 |
@@ -116,8 +133,11 @@ Each of the project's own checks was seen to fail once on a bad input: the case
 comparison on one changed line, the flow checks on a misspelled port, missing
 output delays, an overlapping macro and an open supply pin, the four-state
 check on a result register left without reset, the floorplan check on an
-unmirrored memory column and on the 108 x 162 um outline, and the model's
-claims and case sensitivity checks on model variants.
+unmirrored memory column and on the 108 x 162 um outline, the model's
+claims and case sensitivity checks on model variants, and the clock slew
+check on the partition as the flow of commit `47a42e3` routes it (33 pins
+over 60 ps at SS, worst `memory_clock_delay_0_memory_clock_buffer_2/A` at
+85.3 ps, run 29).
 
 `.ci/run` installs its packages, checks that the tools are present and runs
 `make -j4 test`. In a clean clone with an empty home folder it passed at
@@ -135,7 +155,8 @@ Other targets: `make pdaf_corr` and `make pdaf_engine` (each level to GDS),
 into build/views/: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each
 corner, the SDC of each mode, and the clock latency budget table), `make
 signoff` (both levels to GDS with their routed ECOs, both whole sign-off
-runs, the scan shift simulation and flat timing with the targets; it runs
+runs, the scan shift simulation, flat timing with the targets and the clock
+slew check of both levels; it runs
 outside CI, fails if any of these fails, and with `SIGNOFF_RECORD=--record`
 writes the levels' figures to runs/signoff.csv instead of comparing them),
 `make pdaf_corr-eco` and `make pdaf_engine-eco` (each level's routed ECO),
@@ -173,7 +194,7 @@ its ASAP7 platform, and Python 3.11.
 | `tests/cases/` | cases written by the generators |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | the Tcl flow library, per-block setup, floorplan, power grid and placement scripts, and make rules |
-| `scripts/` | the floorplan check, the four-state power-up check, the scan shift simulation, flat timing and its targets, and the sizing script |
+| `scripts/` | the floorplan check, the four-state power-up check, the scan shift simulation, flat timing and its targets, the clock slew check, and the sizing script |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `doc/` | the plan, the interface description, the design review and the integration notes for the ISP |
 | `runs/` | the run table and records |
@@ -186,12 +207,47 @@ of 11, reset bench 9 of 9), coverage (partition 100% of lines and
 branches), the mutants of both levels above their bars, the constraints of
 both levels and modes, both levels routed at their outlines without routing
 violations with their routed ECOs, SIGNOFF PASS at both levels (run 28,
-from an empty build folder in two makes), flat hold across both levels,
+from an empty build folder in two makes, on the flow of commit `0137b42`),
+flat hold across both levels,
 the scan shift simulation of both levels, the four-state power-up run, the
 hand-off views (`make views`, from run 28's databases), and the
 partition's clock latency budget in its SDC.
 
 Open, with each flat timing miss also in signoff/pending:
+- Clock path slew, by the names of the items that break it:
+  `pdaf_corr:electrical:slew/func/SS`, `slew/func/TT`, `slew/func/FF`,
+  `slew/shift/SS`, `slew/shift/TT` and `slew/shift/FF`, and the same six of
+  `pdaf_engine`. Both SDCs hold every clock pin to 60 ps at every corner,
+  and the flow of run 28 breaks that limit: the partition as the flow of
+  commit `47a42e3` routes it has 33 clock pins over 60 ps at SS
+  (worst `memory_clock_delay_0_memory_clock_buffer_2/A`, 85.3 ps, by the
+  flow's extraction before the ECO); the top's run 28 layout was not
+  measured by the check. With run 29's repair, the routed partition before
+  its ECO keeps 3 pins over 60 ps at SS (`memory_clock_buffer_0/A` 86.1 ps,
+  `memory_clock_buffer_2/A` 83.8 ps, `g_memory[3]`'s memory clock pin 73.2
+  ps), all on the memories' clock wires, which the tap choice does not
+  weigh; the routed top before its ECO keeps 13 over 60 ps at SS (worst
+  `clkbuf_leaf_212_clock_top_regs/A`, 65.2 ps), leaf buffer inputs on two
+  BUFx24 nets that the tree step's estimate read under 55 ps, where the
+  partitions' `ring_clk` pins now have repeaters. No level has been
+  measured at TT and FF or on sign-off parasitics with the repair, since
+  run 29 reached neither sign-off.
+- `signoff`'s electrical check passes with clock pins over the SDC's clock
+  path limit, since it does not count that limit: run 28's partition passed
+  it, and its routed database before the ECO has 33 clock pins over 60 ps
+  by the check. The project's clock slew check (scripts/clock_slew.sh, the
+  `make signoff` step `clock-slew`) measures it on the sign-off runs'
+  netlists and parasitics in each mode at SS, TT and FF. The check has run
+  on flow databases only, not yet on a sign-off run's parasitics.
+- The clock path slew is repaired in the tree steps only. A repair on the
+  routed database needs a session of its own ahead of the ECO's setup pass:
+  in the same session, the port budgets keep the reference register that
+  the constraints picked before the edit, whose clock the edit can move
+  (run 29's partition ECO failed on it).
+- The flow at the head of the repository has not been built to sign-off:
+  run 29 built the partition to its routed ECO and the top to its detailed
+  route, with the checkout moving during the make, and no make has run
+  after commit `5c4f182`.
 - Flat timing across both levels (run 28): boundary skew up to -51.5 ps at
   SS, 323 of 877 top and partition register pairs over 20 ps, worse at SS
   than run 26's -49.0 ps and run 27's -47.3 ps; the top's `bus_west`
