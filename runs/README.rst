@@ -63,7 +63,7 @@ Run  Level        SHIFTS    Stage              Cells   WNS       TNS       Hold 
 28   pdaf_corr    16        two makes, ECO     34,155  +4.9 ps   0.0       +2.7 ps    0         0    19,994 um2, 55%   d1d4a1b
 28   pdaf_engine  16        two makes, ECO     58,509  +56.7 ps  0.0       +3.5 ps    0         0    138,568 um2       0137b42
 28   both (flat)  16        flat timing        --      -5.0 ps   --        +1.4 ps    --        --   --                0137b42
-29   pdaf_corr    16        route, ECO failed  --      --        --        --         --        0    19,994 um2        21bad89
+29   pdaf_corr    16        ECO by hand, sign  --      +3.5 ps   0.0       +3.9 ps    --        0    19,994 um2        d8242fd
 29   pdaf_engine  16        detailed route     --      --        --        --         --        0    138,568 um2       194c5f6
 ===  ===========  ========  =================  ======  ========  ========  =========  ========  ===  ================  =======
 
@@ -103,8 +103,8 @@ empty build folder in two makes with views written without the output
 load and the top's ECO upsizing drivers near their slew limit, each giving
 SIGNOFF PASS, with flat timing that meets hold and misses boundary skew by
 more than run 27 (28), and the clock path slew repaired in both levels'
-tree steps, whose partition ECO failed on the port budgets' reference
-register (29). Run 25's stages ran at
+tree steps, with the partition's ECO and sign-off run by hand and the top
+routed (29). Run 25's stages ran at
 b915ae7 up to each level's route, its ECOs from 293ffc6 (top) and fac76d0
 (partition). Run 26's stages ran at the commits that its record lists, and
 its last make from ``7f2f3e4``. Run 27 ran at ``e040072`` from its start. Run 28's first make ran at

@@ -62,6 +62,8 @@ Commit         Change
                repeater, which would clock their flops a stage later than the rest.
 ``5c4f182``    The routed ECO counts the clock pins over the limit and repairs none
                (Partition, below).
+``d8242fd``    The ECO's setup repair keeps every buffer (Partition ECO and
+               sign-off, below).
 =============  ==========================================================================
 
 The steps between these commits were judged on the tree step alone, on run
@@ -98,7 +100,8 @@ tree step does not reach the code that ``194c5f6`` changes (its log has no
 copy and no repeater), and its figures equal those of the make at
 ``60cdbfa``. The partition's ECO setup pass failed at 14:15 (below), and
 the make stopped once the top's detailed route had finished. Nothing was
-built after ``5c4f182``: neither level reached sign-off in run 29.
+built by make after ``5c4f182``; the partition's ECO and sign-off ran by
+hand afterwards (below), and the top did not reach its ECO.
 
 Partition
 ---------
@@ -214,17 +217,75 @@ names (``clock_slew_repeater_N``).
 Picture: runs/images/pdaf_engine_routed_r29.png (routed top before its ECO)
 and runs/images/pdaf_corr_routed_r29.png (routed partition before its ECO).
 
+Partition ECO and sign-off, by hand
+-----------------------------------
+
+With the clock repair out of the ECO (``5c4f182``), the setup pass on the
+same partition crashed OpenROAD in its first move (signal 11 in
+``Resizer::stitchTrees``, from ``UnbufferMove`` on ``chain_word[9]``), and
+commit ``d8242fd`` has the pass keep every buffer. A make at that commit
+would have rebuilt the partition from its tree, whose key was taken at
+``21bad89`` before ``flow/lib/clock_slew.tcl`` changed, so the partition's
+ECO ran by hand at ``d8242fd`` with the Makefile's own command lines for it
+(from ``make -n``, 14:46 to 15:55), followed by ``signoff run
+signoff/pdaf_corr.toml --record`` in the worktree (its runs/signoff.csv is
+not committed, which keeps run 28's figures). ECO setup pass 2,065 s:
+-4.39 ps before, 17 cells swapped to a faster threshold, routed from
+scratch, setup met. Hold pass: hold met before repair, one delay cell,
+routed clean; the memory leads on the routed parasitics at FF::
+
+   Memory lead: u_window_acc/g_memory\[0\].u_sram/u_macro 23.7 ps ahead starts late, left alone
+   Memory lead: u_window_acc/g_memory\[2\].u_sram/u_macro 27.3 ps ahead starts late, left alone
+   Memory lead: u_window_acc/g_memory\[3\].u_sram/u_macro 29.6 ps ahead starts late, left alone
+
+so three of the partition's four memories start later than the 30 ps that
+flat timing asks for, on the leaf taps that the repaired tree left them
+(``g_memory[1]`` leads by 43.1 ps). The whole sign-off run::
+
+   figures: synth_cells=29191 die_area_um2=20622 core_area_um2=19994 cell_area_um2=4655.5 wire_length_um=2.5513e+05 power_mw=38.515 period_ns=1 setup_slack_ns=0.003534 hold_slack_ns=0.003877 timed_endpoints=22222 exceptions=5 excepted_endpoints=112 max_delays_ns=2
+   SIGNOFF PASS pdaf_corr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clock slew check on that sign-off run, every mode and corner
+(scripts/clock_slew.sh, at ``d8242fd``)::
+
+   clock-slew: pdaf_corr:electrical:slew/func/SS: 3 pins over; worst memory_clock_buffer_0/A 86.1 ps (at most 60 ps)
+   clock-slew: pdaf_corr:electrical:slew/func/TT: 3 pins over; worst memory_clock_buffer_0/A 82.9 ps (at most 60 ps)
+   clock-slew: pdaf_corr:electrical:slew/func/FF: 3 pins over; worst memory_clock_buffer_0/A 82.9 ps (at most 60 ps)
+   clock-slew: pdaf_corr:electrical:slew/shift/SS: 3 pins over; worst memory_clock_buffer_0/A 86.1 ps (at most 60 ps)
+   clock-slew: pdaf_corr:electrical:slew/shift/TT: 3 pins over; worst memory_clock_buffer_0/A 82.9 ps (at most 60 ps)
+   clock-slew: pdaf_corr:electrical:slew/shift/FF: 3 pins over; worst memory_clock_buffer_0/A 82.9 ps (at most 60 ps)
+   clock-slew: FAIL
+
+The three pins at TT: ``memory_clock_buffer_0/A`` 82.9 ps,
+``memory_clock_buffer_2/A`` 80.5 ps and ``g_memory[3]``'s memory clock pin
+65.5 ps.
+
+=====================  ==================================  ==================================
+Partition              Run 28                              Run 29
+=====================  ==================================  ==================================
+Setup at SS            +4.9 ps                             +3.5 ps
+Hold at FF             +2.7 ps                             +3.9 ps
+Power                  38.53 mW                            38.52 mW
+Clock pins over 60 ps  33 at SS (flow of ``47a42e3``,      3 at SS, TT and FF (sign-off
+                       the flow's extraction)              extraction)
+Memory leads at FF     4 of 4 in 30 to 50 ps               1 of 4 (ECO's figures)
+Verdict                PASS, 28 passed                     PASS, 28 passed
+=====================  ==================================  ==================================
+
 Not run or not met
 ------------------
 
-- Neither level's ECO finished, so there is no sign-off run, no scan shift
-  simulation and no flat timing of run 29, and runs/signoff.csv holds run
-  28's figures.
-- The clock slew check ran on the flow's databases at SS in functional mode
-  only; at TT and FF and on the sign-off runs' extraction it has not run.
-- The partition keeps 3 and the top 13 clock pins over 60 ps at SS on the
-  flow's extraction. The tap choice does not weigh the length of a
-  memory's clock wire, and the tree step's estimate read the top's 13 under
-  55 ps.
+- The top's ECO and sign-off run, the scan shift simulation and flat
+  timing of run 29 did not run, and runs/signoff.csv holds run 28's
+  figures. The partition's ECO and sign-off ran by hand, not by make.
+- The top's clock slew was measured on the flow's database at SS in
+  functional mode only.
+- The partition keeps 3 clock pins over 60 ps at every corner on its
+  sign-off extraction, and the top 13 at SS on the flow's. The tap choice
+  does not weigh the length of a memory's clock wire, and the tree step's
+  estimate read the top's 13 under 55 ps.
+- Three of the partition's memories lead their flops by less than 30 ps at
+  FF after its ECO (23.7 to 29.6 ps), which flat timing's memory tap target
+  would fail.
 - The effect of the repair on skew, boundary skew and the memory leads
   after routing was not measured.

@@ -25,7 +25,8 @@ boundary skew and functional-mode setup on four top scan inputs, and clock
 pins of both levels exceed the SDC's 60 ps clock path slew limit (see
 Targets and Status), so `make signoff` exits with an error. The flow at the
 head of the repository repairs the clock path slew in its tree steps (run
-29) and has not been built to sign-off.
+29); on it the partition gives SIGNOFF PASS, and the top has not been built
+to sign-off.
 
 ## State
 
@@ -36,10 +37,14 @@ the checkout moved from commit `21bad89` to `194c5f6` (the record says
 which stage ran at which), built the partition to its routed ECO, whose
 setup pass failed on the port budgets' reference register after its own
 clock repair, and the top to its detailed route. Commit `5c4f182` then took
-the clock repair out of the routed ECO; nothing was built after it. By the
-check on the routed partition before its ECO (the flow's extraction at SS),
-3 clock pins stay over 60 ps, against 33 with the flow of commit `47a42e3`.
-The sign-off figures below are run 28's, on the flow before run 29.
+the clock repair out of the routed ECO and commit `d8242fd` kept the ECO's
+setup repair from removing buffers, after which the partition's ECO and
+sign-off ran by hand with the Makefile's command lines: SIGNOFF PASS (28
+checks, setup +3.5 ps, hold +3.9 ps), with 3 clock pins over 60 ps at SS,
+TT and FF by the clock slew check, against 33 at SS with the flow of commit
+`47a42e3`; three of its four memories now lead their flops by less than
+30 ps at FF. The top was not taken past its detailed route. The sign-off
+figures below are run 28's, on the flow before run 29.
 
 Run 28 (runs/) built both levels from an empty build folder in two `make
 -j2 signoff SIGNOFF_RECORD=--record` runs: the first, at commit `d1d4a1b`,
@@ -78,7 +83,8 @@ State): the whole `signoff` runs of both levels after their routed ECOs,
 and flat timing across both levels on their sign-off netlists and
 parasitics (scripts/flat_timing.sh and scripts/targets.py, `make signoff`
 step `flat-timing`). The clock path slew row is run 29's, by the clock slew
-check (scripts/clock_slew.sh) on the flow's routed databases.
+check (scripts/clock_slew.sh), whose top figure comes from the flow's
+routed database.
 
 | Target | Specified | Measured | Result | Run |
 |---|---|---|---|---|
@@ -91,7 +97,7 @@ check (scripts/clock_slew.sh) on the flow's routed databases.
 | Top boundary registers against partition port registers | within 20 ps | up to -51.5 ps at SS, 323 of 877 pairs over | missed | 28 |
 | Memory clock taps | 30 to 50 ps ahead of their flops at FF | 28 of 28, +31.2 to +43.1 ps | met | 28 |
 | Clock pin slew | register clock pins at most 60 ps at TT | partition 43.1 ps, top 53.3 ps | met | 28 |
-| Clock path slew | every clock pin at most 60 ps at SS, TT and FF (both SDCs) | routed before the ECO, SS, the flow's extraction: partition 3 pins over (86.1 ps), top 13 (65.2 ps); the flow of `47a42e3`: partition 33 (85.3 ps); TT, FF and sign-off extraction not measured | missed | 29 |
+| Clock path slew | every clock pin at most 60 ps at SS, TT and FF (both SDCs) | partition on its sign-off run: 3 pins over at each corner (86.1 ps at SS, 82.9 ps at TT and FF); top routed before its ECO, the flow's extraction at SS: 13 over (65.2 ps); the partition of the flow of `47a42e3`: 33 over at SS (85.3 ps) | missed | 29 |
 | Mask state update | one cycle | assertions on both dilation counters pass in every engine run; the recurrence is timed as a single-cycle path with no exception | met | bench |
 | Line pair time | at most 8,600 cycles | 8,192 cycles (`FIGURE line_pair_cycles`) | met | 28 (bench) |
 | Bus latency | constant, at most 7 cycles | 6 register stages on the flat netlist | met | 28 |
@@ -222,32 +228,43 @@ Open, with each flat timing miss also in signoff/pending:
   commit `47a42e3` routes it has 33 clock pins over 60 ps at SS
   (worst `memory_clock_delay_0_memory_clock_buffer_2/A`, 85.3 ps, by the
   flow's extraction before the ECO); the top's run 28 layout was not
-  measured by the check. With run 29's repair, the routed partition before
-  its ECO keeps 3 pins over 60 ps at SS (`memory_clock_buffer_0/A` 86.1 ps,
-  `memory_clock_buffer_2/A` 83.8 ps, `g_memory[3]`'s memory clock pin 73.2
-  ps), all on the memories' clock wires, which the tap choice does not
-  weigh; the routed top before its ECO keeps 13 over 60 ps at SS (worst
+  measured by the check. With run 29's repair, the partition's sign-off run
+  keeps 3 pins over 60 ps in both modes at SS, TT and FF
+  (`memory_clock_buffer_0/A` 86.1 ps at SS and 82.9 ps at TT,
+  `memory_clock_buffer_2/A` 80.5 ps at TT, `g_memory[3]`'s memory clock pin
+  65.5 ps at TT), all on the memories' clock wires, which the tap choice
+  does not weigh; the routed top before its ECO keeps 13 over 60 ps at SS,
+  on the flow's extraction (worst
   `clkbuf_leaf_212_clock_top_regs/A`, 65.2 ps), leaf buffer inputs on two
   BUFx24 nets that the tree step's estimate read under 55 ps, where the
-  partitions' `ring_clk` pins now have repeaters. No level has been
-  measured at TT and FF or on sign-off parasitics with the repair, since
-  run 29 reached neither sign-off.
+  partitions' `ring_clk` pins now have repeaters. The top has not been
+  measured at TT and FF or on sign-off parasitics with the repair.
+- Memory clock taps in the partition of run 29: the repaired tree taps
+  `u_window_acc`'s memories from leaf nets, and after the ECO three of the
+  four lead their flops by 23.7, 27.3 and 29.6 ps at FF (the ECO's figures),
+  under the 30 ps target; a late memory is left alone by the ECO. Flat
+  timing, which judges the target, has not run on this partition.
 - `signoff`'s electrical check passes with clock pins over the SDC's clock
   path limit, since it does not count that limit: run 28's partition passed
   it, and its routed database before the ECO has 33 clock pins over 60 ps
   by the check. The project's clock slew check (scripts/clock_slew.sh, the
   `make signoff` step `clock-slew`) measures it on the sign-off runs'
-  netlists and parasitics in each mode at SS, TT and FF. The check has run
-  on flow databases only, not yet on a sign-off run's parasitics.
+  netlists and parasitics in each mode at SS, TT and FF; it has run on the
+  partition's sign-off run of run 29, and on the top's flow database only.
 - The clock path slew is repaired in the tree steps only. A repair on the
   routed database needs a session of its own ahead of the ECO's setup pass:
   in the same session, the port budgets keep the reference register that
   the constraints picked before the edit, whose clock the edit can move
   (run 29's partition ECO failed on it).
-- The flow at the head of the repository has not been built to sign-off:
-  run 29 built the partition to its routed ECO and the top to its detailed
-  route, with the checkout moving during the make, and no make has run
-  after commit `5c4f182`.
+- The flow at the head of the repository has not been built to sign-off by
+  `make`: run 29's make built the partition to its routed ECO and the top
+  to its detailed route, with the checkout moving during the make; the
+  partition's ECO and sign-off then ran by hand at commit `d8242fd`. The
+  top's ECO, its sign-off run, the scan shift simulation and flat timing
+  have not run on the repaired trees.
+- The routed ECO's setup repair skips buffer removal, because OpenROAD
+  crashed in it (signal 11 in `Resizer::stitchTrees`) on run 29's
+  partition.
 - Flat timing across both levels (run 28): boundary skew up to -51.5 ps at
   SS, 323 of 877 top and partition register pairs over 20 ps, worse at SS
   than run 26's -49.0 ps and run 27's -47.3 ps; the top's `bus_west`
