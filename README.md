@@ -147,8 +147,7 @@ over 60 ps at SS, worst `memory_clock_delay_0_memory_clock_buffer_2/A` at
 
 `.ci/run` installs its packages, checks that the tools are present and runs
 `make -j4 test`. In a clean clone with an empty home folder it passed at
-commit `d1d4a1b` in 9 min 11 s, while run 28's partition stages shared the
-machine. The two levels' function checks run one after the other, because
+commit `8bba15e` in 7 min 47 s. The two levels' function checks run one after the other, because
 `signoff`'s mutants check can fail to start a bench with "Text file busy"
 while another check still holds a bench script open for writing; the order
 makes that less likely but does not rule it out, since the fault is inside
