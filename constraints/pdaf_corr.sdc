@@ -21,10 +21,7 @@ set_max_transition -clock_path 60 [all_clocks]
 # register, which the top's tree allows for through the timing views. The
 # partition's timing views carry the measured mean of each corner as the clk
 # pin's clock tree path, and their abstract step fails when the built tree's
-# mean lies above the budget or more than 20 ps below it. The budget is the
-# mean that the routed tree measured at SS, rounded up to 5 ps: 257.0 ps on
-# the tree of run 29, whose clock slew repair sizes the drivers up (run 28:
-# 267.6 ps).
+# mean at SS lies above the budget or more than 20 ps below it.
 set clock_latency_budget 260
 
 # Scan enable

@@ -24,8 +24,8 @@ if {[info exists scan_enable]} {
   set_case_analysis $scan_enable [get_ports scan_en]
 } else {
   # Limit fanout in the implementation flow only, so that repair builds a
-  # proper tree for the scan enable. Left to slew alone, it kept a leaf of
-  # 158 SE pins that reached 0.62 ns at SS once routed.
+  # proper tree for the scan enable. Left to slew alone, it would keep a
+  # leaf of 158 SE pins that reaches 0.62 ns at SS once routed.
   set_max_fanout 40 [current_design]
 }
 

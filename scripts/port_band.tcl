@@ -13,7 +13,7 @@
 # of all clk registers' midpoints (the mean that the port budgets count
 # from). It prints the port registers' range, the five earliest and latest,
 # those of load and core_reset_n, the clk flops' spread and the clock
-# buffer count. Run 22 used it to judge the partition's tree settings.
+# buffer count, by which the partition's tree settings can be judged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

@@ -54,8 +54,8 @@ proc report_corner {label} {
 }
 
 # Buffers that drive a pin over its slew limit, one size up at a time.
-# repair_design judges a routed net by its own wire estimate, and left the
-# top's long scan input nets of run 15 over the limit on their extraction.
+# repair_design judges a routed net by its own wire estimate, and can leave
+# the top's long scan input nets over the limit on their extraction.
 proc upsize_slew_drivers {} {
   set sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
   for {set round 1} {$round <= 4 && [sta::max_slew_violation_count] > 0} {incr round} {
@@ -89,9 +89,8 @@ proc upsize_slew_drivers {} {
 
 # Top cells that drive an input pin of a hardened partition with a slower
 # edge than ECO_PIN_SLEW, one size up a round. The partition's own sign-off
-# assumes a BUFx4 at each input, and flat timing of run 15 found a top scan
-# input driven by a BUFx2 over 33 fF with a 209 ps edge, which slowed the
-# partition's first delay cell from about 105 ps to 368 ps. Pins that another
+# assumes a BUFx4 at each input, and a slow edge at a scan input slows the
+# partition's first delay cell several times over. Pins that another
 # partition drives are left to that partition. Set ECO_PIN_SLEW_MASTERS to the
 # partitions' master names; with none, this does nothing.
 proc partition_pin_drivers {} {
@@ -172,11 +171,9 @@ proc level_pending {} {
 
 # Clock pins over the SDC's clock path limit, counted but not repaired here.
 # The port budgets take their reference register once, when the constraints
-# are read, and a clock edit in this session moves that register's clock:
-# in run 29 a repeater ahead of a clock gate made the partition's input paths
-# read 14 to 18 ps worse here than on a fresh read (-18.35 against +3.9 ps on
-# bus_out[162] after routing), and the pass failed. The tree step repairs
-# the clock slew (flow/lib/clock_slew.tcl).
+# are read, and a clock edit in this session would move that register's
+# clock, so the partition's input paths would read worse here than on a
+# fresh read. The tree step repairs the clock slew (flow/lib/clock_slew.tcl).
 source [file join [file dirname [info script]] clock_slew.tcl]
 proc clock_misses {} {
   return [llength [clock_slew_misses [clock_slew_limit]]]
@@ -203,10 +200,9 @@ set left_alone {}
 # Record the setup slack at SS of every endpoint that a delay cell could
 # break, for the hold pass, which has only the fast corner loaded. The slow
 # pass writes it here and, once it has repaired, again from its routed and
-# extracted result, which the hold pass works on. In run 21 the file held
-# the figures from before the setup repair only: the bus station registers
-# read 0.5 ps there and 109 ps on the repaired database, so the hold pass
-# left 20 of them alone for their setup.
+# extracted result, which the hold pass works on. Figures from before the
+# setup repair would make the hold pass leave repaired endpoints alone for a
+# setup miss they no longer have.
 set setup_file $::env(RESULTS_DIR)/eco_setup_slack.txt
 proc write_setup_slack {file_name} {
   set file [open $file_name w]
@@ -221,8 +217,7 @@ if {$eco_corner eq "slow" && !$check_only} {
 
 # Pass the database through when there is nothing to do
 # The hold pass works on every endpoint under its margin, since sign-off's
-# extraction read one top endpoint of run 15 0.2 ps short where the flow's
-# read it met
+# extraction can read an endpoint a little short that the flow's reads as met
 set fast_work [expr {$eco_corner eq "fast" && ([llength [misses min $::env(ECO_HOLD_MARGIN)]] > 0 || $memory_misses > 0)}]
 set slow_work [expr {$eco_corner eq "slow" && ([llength $before] > 0 || [electrical_misses] > 0
   || [llength [partition_pin_drivers]] > 0 || [level_pending] > 0)}]
@@ -286,11 +281,9 @@ if {$eco_corner eq "fast"} {
   # A delay cell costs an endpoint about ECO_HOLD_CELL_COST of setup at SS.
   # An endpoint takes cells only while its setup there keeps the margin, and
   # is otherwise left to its hold miss rather than traded for a setup miss.
-  # Where the delay cell does not fit, ECO_HOLD_SMALL_CELL may: an SLVT BUFx2
+  # Where the delay cell does not fit, ECO_HOLD_SMALL_CELL may. An SLVT BUFx2
   # gives about 11 ps at FF for 18 ps at SS (Liberty, 10 ps edge, 1.4 fF),
-  # where the HB1 gave 13.9 ps for 34.4 ps on run 21's load path. Run 22's
-  # partition, with its new tree, missed hold by 2.2 ps at load, whose setup
-  # at SS kept 38.7 ps: too little for the HB1 and its margin.
+  # where the HB1 gives about 14 ps for 34 ps.
   if {![file exists $setup_file]} {
     error "ECO: the slow pass's setup slack file $setup_file is missing"
   }
@@ -347,14 +340,11 @@ if {$eco_corner eq "fast"} {
     set failing [misses min $hold_margin]
   }
 
-  # Endpoints left alone for their setup keep their miss. Run 21 tried a
-  # clock-side repair here: each leaf buffer at the end of a long wire got a
-  # driver of its own beside its parent, and delay cells on its registers'
-  # inputs were downsized. Judged on the start-of-pass parasitics, which the
-  # new and edited nets lack, it promised +11 ps or more; routed and
-  # extracted, the two registers on the south edge went from -9.5 and -7.7
-  # to -8.9 and -16.3 ps, because the new driver still drives the same long
-  # wire. Such registers need their clock changed in the tree.
+  # Endpoints left alone for their setup keep their miss, and their registers
+  # need their clock changed in the tree. A new driver for a leaf buffer at
+  # the end of a long wire still drives the same long wire, and the
+  # start-of-pass parasitics, which lack the new and edited nets, overstate
+  # what such a repair gives.
   puts "ECO: $inserted delay cells, [llength $failing] endpoints still under $hold_margin ps before routing"
 } else {
   puts "ECO: [clock_misses] clock pins over the SDC's clock path limit of [clock_slew_limit] ps, left to the tree step"
@@ -364,18 +354,16 @@ if {$eco_corner eq "fast"} {
   repair_design
   upsize_slew_drivers
   upsize_partition_pin_drivers
-  # Buffers stay: on run 29's partition the resizer's buffer removal
-  # crashed OpenROAD (signal 11 in Resizer::stitchTrees, from UnbufferMove)
-  # on its first endpoint, chain_word[9]
+  # Buffers stay, since the resizer's buffer removal crashes OpenROAD on the
+  # partition (signal 11 in Resizer::stitchTrees, from UnbufferMove)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_buffer_removal
 }
 
 # Legalise only the new and resized cells, each with ECO_PAD_SITES free
-# sites on either side. Abutted to a routed neighbour, a new cell could leave
-# that neighbour's pins without an access pattern, which the router found
-# only when it tore up such a net in its third pass (DRT-1231, run 20 at the
-# top and run 21 in the partition), and its second try from that state then
-# stopped with violations.
+# sites on either side. Abutted to a routed neighbour, a new cell can leave
+# that neighbour's pins without an access pattern, which the router finds
+# only when it tears up such a net in its third pass (DRT-1231), and a
+# second try from that state stops with violations.
 set locked {}
 set moving {}
 foreach inst [$block getInsts] {
@@ -447,10 +435,10 @@ dict for {name pins} [net_signatures] {
   }
 }
 
-# Pass the database through when the repair changed no net. The partition's
-# setup pass of run 25 found only slew misses that repair_design left as they
-# were, and its detailed route of the unchanged block then found 286 spacing
-# violations on M1 and M2 that no iteration cleared.
+# Pass the database through when the repair changed no net, as when
+# repair_design leaves every slew miss as it is. A detailed route of the
+# unchanged block can end with spacing violations on M1 and M2 that no
+# iteration clears.
 if {[llength $touched] == 0} {
   foreach extension {odb sdc spef} {
     file copy -force $input.$extension $output.$extension
@@ -508,10 +496,9 @@ if {[file exists $reroute_file]} {
   close $file
 }
 # With ECO_REROUTE_ALL, which flow/make/eco_pass.sh sets, a session routes
-# every signal net from scratch on its global-route guides. Run 23's top
-# stopped twice on DRT-1231, each time on one more untouched net
-# (u_fusion/g_port[1].long_fifo[124], then [189]), so routing the named nets
-# alone did not converge. The clock nets keep their wires.
+# every signal net from scratch on its global-route guides. Routing the named
+# nets alone does not converge, since DRT-1231 can stop the router on one
+# more untouched net each time. The clock nets keep their wires.
 set everything 0
 if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) == 1} {
   set listed [dict create]
@@ -531,10 +518,10 @@ global_route -end_incremental
 
 # Route the changed nets. A pin that loses its last access point stops the
 # router with DRT-1231, even on a net that the ECO did not touch. A second
-# try in the same session started from the stopped router's state and did
-# not converge (run 20: 166 violations at the top, 284 in the partition), so
-# the pass writes the nets of such pins and fails, and flow/make/eco_pass.sh
-# runs it again in a fresh session, which routes them from scratch.
+# try in the same session starts from the stopped router's state and does
+# not converge, so the pass writes the nets of such pins and fails, and
+# flow/make/eco_pass.sh runs it again in a fresh session, which routes them
+# from scratch.
 set drc_report $::env(REPORTS_DIR)/6_eco_${eco_corner}_drc.rpt
 set route_log $::env(LOG_DIR)/6_eco_${eco_corner}_route.log
 utl::redirectFileBegin $route_log

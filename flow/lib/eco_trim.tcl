@@ -1,11 +1,11 @@
 # Hold trim of the routed ECO
 
 # The hold pass leaves an endpoint alone when a further delay cell would
-# take its setup at SS under ECO_HOLD_SETUP_KEEP. Run 25's partition then
-# kept -0.15 ps of hold at FF on core_reset_n behind an SLVT BUFx2 that the
-# pass had put in. Swapping such a cell on the failing path for its RVT
-# twin, which has the same footprint and pins, adds a few picoseconds at FF
-# without touching a wire. The check pass that follows judges setup at SS.
+# take its setup at SS under ECO_HOLD_SETUP_KEEP, which can leave a small
+# hold miss at FF behind an SLVT BUFx2 that the pass put in. Swapping such a
+# cell on the failing path for its RVT twin, which has the same footprint
+# and pins, adds a few picoseconds at FF without touching a wire. The check
+# pass that follows judges setup at SS.
 source $::env(SCRIPTS_DIR)/load.tcl
 set input $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 set output $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

@@ -2,13 +2,12 @@
 #
 # The tree step sets each memory's clock pin ECO_MEMORY_LEAD ahead of the
 # mean early arrival of the registers that talk to it, judged on placement
-# parasitics. Routing moves that lead: run 25's partition put g_memory[0] of
-# the window accumulator 43.3 ps ahead at the tree step and 51.7 ps ahead on
-# the routed and extracted block, past the 30 to 50 ps window. The fast ECO
-# pass measures the leads on the routed parasitics and puts delay cells
-# in front of the clock pin of a memory that starts too early, one at a time,
-# while each brings the lead nearer the target. A memory that starts too late is
-# reported and left alone: only a new tap in the tree could mend it.
+# parasitics. Routing moves that lead, by enough to take a memory out of the
+# 30 to 50 ps window. The fast ECO pass measures the leads on the routed
+# parasitics and puts delay cells in front of the clock pin of a memory that
+# starts too early, one at a time, while each brings the lead nearer the
+# target. A memory that starts too late is reported and left alone: only a
+# new tap in the tree could mend it.
 #
 # ECO_MEMORY_LEAD: the target lead in ps; ECO_MEMORY_LEAD_SPAN: how far a
 # lead may lie from it before the pass acts; ECO_MEMORY_DELAY_CELL: the cell,

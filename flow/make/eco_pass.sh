@@ -3,13 +3,12 @@
 #
 # Every session routes every signal net from scratch on its global-route
 # guides (ECO_REROUTE_ALL=1). A routed block read back into a new session
-# gave the router 286 spacing violations on M1 and M2 that it did not clear
-# with no net changed (run 25's partition), and the first, incremental
-# session of every ECO pass that changed cells in runs 22b to 24 stopped on
-# DRT-1231 (a pin without an access point) but one, while the routes from
-# scratch were clean. When a session still stops on DRT-1231, the pass writes
-# the nets of those pins to its list and fails, and this script runs it once
-# more in a fresh session. At most two sessions.
+# can give the router spacing violations on M1 and M2 that it does not clear
+# even with no net changed, and an incremental route after changed cells
+# mostly stops on DRT-1231 (a pin without an access point), where the routes
+# from scratch are clean. When a session still stops on DRT-1231, the pass
+# writes the nets of those pins to its list and fails, and this script runs
+# it once more in a fresh session. At most two sessions.
 
 set -uo pipefail
 

@@ -74,28 +74,19 @@ pdaf_engine-abstract-signoff: build/pdaf_engine/stamps/abstract_signoff
 # The top's routed ECO reads the partition's views after its own ECO, like
 # sign-off, since the partition's ECO moves the timing of its port paths.
 # Upsizing the top's drivers of slow partition pins (ECO_PIN_SLEW_MASTERS)
-# took run 15's worst pin edge only from 452 to 336 ps in four sizes, since
-# those nets are long resistive wires, so it does not stand in for
-# repeaters. Repeaters on them
-# (flow/pdaf_engine/eco_pin_buffers.tcl, with PDAF_ENGINE_PIN_REPEATERS = 1)
-# failed the ECO's own setup check in run 18 (-5.3 ps at SS): the partition's
-# timing view gives its inputs a setup time that does not grow with the
-# edge, so the top's view saw only the repeaters' delay, and the router
-# moved the clock trunk wires beside the new cells (u_corr1's clock pin 14 ps
-# later). With 110 um spans and a keep-out around the clock drivers (run 19)
-# the ECO and the top's timing checks passed and flat functional-mode setup
-# went from -135.7 to -24.3 ps, for about 3 ps of skew. What was left was the
-# first span, which the top's BUFx2 input buffers drove alone, so the step
-# now also gives a weaker driver of such a net ECO_PIN_REPEATER_DRIVER. In
-# run 20 (125 repeaters, 26 drivers upsized) the ECO's first detailed route
-# stopped at 166 violations, 145 of them M1 and M2 spacing, after 64
-# iterations, so the step stays off in the release.
+# does not stand in for repeaters, since those nets are long resistive
+# wires. The repeaters (flow/pdaf_engine/eco_pin_buffers.tcl, with
+# PDAF_ENGINE_PIN_REPEATERS = 1) span 110 um at most, keep clear of the clock
+# drivers, so that the router leaves the clock trunk wires alone, and give a
+# weaker driver of such a net ECO_PIN_REPEATER_DRIVER. In the top's own view
+# they only add delay, because the partition's timing view gives its inputs
+# a setup time that does not grow with the edge. The step stays off, since the
+# ECO's detailed route after it does not clear the M1 and M2 spacing
+# violations that the new cells bring.
 PDAF_ENGINE_PIN_REPEATERS ?= 0
 # The upsizing does run for drivers whose partition pin is over 280 ps at
-# SS, within the view's 320 ps limit: run 22b's ECO left three top
-# inverters (INVx1 and INVx2 on chain_hop[274], chain_hop[275] and
-# ring_hop[134]) over that limit at 321 to 344 ps, since its slew step
-# upsizes buffers only and repair_design left them.
+# SS, within the view's 320 ps limit. It takes inverters too, which the
+# slew step, buffers only, and repair_design can leave over that limit.
 # The top's own ECO steps (flow/pdaf_engine/eco_level.tcl): a buffer beside
 # each partition output pin with an edge over 110 ps at SS that drives top
 # cells on a path with less than 200 ps of setup slack

@@ -231,12 +231,9 @@ foreach corner {slow fast} {
 # Delay whichever side is early by one small buffer at its root at a time,
 # so that the top's mean register meets the partitions' mean register, and
 # keep a stage only while it brings the two means nearer over both corners.
-# Until run 22 a stage was kept only while it brought more boundary pairs
-# within 20 ps; the top's tree spreads its registers over about 100 ps at SS,
-# so in run 22b the one stage that would have centred the means (20.5 ps
-# apart at SS, 22.7 ps at FF) moved as many pairs past +20 ps as it brought
-# in from below, and was dropped. The top's scan_out[19], budgeted from the
-# top's mean and launched at the partitions', then missed by 19 ps at SS.
+# The count of boundary pairs within 20 ps is no guide here. The top's tree
+# spreads its registers over about 100 ps at SS, so a stage that centres the
+# means can move as many pairs past +20 ps as it brings in from below.
 # Early boundary registers are delayed one by one below. Each stage tries a
 # BUFx2 of each threshold voltage, the SLVT one the fastest, and keeps the
 # one that brings the means nearest. Both sides start on the spine from the port buffer, the
@@ -371,9 +368,8 @@ dict for {register values} $offsets {
   dict lappend groups $net_name $iterm
   dict lappend group_registers $net_name $register
 }
-# A BUFx2 at the first register of a wide group gave 11 clock pins of run 15
-# up to 77 ps of slew at TT, so the buffer goes to the group's centre and a
-# group of more than four registers gets a BUFx4.
+# The buffer goes to the group's centre, and a group of more than four
+# registers gets a BUFx4, so that a wide group's clock pins keep their edge.
 set delays {}
 set index 0
 dict for {net_name loads} $groups {

@@ -150,15 +150,12 @@ foreach side {west east} sign {-1 1} pair_x [list $west_x $east_x] pins [list [l
 }
 
 # The trunk's long wires keep three times the minimum spacing on M4 to M7.
-# The H is symmetric, but its routed wires took their coupling from the
-# signal wires beside them: in run 25 the west arm and pair nets carried 8.8
-# and 7.8 fF of coupling against 5.0 and 2.8 fF on the east, with the same
-# lengths on M4, which put u_corr0's clock pin 18.1 ps after u_corr3's at SS
-# (at the tree step the four pins lay within 1.1 ps). The rule leaves M1 to
-# M3 at their own spacing and the 2 um leaf nets at the partition pins
-# alone: with the wider spacing on M3 or on the leaf nets as well, global
-# routing after pin access spent over 20 overflow iterations of about 40 s
-# each on this block, where without them it took 34 s.
+# The H is symmetric, but its routed wires take their coupling from the
+# signal wires beside them, and arms of the same length can then reach their
+# partitions' clock pins well apart at SS. The rule leaves M1 to M3 at their
+# own spacing and the 2 um leaf nets at the partition pins alone, because the
+# wider spacing there sends global routing after pin access into long
+# overflow iterations on this block.
 create_ndr -name clock_trunk -spacing {M1:M3 *1 M4:M7 *3}
 foreach net $trunk_nets {
   if {![string match clock_trunk_u_corr* [$net getName]]} {

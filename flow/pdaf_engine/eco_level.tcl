@@ -10,11 +10,10 @@
 # scan_en held at 0 (constraints/pdaf_engine.func.sdc); the hold pass keeps
 # it free, as the flow's constraints do, so that shift paths keep their hold
 # repair. With scan_en free, the flow's constraints time it at the
-# functional clock with no budget, a path that no sign-off mode times:
-# run 26's partition takes 550 ps at SS from its scan_en pin to its scan
-# enables (an HB4 hold cell sits at the pin), and the top's global route
-# left u_corr0/scan_en 56.3 ps short at SS after repair. Shift mode gives
-# scan_en 4 ns at the 10 ns shift clock.
+# functional clock with no budget, a path that no sign-off mode times. The
+# partition takes about 550 ps at SS from its scan_en pin to its scan
+# enables, where an HB4 hold cell sits at the pin. Shift mode gives scan_en
+# 4 ns at the 10 ns shift clock.
 if {$::env(ECO_CORNER) eq "slow"} {
   set_case_analysis 0 [get_ports scan_en]
   puts "ECO: scan_en held at 0 for setup, as in the functional mode"
@@ -31,23 +30,20 @@ proc pin_repeaters_on {} {
 #
 # The tree step centres the top's mean register on the partitions' mean
 # register by delay stages at the root of the top's tree, judged on
-# placement parasitics. Those put run 25's top registers 52 ps later at SS
-# than flat timing found them routed (532.2 against 479.9 ps) and the
-# partitions' 4.5 to 21 ps later, so the routed top's registers ran 32 ps
-# ahead of the partitions' at SS (22 ps at FF), and the boundary registers
-# up to 61.2 ps apart. Here the same mean is measured on the extracted block
-# (the partition's registers at its clock pin plus its view's latency,
-# derated by 5% as flat timing does, and corrected as below) and, while the top is early by more
-# than 6 ps, BUFx2 stages go in ahead of clock_top_root, each of the
-# threshold voltage that brings the means nearest, at most four. Each stage
-# changes only the short net at the top's root, so the trunk and the tree
-# keep their extracted parasitics. A top that runs late is reported and
-# left alone: a stage ahead of the trunk root would cut the spine's
-# extracted net.
+# placement parasitics. Those read the top's registers much later at SS than
+# the routed block does and the partitions' only a little later, so the
+# routed top runs ahead of the partitions. Here the same mean is measured on
+# the extracted block (the partition's registers at its clock pin plus its
+# view's latency, derated by 5% as flat timing does, and corrected as below)
+# and, while the top is early by more than 6 ps, BUFx2 stages go in ahead of
+# clock_top_root, each of the threshold voltage that brings the means
+# nearest, at most four. Each stage changes only the short net at the top's
+# root, so the trunk and the tree keep their extracted parasitics. A top
+# that runs late is reported and left alone: a stage ahead of the trunk root
+# would cut the spine's extracted net.
 #
-# The view's latency, derated by 5%, read run 25's partition registers 11.0
-# ps earlier at SS than flat timing did (u_corr0 511.8 against 522.8 ps,
-# 10.7 to 11.0 ps for all four), so that much is added to it.
+# The view's latency, derated by 5%, reads the partition registers about
+# 11 ps earlier at SS than flat timing does, so that much is added to it.
 set ::balance_stage_limit 4
 set ::balance_window 6.0
 set ::balance_view_correction 11.0
@@ -177,14 +173,12 @@ proc balance_steps {} {
 # Buffers that drive a pin over ECO_SLEW_LIMIT at SS, one size up a round
 # (upsize_slew_drivers in flow/lib/eco.tcl), judged against a design limit
 # set for this step alone, below the library's 320 ps. The pass routes every
-# net again from scratch, which moves the extracted slew of a long net: in
-# run 28 the SE pins of u_aligner's above_hold and long_hold registers (39
-# loads of a BUFx5) went from 315.3 ps to 325.7 ps at SS, over the limit,
-# and the pass failed. The partitions' pins have no limit of their own and
-# count against the design limit here too; the drivers of their nets that
-# are buffers are upsized with the rest. The design limit is then raised to
-# 1000 ps, far above every library limit, so that each pin's own limit
-# applies again in the checks that follow.
+# net again from scratch, which moves the extracted slew of a long net and
+# can take a pin just under the library limit over it. The partitions' pins
+# have no limit of their own and count against the design limit here too;
+# the drivers of their nets that are buffers are upsized with the rest. The
+# design limit is then raised to 1000 ps, far above every library limit, so
+# that each pin's own limit applies again in the checks that follow.
 proc slew_margin_steps {} {
   if {![env_var_exists_and_non_empty ECO_SLEW_LIMIT]} {
     return

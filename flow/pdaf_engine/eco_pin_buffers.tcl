@@ -2,17 +2,15 @@
 # (pin_repeater_steps and pin_repeater_pending, which flow/pdaf_engine/eco_level.tcl
 # runs when ECO_PIN_BUFFER_MASTERS is set)
 #
-# The partition's sign-off assumes a BUFx4 at each input pin. Flat timing of
-# release 1.0 (run 17) found six top scan input nets that run from the top's
-# input buffers at the south edge up to the partitions' south pins, over
-# 200 ps and more of wire, with edges of 209 ps at the pin in flat timing and
-# up to 452 ps in the top's own view. Such an edge slows the partition's
-# first delay cell from about 105 ps to 368 ps, and upsizing the top's driver
-# four sizes (run 15) took the worst edge only to 336 ps, because the wire's
-# own resistance makes the edge. Such a net gets a chain of repeaters along a
-# Manhattan path from its driver to a point just outside the pin, one every
-# ECO_PIN_REPEATER_SPAN um at most, the last beside the pin, so that each
-# piece of wire is short and the pin sees a buffer's edge.
+# The partition's sign-off assumes a BUFx4 at each input pin. Some top scan
+# input nets run from the top's input buffers at the south edge up to the
+# partitions' south pins over long wires and reach the pin with a slow edge,
+# which slows the partition's first delay cell several times over. Upsizing
+# the top's driver does not mend it, because the wire's own resistance makes
+# the edge. Such a net gets a chain of repeaters along a Manhattan path from
+# its driver to a point just outside the pin, one every ECO_PIN_REPEATER_SPAN
+# um at most, the last beside the pin, so that each piece of wire is short
+# and the pin sees a buffer's edge.
 #
 # Settings: ECO_PIN_BUFFER_MASTERS (the partitions' master names),
 # ECO_PIN_BUFFER_SLEW (ps: pins with a slower edge get repeaters),
@@ -24,8 +22,8 @@
 # ECO_PIN_REPEATER_CORNER (the first leg of the path on a tie) and
 # ECO_PIN_CLOCK_KEEPOUT (um around each clock driver that a repeater keeps
 # clear of). The top's clock trunk ends in a buffer beside each partition's
-# clock pin, a row below the partition, and repeaters beside it made the
-# router move the trunk's wires (run 18).
+# clock pin, a row below the partition, and repeaters beside it make the
+# router move the trunk's wires.
 # Pins that another partition drives are left to that partition.
 
 # Top-driven signal input pins of the partitions whose edge at the loaded
@@ -204,9 +202,9 @@ proc repeater_points {driver target span} {
 }
 
 # The net's driver, where it is a buffer weaker than ECO_PIN_REPEATER_DRIVER,
-# takes that master, since it drives the first span alone. In run 19 the
-# top's BUFx2 input buffers drove the first 110 um with edges of 126 ps, and
-# the repeater after one of them took 113 ps, half of the worst path's miss.
+# takes that master, since it drives the first span alone. A BUFx2 input
+# buffer over a full span gives the first repeater a slow edge and a long
+# delay.
 proc upsize_net_driver {net} {
   set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
   regexp {^(BUFx[0-9]+f?)_} $::env(ECO_PIN_REPEATER_DRIVER) - wanted

@@ -7,15 +7,14 @@
 # (ECO_PIN_OUT_KEEPOUT, um), so that the pin drives a short wire only and
 # the buffer drives the rest of the net.
 #
-# Cause: the partition's hold repair put a hold delay cell (HB4xp67) at its
-# scan_out[3] port, so its timing view gives that pin a weak drive: at SS,
-# 515 ps from clk at 0.36 fF and 633 ps at 11.5 fF (rise), where
+# The partition's hold repair leaves a hold delay cell (HB4xp67) at its
+# scan_out[3] port, so its timing view gives that pin a weak drive. At SS it
+# takes 515 ps from clk at 0.36 fF and 633 ps at 11.5 fF (rise), where
 # scan_out[2], which an output buffer drives, takes 420 and 433 ps at 2.9
-# and 11.5 fF. The top's placement put the first buffer of u_corr0's
-# scan_out[3] net 39 um east and 7 um south of the pin (11.6 fF), and run
-# 23's routed top missed scan_out[19] by 28.4 ps at SS through it, with a
-# 209 ps edge at the pin. Nets that reach only partitions (the ring and bus
-# hops) are left to the partitions' own port buffers.
+# and 11.5 fF. With the top's first buffer of that net placed some way off,
+# the slow edge at the pin can cost the top's scan_out[19] its setup at SS.
+# Nets that reach only partitions (the ring and bus hops) are left to the
+# partitions' own port buffers.
 #
 # Only pins on a path with less than ECO_PIN_OUT_SLACK ps of setup slack at
 # SS are buffered: the ring's outputs (ring_clk, 10 ns) and the cost ports
@@ -73,8 +72,8 @@ proc pin_output_pending {} {
 }
 
 # Centres of the clock trunk's buffers (clock_root and clock_trunk_*), in
-# database units. The router moved the trunk's wires beside new cells in
-# run 18 (u_corr1's clock pin 14 ps later).
+# database units. The router moves the trunk's wires beside new cells, which
+# delays a partition's clock pin.
 proc trunk_driver_points {} {
   set points {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -94,7 +93,7 @@ proc trunk_driver_points {} {
 # every block grown by ECO_PIN_OUT_GAP - 1 um (the rows stop 2 um short of
 # the blocks), moved in steps of 1 um up to 12 um, nearest first. The
 # repeaters' clear_of_clock can move a point back into the partition, and
-# a keep-out around every clock driver, as the repeaters have, left no free
+# a keep-out around every clock driver, as the repeaters have, leaves no free
 # point within 12 um of u_corr2's scan_out[3] pin, below which the top's
 # leaf buffers of the fusion's port FIFO sit about 2 um apart.
 proc clear_outside {x y width height} {

@@ -1,9 +1,8 @@
 # Far sinks of the top's clock tree
 #
 # The tree builder's sink clustering can leave a register on a leaf buffer
-# far from it: in run 13 it hung u_fusion/beat_q[77] on a leaf of the gated
-# beat_clk tree 120 um away, whose wire then gave 16 clock pins up to 83 ps
-# of slew at TT. Each register clock pin more than FAR_SINK_UM from the
+# far from it, and the long wire then slows the edge at every clock pin of
+# that leaf. Each register clock pin more than FAR_SINK_UM from the
 # buffer that drives it moves to the nearest leaf buffer of the same tree at
 # the same depth below the tree's root, within that distance, so that its
 # arrival stays that of its old leaf's level. A pin with no such leaf gets a
@@ -123,9 +122,8 @@ dict for {key leaves} $far_leaves {
   }
 }
 
-# Remove buffers left driving nothing, up the tree. In run 15 the repeater
-# wire8978 kept its net after its one register moved, which the extraction
-# leaves out and flat timing then finds unannotated.
+# Remove buffers left driving nothing, up the tree. The extraction leaves
+# out the net of such a buffer, which flat timing then finds unannotated.
 set far_removed 0
 foreach net [$far_block getNets] {
   if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
