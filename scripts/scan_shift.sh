@@ -69,13 +69,13 @@ if [ "$level" = pdaf_engine ]; then
     fail "the top needs --partition-netlist or --partition-odb, and --partition-chains"
   inputs+=("$partition_netlist" "$partition_chains")
 fi
-for file in "${inputs[@]}" sim/ICGx1_ASAP7_75t_R.sv; do
+for file in "${inputs[@]}" sim/ICGx1_ASAP7_75t_R.sv sim/ICG_sizes_ASAP7_75t_R.sv; do
   [ -f "$file" ] || fail "missing $file"
 done
 
 # Make the cell models from the typical Liberty of each threshold voltage.
-# Yosys skips the clock gates, whose statetable it cannot read, so the
-# gate comes from its own model.
+# Yosys skips the clock gates, whose statetable it cannot read, so every
+# size of the gate comes from the models in sim/.
 models=build/scan_shift/cells.v
 if [ ! -s "$models" ]; then
   libraries=()
