@@ -337,8 +337,309 @@ proc clock_driver_copy {driver_name pins x y name} {
   return $copy
 }
 
-# Sizes first, then halved wires, then sizes again for the halves
+# Late clock arrival at the loaded slow corner at every register clock pin of
+# the block's own tree, memories, clock gates and hardened blocks aside, as a
+# dict of pin to {clock arrival}
+proc clock_sink_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {[$master isBlock] || [string match fakeram* [$master getName]] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$clocks eq "" || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      continue
+    }
+    dict set arrivals $pin [list [get_name [lindex $clocks 0]] $arrival]
+  }
+  if {[dict size $arrivals] == 0} {
+    error "no register clock pin has a clock arrival"
+  }
+  return $arrivals
+}
+
+# The clock input pin of a clock buffer, inverter or clock gate, as an
+# instance terminal, or NULL for any other cell
+proc clock_cell_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  if {[regexp {^(BUF|INV)x} $master]} {
+    return [$inst findITerm A]
+  }
+  return NULL
+}
+
+# The clock tree above the given register pins: for each net, its parent
+# net (empty at a root), the instance that drives it (empty for a port), the
+# register pins below it, and its child nets
+proc clock_tree_above {pins} {
+  set parent {}
+  set driver {}
+  set below {}
+  set children {}
+  foreach pin $pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+      set name [$net getName]
+      dict lappend below $name $pin
+      if {[dict exists $parent $name]} {
+        # The path above is known: count the pin on every net up to the root
+        set up [dict get $parent $name]
+        while {$up ne ""} {
+          dict lappend below $up $pin
+          set up [dict get $parent $up]
+        }
+        break
+      }
+      set output [$net getFirstOutput]
+      set input [expr {$output eq "NULL" ? "NULL" : [clock_cell_input [$output getInst]]}]
+      dict set driver $name [expr {$output eq "NULL" ? "" : [[$output getInst] getName]}]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        dict set parent $name ""
+        break
+      }
+      set up [[$input getNet] getName]
+      dict set parent $name $up
+      dict lappend children $up $name
+      set net [$input getNet]
+    }
+  }
+  return [list $parent $driver $below $children]
+}
+
+# Offset of each register pin's arrival shift from its clock's median shift
+proc clock_shift_offsets {before after} {
+  set shifts {}
+  dict for {pin entry} $after {
+    if {![dict exists $before $pin]} {
+      continue
+    }
+    lassign $entry clock arrival
+    dict lappend shifts $clock [list $pin [expr {$arrival - [lindex [dict get $before $pin] 1]}]]
+  }
+  set offsets {}
+  dict for {clock entries} $shifts {
+    set sorted [lsort -real -index 1 $entries]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}] 1]
+    foreach entry $entries {
+      dict set offsets [lindex $entry 0] [expr {[lindex $entry 1] - $median}]
+    }
+  }
+  return $offsets
+}
+
+# Branches that the repair left early against the rest of their clock: the
+# highest nets whose register pins lie at least half the tolerance early (a
+# twentieth of them may lie nearer), by at least the tolerance on the mean,
+# and that a placed clock cell drives
+proc clock_early_branches {net tree offsets tolerance} {
+  lassign $tree parent driver below children
+  set values {}
+  foreach pin [dict get $below $net] {
+    if {[dict exists $offsets $pin]} {
+      lappend values [dict get $offsets $pin]
+    }
+  }
+  if {$values eq {}} {
+    return {}
+  }
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  set near 0
+  foreach value $values {
+    incr near [expr {$value > -$tolerance / 2.0}]
+  }
+  set name [dict get $driver $net]
+  set inst [expr {$name eq "" ? "NULL" : [[ord::get_db_block] findInst $name]}]
+  if {$mean <= -$tolerance && $near <= [llength $values] / 20 && $inst ne "NULL"
+      && [$inst getPlacementStatus] eq "PLACED" && [clock_cell_input $inst] ne "NULL"} {
+    return [list [list $net $name [dict get $below $net]]]
+  }
+  set found {}
+  if {[dict exists $children $net]} {
+    foreach child [lsort -unique [dict get $children $net]] {
+      lappend found {*}[clock_early_branches $child $tree $offsets $tolerance]
+    }
+  }
+  return $found
+}
+
+# Mean offset of a branch's register pins
+proc clock_branch_offset {pins before} {
+  set values {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[dict exists $before $pin] && [string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend values [expr {$arrival - [lindex [dict get $before $pin] 1]}]
+    }
+  }
+  if {$values eq {}} {
+    return 0.0
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# A delay cell in front of a clock cell's clock input, beside it
+proc clock_delay_insert {inst_name master_name name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set input [clock_cell_input $inst]
+  set net [$input getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  lassign [$inst getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  $input disconnect
+  [$delay findITerm A] connect $net
+  [$delay findITerm Y] connect $output
+  $input connect $output
+  return $delay
+}
+
+proc clock_delay_remove {delay} {
+  set input [[$delay findITerm A] getNet]
+  set output [[$delay findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if {[$load getInst] ne $delay} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $output
+}
+
+# Bring the branches that a repair made early back to the rest of their
+# clock. Each register pin's arrival shift since the arrivals before is taken
+# against its clock's median shift, so that a change that moves the whole
+# tree leaves it alone. Delay cells go in front of the clock cell at the head
+# of each early branch, one a round, each of the three threshold voltages of
+# CLOCK_SLEW_DELAY_CELL tried, and the one that brings the branch's mean
+# nearest is kept, while it brings it nearer.
+proc restore_clock_balance {before tolerance prefix} {
+  set block [ord::get_db_block]
+  set masters {}
+  foreach vt {L R SL} {
+    set name [regsub {_ASAP7_75t_\w+$} $::env(CLOCK_SLEW_DELAY_CELL) _ASAP7_75t_$vt]
+    if {[[ord::get_db] findMaster $name] eq "NULL"} {
+      error "no master $name for the clock balance delay cells"
+    }
+    lappend masters $name
+  }
+  set total 0
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set after [clock_sink_arrivals]
+    set offsets [clock_shift_offsets $before $after]
+    set tree [clock_tree_above [dict keys $after]]
+    set roots {}
+    dict for {net up} [lindex $tree 0] {
+      if {$up eq ""} {
+        lappend roots $net
+      }
+    }
+    set branches {}
+    foreach root $roots {
+      lappend branches {*}[clock_early_branches $root $tree $offsets $tolerance]
+    }
+    puts [format "Clock balance after the slew repair, pass %d: %d early branches" $pass [llength $branches]]
+    if {$branches eq {}} {
+      break
+    }
+
+    # Mean shift of each branch against its clock's median
+    set active {}
+    foreach branch $branches {
+      lassign $branch net head pins
+      set values [lmap pin $pins { expr {[dict exists $offsets $pin] ? [dict get $offsets $pin] : 0.0} }]
+      set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+      set median_shift [expr {[clock_branch_offset $pins $before] - $mean}]
+      dict set active $net [list $head $pins $mean $median_shift {}]
+    }
+    set kept 0
+    for {set round 0} {$round < 8 && [dict size $active] > 0} {incr round} {
+      set tries {}
+      dict for {net entry} $active {
+        lassign $entry head
+        set name ${prefix}_$total
+        while {[$block findInst $name] ne "NULL"} {
+          incr total
+          set name ${prefix}_$total
+        }
+        incr total
+        dict set tries $net [clock_delay_insert $head [lindex $masters 0] $name]
+      }
+      set results {}
+      foreach master $masters {
+        dict for {net delay} $tries {
+          if {[[$delay getMaster] getName] ne $master} {
+            $delay swapMaster [[ord::get_db] findMaster $master]
+          }
+        }
+        estimate_parasitics -placement
+        dict for {net delay} $tries {
+          lassign [dict get $active $net] head pins mean median_shift
+          dict lappend results $net [list $master [expr {[clock_branch_offset $pins $before] - $median_shift}]]
+        }
+      }
+      dict for {net delay} $tries {
+        lassign [dict get $active $net] head pins mean median_shift cells
+        set best [lindex [lsort -real -index 1 [lmap result [dict get $results $net] {
+          list [lindex $result 0] [expr {abs([lindex $result 1])}] [lindex $result 1] }]] 0]
+        lassign $best master error offset
+        if {$error < abs($mean) - 0.5} {
+          $delay swapMaster [[ord::get_db] findMaster $master]
+          lappend cells "[$delay getName] $master"
+          incr kept
+          if {$error < $tolerance / 2.0} {
+            puts [format "Clock balance: %s from %.1f ps to %+.1f ps against its clock, %d register pins, by %s" \
+              $head [expr {$mean - 0.0}] $offset [llength $pins] [join $cells ", "]]
+            dict unset active $net
+          } else {
+            dict set active $net [list $head $pins $offset $median_shift $cells]
+          }
+        } else {
+          clock_delay_remove $delay
+          puts [format "Clock balance: %s left at %+.1f ps against its clock, %d register pins%s" $head $mean \
+            [llength $pins] [expr {$cells eq {} ? "" : ", by [join $cells {, }]"}]]
+          dict unset active $net
+        }
+      }
+      estimate_parasitics -placement
+    }
+    dict for {net entry} $active {
+      lassign $entry head pins mean - cells
+      puts [format "Clock balance: %s at %+.1f ps against its clock after 8 delay cells, %d register pins" $head $mean [llength $pins]]
+    }
+
+    # A pass that kept no delay cell leaves the same branches for the next
+    if {$kept == 0} {
+      break
+    }
+  }
+  set offsets [clock_shift_offsets $before [clock_sink_arrivals]]
+  set values [dict values $offsets]
+  set outside 0
+  foreach value $values {
+    incr outside [expr {abs($value) > $tolerance}]
+  }
+  puts [format "Clock balance after the slew repair: %d of %d register pins more than %.1f ps from their clock's\
+    median shift, offsets %+.1f to %+.1f ps" $outside [llength $values] $tolerance \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Sizes first, then halved wires, then sizes again for the halves. With
+# estimates on (the tree step), the branches that the repair leaves early
+# are then delayed back to the rest of their clock, within
+# CLOCK_SLEW_SKEW_TOLERANCE.
 proc repair_clock_slew {limit cell prefix {moves 1} {estimate 1}} {
+  if {$estimate} {
+    set before [clock_sink_arrivals]
+  }
   for {set pass 1} {$pass <= 4} {incr pass} {
     set stuck [upsize_clock_slew_drivers $limit $estimate]
     if {$stuck eq {} || $pass == 4} {
@@ -348,6 +649,9 @@ proc repair_clock_slew {limit cell prefix {moves 1} {estimate 1}} {
     if {$estimate} {
       estimate_parasitics -placement
     }
+  }
+  if {$estimate} {
+    restore_clock_balance $before $::env(CLOCK_SLEW_SKEW_TOLERANCE) clock_balance_delay
   }
   set left [clock_slew_misses $limit]
   puts "Clock slew: [llength $left] pins over $limit ps after repair"

@@ -140,15 +140,50 @@ proc talker_mean {memory_name} {
 }
 
 # Size up the tree's drivers for the SDC's clock path limit, less a margin
-# for routing, and halve the wire in front of a pin that no size mends,
+# for routing, halve the wire in front of a pin that no size mends, and
+# delay the branches that this leaves early back to the rest of the tree,
 # ahead of the memory taps, which then measure the repaired tree
 source $::env(PROJECT_ROOT)/flow/lib/clock_slew.tcl
 set clock_slew_target [expr {[clock_slew_limit] - $::env(CLOCK_SLEW_MARGIN)}]
 estimate_parasitics -placement
 repair_clock_slew $clock_slew_target $::env(CLOCK_SLEW_REPEATER) clock_slew_repeater
 
-# Each memory's 25 fF clock pin gets a buffer of its own beside it, driven
-# from the tap, so that the pin does not slow a leaf net and its flops
+# The input load or driver of a net nearest a point, as its location
+proc tap_point {net x0 y0 {skip NULL}} {
+  set best {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $skip} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $x $y]
+    }
+  }
+  if {$best eq {}} {
+    error "no pin on [$net getName]"
+  }
+  return [lrange $best 1 2]
+}
+
+# Join a memory's feed buffer to a tap net, beside the tap's pin nearest the
+# memory
+proc connect_feed {feed tap pin_x pin_y} {
+  set input [$feed findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  lassign [tap_point $tap $pin_x $pin_y $feed] x y
+  $feed setLocation $x $y
+  $input connect $tap
+}
+
+# Each memory's 25 fF clock pin gets a buffer of its own beside it, and that
+# buffer a feed buffer of its own at the tap, beside the tap net's pin
+# nearest the memory. The wire from the tap to the memory is then the feed's
+# and not the tap net's, so that neither the memory's edge nor the leaf net
+# and its flops are slowed by it.
 set buffer_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
 set taps {}
 set estimates {}
@@ -187,9 +222,15 @@ foreach entry $::memory_clock_pins {
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   [$memory findITerm clk] connect $net
-  lassign [nearest_tap $root $pin_x $pin_y [expr {$flops - $tap_lead - 15}]] tap estimate
-  [$buffer findITerm A] connect $tap
-  lappend taps [list $memory_name $buffer $root $flops $pin_x $pin_y [llength $arrivals]]
+  set feed [odb::dbInst_create $block $buffer_master memory_clock_feed_$index]
+  $feed setPlacementStatus PLACED
+  set feed_net [odb::dbNet_create $block memory_clock_feed_$index]
+  $feed_net setSigType CLOCK
+  [$feed findITerm Y] connect $feed_net
+  [$buffer findITerm A] connect $feed_net
+  lassign [nearest_tap $root $pin_x $pin_y [expr {$flops - $tap_lead - 25}]] tap estimate
+  connect_feed $feed $tap $pin_x $pin_y
+  lappend taps [list $memory_name $buffer $root $flops $pin_x $pin_y [llength $arrivals] $feed]
   dict set estimates $memory_name $estimate
   incr index
 }
@@ -208,17 +249,17 @@ proc tap_cost {lead} {
   return [expr {$::env(MEMORY_CLOCK_LEAD) - $lead}]
 }
 
-# Move each buffer's input by what the last guess missed, up to three times,
+# Move each feed's input by what the last guess missed, up to three times,
 # and keep the tap that came nearest. The guess from the existing loads
-# misses the delay of the buffer and of the new wire to it, so both are
-# measured on the tap just tried and taken off the next target.
+# misses the delay of the two buffers and of the wire between them, so these
+# are measured on the tap just tried and taken off the next target.
 estimate_parasitics -placement
 set best {}
 for {set round 0} {$round < 4} {incr round} {
   foreach entry $taps {
-    lassign $entry memory_name buffer root - pin_x pin_y
+    lassign $entry memory_name buffer root - pin_x pin_y - feed
     set flops [talker_mean $memory_name]
-    set input [$buffer findITerm A]
+    set input [$feed findITerm A]
     set lead [expr {$flops - [clock_arrival $memory_name/clk]}]
     puts [format "Memory clock: %s try %d from %s, %.1f ps ahead" $memory_name $round [[$input getNet] getName] $lead]
     if {![dict exists $best $memory_name] || [tap_cost $lead] < [tap_cost [lindex [dict get $best $memory_name] 1]]} {
@@ -230,47 +271,36 @@ for {set round 0} {$round < 4} {incr round} {
     set missed [expr {[clock_arrival $memory_name/clk] - [dict get $estimates $memory_name]}]
     lassign [nearest_tap $root $pin_x $pin_y [expr {$flops - $tap_lead - 5 - $missed}]] tap estimate
     dict set estimates $memory_name $estimate
-    $input disconnect
-    $input connect $tap
+    connect_feed $feed $tap $pin_x $pin_y
   }
   if {$round < 3} {
     estimate_parasitics -placement
   }
 }
 foreach entry $taps {
-  lassign $entry memory_name buffer
-  set input [$buffer findITerm A]
-  if {[$input getNet] ne [lindex [dict get $best $memory_name] 0]} {
-    $input disconnect
-    $input connect [lindex [dict get $best $memory_name] 0]
+  lassign $entry memory_name buffer - - pin_x pin_y - feed
+  if {[[$feed findITerm A] getNet] ne [lindex [dict get $best $memory_name] 0]} {
+    connect_feed $feed [lindex [dict get $best $memory_name] 0] $pin_x $pin_y
   }
 }
 estimate_parasitics -placement
 
 # Two ways to bring the memories to their lead. With MEMORY_CLOCK_SETTLE = 1
-# each memory is settled in turn as below; without it (both levels as
-# released) delay cells go in for every early memory at once, one a round.
-# Run 20 settled the partition too: its taps moved from 33.2-37.5 to
-# 36.9-43.3 ps at FF, but the routed partition that came of it left the
-# ECO's hold pass with 284 routing violations and -0.67 ps on core_reset_n.
-# At the top it put all twelve memories 36.0 to 43.0 ps ahead, and that top
-# was not taken through sign-off (runs/, run 20).
+# (both levels) each memory is settled in turn as below; without it delay
+# cells go in for every early memory at once, one a round.
 if {[info exists ::env(MEMORY_CLOCK_SETTLE)] && $::env(MEMORY_CLOCK_SETTLE) == 1} {
-  # Every memory's buffer moves in each round above, and the memories share
-  # talkers and tap nets, so the restored set can leave a memory later than any
-  # of its own tries did (run 18 at the top: u_long of row buffer 4 was 39.6 ps
-  # ahead on its first try on the net that it kept, and 29.0 ps after the
-  # restore). So each memory is settled in turn, with the parasitics estimated
-  # after each edit. A late one (more than 5 ps under the target, about half a
-  # delay cell) first loses the last of its own delay cells, and with none left
-  # moves to a tap that starts it about 10 ps early, counting the delay of its
-  # buffer and wire as now measured, and is kept there if it then starts early
-  # (run 20 at first took back a move of u_long of row buffer 4 from 31.9 to
-  # 49.8 ps, which the delay cells would have brought to about 40). An early
-  # one (more than 3 ps over) gets delay cells ahead of its buffer, one at a
-  # time, as long as each brings the lead nearer the target. An edit that
-  # leaves the lead further from the target is taken back. Later passes settle
-  # what the later memories' edits moved.
+  # Every memory's feed moves in each round above, and the memories share
+  # talkers and tap nets, so the restored set can leave a memory later than
+  # any of its own tries did. So each memory is settled in turn, with the
+  # parasitics estimated after each edit. A late one (more than 5 ps under
+  # the target, about half a delay cell) first loses the last of its own
+  # delay cells, and with none left moves to a tap that starts it about
+  # 10 ps early, counting the delay of its buffers and wires as now measured,
+  # and is kept there if it then starts early, since the delay cells take
+  # that back. An early one (more than 3 ps over) gets delay cells ahead of
+  # its buffer, one at a time, as long as each brings the lead nearer the
+  # target. An edit that leaves the lead further from the target is taken
+  # back. Later passes settle what the later memories' edits moved.
   proc memory_lead {memory_name} {
     return [expr {[talker_mean $memory_name] - [clock_arrival $memory_name/clk]}]
   }
@@ -325,8 +355,8 @@ if {[info exists ::env(MEMORY_CLOCK_SETTLE)] && $::env(MEMORY_CLOCK_SETTLE) == 1
   for {set pass 0} {$pass < 3} {incr pass} {
     set edits 0
     foreach entry $taps {
-      lassign $entry memory_name buffer root - pin_x pin_y
-      set input [$buffer findITerm A]
+      lassign $entry memory_name buffer root - pin_x pin_y - feed
+      set input [$feed findITerm A]
       set lead [memory_lead $memory_name]
 
       # Late: one delay cell fewer
@@ -350,13 +380,12 @@ if {[info exists ::env(MEMORY_CLOCK_SETTLE)] && $::env(MEMORY_CLOCK_SETTLE) == 1
       # Late with no delay cell of its own: an earlier tap
       if {$lead < $tap_lead - 5 && [own_delay $buffer] eq "NULL"} {
         set old [$input getNet]
-        set buffer_delay [expr {[clock_arrival $memory_name/clk] - [clock_arrival [$buffer getName]/A]}]
+        set buffer_delay [expr {[clock_arrival $memory_name/clk] - [clock_arrival [$feed getName]/A]}]
         lassign [nearest_tap $root $pin_x $pin_y [expr {[talker_mean $memory_name] - $tap_lead - 10 - $buffer_delay}]] tap -
         if {$tap eq $old} {
           puts [format "Memory clock: %s %.1f ps ahead, no earlier tap than %s" $memory_name $lead [$old getName]]
         } else {
-          $input disconnect
-          $input connect $tap
+          connect_feed $feed $tap $pin_x $pin_y
           estimate_parasitics -placement
           set moved [memory_lead $memory_name]
           # An early start is kept, since the delay cells below take it back
@@ -368,8 +397,7 @@ if {[info exists ::env(MEMORY_CLOCK_SETTLE)] && $::env(MEMORY_CLOCK_SETTLE) == 1
           } else {
             puts [format "Memory clock: %s stays on %s (%.1f ps ahead from %s)" $memory_name \
               [$old getName] $moved [$tap getName]]
-            $input disconnect
-            $input connect $old
+            connect_feed $feed $old $pin_x $pin_y
             estimate_parasitics -placement
             set lead [memory_lead $memory_name]
           }
@@ -430,15 +458,19 @@ if {[info exists ::env(MEMORY_CLOCK_SETTLE)] && $::env(MEMORY_CLOCK_SETTLE) == 1
   }
 }
 foreach entry $taps {
-  lassign $entry memory_name buffer - - - - talkers
+  lassign $entry memory_name buffer - - - - talkers feed
   set flops [talker_mean $memory_name]
   set arrival [clock_arrival $memory_name/clk]
   puts [format "Memory clock: %s at %.1f ps at FF, %.1f ps ahead of its %s flops, from %s" \
-    $memory_name $arrival [expr {$flops - $arrival}] $talkers [[[$buffer findITerm A] getNet] getName]]
+    $memory_name $arrival [expr {$flops - $arrival}] $talkers [[[$feed findITerm A] getNet] getName]]
   if {abs($flops - $arrival - $tap_lead) > 7} {
     puts "Warning: memory clock of $memory_name outside $tap_lead +/- 7 ps"
   }
 }
+
+# Repair the clock slew again for the feeds, buffers and delay cells of the
+# memories, before the constraints take their reference edges from the tree
+repair_clock_slew $clock_slew_target $::env(CLOCK_SLEW_REPEATER) clock_slew_repeater
 
 # Port budgets count from the built tree, so the constraints are read again
 set ::clock_tree_built 1
@@ -447,11 +479,7 @@ estimate_parasitics -placement
 
 # With SCAN_IN_KEEP_PORT_NETS = 1 the repair leaves the net from each scan
 # input pin to its own buffer alone, so that hold delay goes in behind the
-# buffer. Run 25's partition took an HB4 hold cell on that net as well as
-# one behind the buffer; driven across the top by a slow edge, the first one
-# took 271 ps at SS in flat timing against 104 ps in the partition alone,
-# and the top's scan inputs missed functional-mode setup by up to 50.7 ps,
-# while hold on that path kept 41.8 ps at FF, 27 ps more than its margin.
+# buffer, where the top's slow edge on the pin net does not reach it.
 if {[info exists ::env(SCAN_IN_KEEP_PORT_NETS)] && $::env(SCAN_IN_KEEP_PORT_NETS) == 1} {
   set kept 0
   foreach inst [$block getInsts] {
@@ -469,9 +497,6 @@ if {[info exists ::env(SCAN_IN_KEEP_PORT_NETS)] && $::env(SCAN_IN_KEEP_PORT_NETS
   }
   puts "Scan inputs: $kept pin nets kept out of the repair"
 }
-
-# Repair the clock slew again for the taps and delay cells
-repair_clock_slew $clock_slew_target $::env(CLOCK_SLEW_REPEATER) clock_slew_repeater
 
 repair_timing_helper
 detailed_placement

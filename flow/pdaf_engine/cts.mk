@@ -9,11 +9,7 @@
 export MEMORY_CLOCK_LEAD = 40
 # Each memory settled in turn (flow/lib/post_cts.tcl): late ones lose a
 # delay cell or move to an earlier tap, early ones get delay cells while each
-# brings the lead nearer MEMORY_CLOCK_LEAD. Run 20 put all twelve memories
-# 36.0 to 43.0 ps ahead by the flow's estimate at FF (29.0 to 45.0 ps with the
-# released delay rounds, run 18), and run 21 36.3 to 43.4 ps; neither top
-# reached its ECO and flat timing (runs/), so the released tree of tag
-# release-1.1 (this setting off) is still the signed-off one.
+# brings the lead nearer MEMORY_CLOCK_LEAD.
 export MEMORY_CLOCK_SETTLE ?= 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pdaf_engine/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/pdaf_engine/post_cts.tcl
@@ -23,15 +19,12 @@ export FAR_SINK_UM = 60
 export BLOCK_SDC = $(PROJECT_ROOT)/constraints/pdaf_engine.sdc
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
-# Leaf clusters of up to 10 sinks within 30 um, driven by BUFx12. The
-# builder's own choice of 20 sinks within 50 um left leaves that even a
-# BUFx24 drove over the clock path limit at SS: on run 29's placement, 71
-# register pins, most of them in u_fusion, stayed over 55 ps once the clock
-# slew repair had raised every size, against 22 with these clusters, 7 of
-# them over 60 ps. The tree's own wires get a buffer every 50 um, and a
-# buffer that the clock slew repair moves toward its driver moves 20 um at
-# a time (CLOCK_SLEW_BUFFER_SHIFT), since a whole half of a long wire left
-# u_fusion's leaves driving their flops over the limit.
+# Leaf clusters of up to 10 sinks within 30 um, driven by BUFx12, so that a
+# leaf can drive its flops within the clock path limit once the clock slew
+# repair has sized it up. The tree's own wires get a buffer every 50 um, and
+# a buffer that the clock slew repair moves toward its driver moves 20 um at
+# a time (CLOCK_SLEW_BUFFER_SHIFT), which leaves its output wire short
+# enough for its own loads.
 # CTS_ARGS replaces the flow's own arguments, so they are repeated here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
   -sink_clustering_buffer BUFx12_ASAP7_75t_L -sink_clustering_size 10 -sink_clustering_max_diameter 30 \
@@ -46,8 +39,12 @@ export MEMORY_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export MEMORY_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 
 # Clock pins keep this much under the SDC's clock path limit at SS before
-# routing, by larger drivers or a repeater at the pin
+# routing, by larger drivers or a repeater at the pin, and the branches that
+# the repair makes early go back to within the tolerance of the rest of the
+# tree behind delay cells of the given kind, in each threshold voltage
 export CLOCK_SLEW_MARGIN = 5
+export CLOCK_SLEW_SKEW_TOLERANCE = 4
+export CLOCK_SLEW_DELAY_CELL = BUFx2_ASAP7_75t_L
 export CLOCK_SLEW_REPEATER = BUFx8_ASAP7_75t_L
 export CLOCK_SLEW_MACRO_SHIFT = 20
 export CLOCK_SLEW_BUFFER_SHIFT = 20
