@@ -353,8 +353,7 @@ proc worst_offset {offsets registers} {
 # and more than 20 ps at one, a leaf net at a time, behind a small buffer of
 # their own. The buffer adds about twice as much at SS as at FF. A delay is
 # kept only if it brings the worst register of its group nearer, measured
-# after all of them. Late registers are left alone, because moving them up
-# the tree loads the nets above and delays everything below.
+# after all of them.
 set offsets [register_offsets $partitions $top_registers $boundary $latency]
 set groups {}
 set group_registers {}
@@ -392,6 +391,54 @@ foreach delay $delays {
 }
 estimate_parasitics -placement
 puts "Clock balance: $kept of [llength $delays] leaf delays kept for early boundary registers"
+
+# Advance boundary registers that are more than 8 ps late at both corners
+# and more than 20 ps at one, a leaf net at a time, latest first, by the
+# SLVT twin of their leaf buffer, which has the same input load, so the rest
+# of the tree keeps its arrivals. A swap is kept only if it brings the worst
+# register of its leaf nearer.
+set offsets [register_offsets $partitions $top_registers $boundary $latency]
+set group_registers {}
+set group_worst {}
+dict for {register values} $offsets {
+  lassign $values slow fast
+  if {min($slow, $fast) <= 8.0 || max($slow, $fast) <= 20.0} {
+    continue
+  }
+  set net_name [[[sta::sta_to_db_pin [dict get $top_registers $register]] getNet] getName]
+  dict lappend group_registers $net_name $register
+  if {![dict exists $group_worst $net_name] || max($slow, $fast) > [dict get $group_worst $net_name]} {
+    dict set group_worst $net_name [expr {max($slow, $fast)}]
+  }
+}
+set kept 0
+set tried 0
+foreach {net_name worst} [lsort -real -decreasing -stride 2 -index 1 $group_worst] {
+  set leaf [[$block findNet $net_name] getFirstOutput]
+  if {$leaf eq "NULL"} {
+    continue
+  }
+  set inst [$leaf getInst]
+  set master [[$inst getMaster] getName]
+  set twin [[ord::get_db] findMaster [regsub {_ASAP7_75t_\w+$} $master _ASAP7_75t_SL]]
+  if {![string match BUF* $master] || $twin eq "NULL" || [$twin getName] eq $master} {
+    continue
+  }
+  incr tried
+  $inst swapMaster $twin
+  estimate_parasitics -placement
+  set offsets [register_offsets $partitions $top_registers $boundary $latency]
+  set after [worst_offset $offsets [dict get $group_registers $net_name]]
+  if {$after < $worst} {
+    puts [format "Clock balance: %s as %s, %d late boundary registers, worst %.1f to %.1f ps" [$inst getName] \
+      [$twin getName] [llength [dict get $group_registers $net_name]] $worst $after]
+    incr kept
+  } else {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+}
+estimate_parasitics -placement
+puts "Clock balance: $kept of $tried leaf buffers swapped to SLVT for late boundary registers"
 foreach corner {slow fast} {
   report_balance "balanced" $corner [measure $corner $partitions $top_registers $boundary [dict get $latency $corner]]
 }
