@@ -11,16 +11,13 @@ floorplan and clocking in the plan.
 
 Figures that later runs will change are given in tables, with the run that
 produced them. Run numbers refer to the run records (runs/). The present
-layouts are those of run 28: both levels built from the RTL with the mended
-ring handshakes from an empty build folder by two ``make signoff`` runs (the
-first stopped in the top's routed ECO, and the second built the top from
-that ECO on), each level after its routed ECO, with the whole sign-off run
-of each level, flat timing across both levels and the scan shift simulation
-on them. A figure from an earlier run is marked with its run where no later
-one exists. Run 28's partition repeats runs 26 and 27 (the same inputs,
-sign-off figures and final DEF), and its top has run 26's pins and
-partition placements (the final DEFs' pin and partition sections compared
-equal), so figures read from run 26's placed database stand for run 28.
+layouts are those of run 30: both levels built from the RTL by one ``make
+signoff`` from an empty build folder, each level after its routed ECO, with
+the whole sign-off run of each level, flat timing across both levels, the
+clock slew check and the scan shift simulation on them. A figure from an
+earlier run is marked with its run where no later one exists. The
+placement figures below were read from the placed database of run 26, and
+run 30 built the top from the same floorplan and pin scripts.
 
 Placement
 ---------
@@ -155,9 +152,12 @@ a four-phase handshake, and its delay is bounded at 2 ns against neither
 clock's edge. Both clocks carry 30 ps of setup and 8 ps of hold uncertainty,
 with 5% of on-chip variation on cells and nets (10% on the memories). Setup
 is specified at SS (0.63 V, 100 C) and hold at FF, and sign-off checks both
-at every corner. Every pin that a clock reaches is held to 60 ps of slew at
-SS, TT and FF (``set_max_transition -clock_path`` in both SDCs), and
-``make signoff`` measures it on both levels (scripts/clock_slew.sh).
+at every corner. Both SDCs limit every pin that a clock reaches to 60 ps of
+slew at SS, TT and FF (``set_max_transition -clock_path``), and ``make
+signoff`` measures it on both levels (scripts/clock_slew.sh). The partition
+meets it at every corner. The top has 11 clock pins over at SS, 5 at TT and
+9 at FF, all leaf buffer inputs of its own tree, up to 64.1 ps (run 30, Open
+misses).
 
 ``clk`` reaches the top's flops, its twelve memories and the four partition
 clock pins. ``ring_clk`` has its own small tree.
@@ -165,18 +165,17 @@ clock pins. ``ring_clk`` has its own small tree.
 ==================================================  ==========  ==========  ==========  ======
 Figure                                              SS          FF          Limit       Run
 ==================================================  ==========  ==========  ==========  ======
-Insertion delay from the ``clk`` pin                535.5 ps    335.5 ps    595 ps      28
-Skew over all ``clk`` flops                         94.9 ps     88.6 ps     100 ps      28
-Spread of the partitions' mean register arrivals    2.2 ps      3.1 ps      15 ps       28
-Partition clock latency to its mean register        267.6 ps    158.7 ps    260 ps at   28
+Insertion delay from the ``clk`` pin                544.5 ps    347.4 ps    595 ps      30
+Skew over all ``clk`` flops                         121.5 ps    91.9 ps     100 ps      30
+Spread of the partitions' mean register arrivals    7.8 ps      6.1 ps      15 ps       30
+Partition clock latency to its mean register        257.5 ps    152.2 ps    260 ps at   30
                                                                             SS
 ==================================================  ==========  ==========  ==========  ======
 
 The insertion delay, skew and spread are measured flat across the top and the
-partitions. The budget of 260 ps is that of the present flow, whose tree
-repair for clock slew gives the partition's routed tree 257.0 ps at SS (run
-29, not signed off); the views of run 28, the last written, carry that run's
-267.6 ps. The partition latency is that of the clock latency budget table
+partitions. The skew at SS misses its limit (Open misses). The partition
+latency, measured on the partition's routed tree by the top's abstract
+step, lies within its 260 ps budget. It is that of the clock latency budget table
 of the hand-off views (``make views``), and the partition's timing view
 carries its latency as the clock tree path of its clock pin, which the top's
 tree allows for.
@@ -415,8 +414,8 @@ Chains              Clock       Owner
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. In shift mode both
 clocks run at 10,000 ps, ``scan_en`` is 1 and every port has 4 ns. Sign-off
 holds ``scan_en`` constant in each mode, and its tree is not built to settle
-within a functional cycle: in run 28 the path from the pin into ``u_corr0``'s
-scan enables missed a 1,000 ps cycle at SS by 19.7 ps at the top's global
+within a functional cycle: in run 30 the path from the pin into ``u_corr0``'s
+scan enables missed a 1,000 ps cycle at SS by 11.1 ps at the top's global
 route, behind a hold cell at the partition's pin. So ``scan_en`` must change
 only before and after shifting, with the clocks at the shift period. SDFH has only an
 inverted output, and every second flop of a chain holds the inverse of the
@@ -433,7 +432,7 @@ Longest chain of the top's own           774 flops      26
 Flops in all 44 chains                   30,899         26
 =======================================  =============  ======
 
-The scan shift simulation of run 28 flushed all 7 chains of the partition's
+The scan shift simulation of run 30 flushed all 7 chains of the partition's
 netlist after its routed ECO and all 44 chains of the routed top after its
 ECO.
 
@@ -453,25 +452,33 @@ as well. These figures are marked "(estimate)" in the tables.
 Open misses
 -----------
 
-Both levels pass the project's sign-off (SIGNOFF PASS, run 28), but flat
-timing across the levels misses these, so the engine is not signed off
-against all of the specification.
+Both levels pass the project's sign-off (SIGNOFF PASS, run 30), but flat
+timing across the levels and the clock slew check miss these, so the engine
+is not signed off against all of the specification.
 
 ==============================================  ===========================================================  ======
 Miss                                            Figure                                                       Run
 ==============================================  ===========================================================  ======
-Boundary registers against partitions (20 ps)   -51.5 ps at SS, -42.1 ps at FF, from the top's ``bus_west``  28
-                                                registers to ``u_corr0``'s ``bus_out`` registers, 323 of
+Skew over all core flops (100 ps)               121.5 ps at SS, from ``u_corr2``'s ``u_window_acc`` to the   30
+                                                top's ``u_aligner``; 91.9 ps at FF, met
+Boundary registers against partitions (20 ps)   -68.4 ps at SS, -57.5 ps at FF, from the top's ``bus_west``  30
+                                                registers to ``u_corr0``'s ``bus_out`` registers, 539 of
                                                 877 pairs over at SS
-Flat setup over port paths, functional mode     -5.0 ps at SS on 4 paths from top ``scan_in`` pins into      28
+Flat setup over port paths, functional mode     -21.1 ps at SS on 5 paths from top ``scan_in`` pins into     30
                                                 the partitions' first scan flops
+Memory clock taps (30 to 50 ps at FF)           the top's statistics memory +23.0 ps and row buffer 4's      30
+                                                ``u_above`` memory +29.7 ps; the other 26 within
+Clock path slew (60 ps)                         11 top clock pins over at SS (64.1 ps), 5 at TT, 9 at FF     30
 ==============================================  ===========================================================  ======
 
-The top's mean register meets the partitions' mean register, and the
-boundary pairs spread with both trees: at SS the top's registers arrive
-440.6 to 535.5 ps after the clock pin and the partitions' 444.4 to 530.5
-ps, and the top's ``bus_west`` registers are among its latest. The scan
-input paths carry data only in shift mode, where they meet.
+The top's mean register meets the partitions' mean register (485.3 ps
+against 477.1 to 484.9 ps at SS), and the registers of each level spread
+over 94 to 97 ps: at SS the top's registers arrive 450.6 to 544.5 ps after
+the clock pin and the partitions' 423.0 to 528.2 ps. The top's ``bus_west``
+registers arrive 37 ps after the top's mean register on average, so they
+launch late into ``u_corr0``'s ``bus_out`` registers, which sit at the
+partition's mean. The scan input paths carry data only in shift mode, where
+they meet.
 
 Hand-off views
 --------------

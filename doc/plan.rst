@@ -280,20 +280,33 @@ the partitions' insertion delay matches within 15 ps, and the partition's own
 latency is written into its clock latency budget here and in the partition SDC
 once its tree is built. Memory clock pins hang on taps of the register tree 30
 to 50 ps ahead of the flops that talk to them at FF, which covers the memories'
-50 ps input hold without hold buffers. The top's boundary registers are clocked
+50 ps input hold without hold buffers. Each memory's clock pin has a buffer of
+its own beside it, and that buffer is driven by a feed buffer placed at the
+tap, so that the wire to the memory does not load a leaf net. The tree step
+aims the partition's memories 45 ps ahead, because their wires come out
+slower once routed, and the routed ECO delays a memory that leads by more
+than 44 ps back toward 40 ps. The top's boundary registers are clocked
 within 20 ps of the partition port registers. ``ring_clk`` has its own small
 tree. Skew is at most 100 ps over all core flops of both levels and insertion
-delay at most 595 ps. Every pin that a clock reaches is held to 60 ps of slew
-at every corner: after the tree is built, its drivers are sized up, and a wire
-that no size mends is shortened by moving its load toward the driver, by a
-copy of the driver for a group of far loads, or by a repeater ahead of a macro
-pin or clock gate.
+delay at most 595 ps.
+
+The SDCs limit every pin that a clock reaches to 60 ps of slew, at every
+corner. After the tree is built, the flow sizes its drivers up for 55 ps at SS,
+and it shortens a wire that no size mends by moving the load toward its
+driver, by a copy of the driver for a group of far loads, or by a repeater
+ahead of a macro pin or clock gate. A larger driver clocks its branch
+earlier, so the repair then puts delay cells ahead of each branch that it
+left more than 4 ps early against the rest of its clock, which keeps the
+tree's balance. At the top the repair runs before the clock balance step,
+which then aligns the top's mean register with the partitions' and moves the
+boundary registers toward the partitions' port registers (delay buffers for
+early ones, SLVT leaf buffers for late ones).
 
 Partition clock latency budget: the budget allows 260 ps at SS from the
-partition's ``clk`` pin to the mean register, the 257.0 ps of run 29's routed
-partition rounded up to 5 ps (152.5 ps at FF, measured by the top's abstract
-step on the flow's extraction, one corner a session), and the partition SDC
-states it. The partition's abstract step fails when its built tree's mean
+partition's ``clk`` pin to the mean register, and the partition SDC states
+it. The routed partition of run 30 measures 257.5 ps at SS and 152.2 ps at
+FF (the top's abstract step on the flow's extraction, one corner a
+session). The partition's abstract step fails when its built tree's mean
 lies above the budget or more than 20 ps below it.
 The top builds its trunk against the mean, which the partition's timing views
 carry as the clock tree path of the ``clk`` pin. A view keeps one

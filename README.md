@@ -12,61 +12,39 @@ the partitions.
 
 <img src="runs/images/pdaf_engine_small.png" alt="Routed PDAF engine" width="480">
 
-The routed engine of run 28 after its ECO (554.04 x 278.64 um, drawn by
+The routed engine of run 30 after its ECO (554.04 x 278.64 um, drawn by
 flow/lib/layout_image.py): the four partitions along the north edge under
 the M8 and M9 grid, the row buffers and the mask line memory along the south
 edge of the west half, and the statistics memory in the east half.
 
 Both levels pass the project's sign-off command (`signoff`, SIGNOFF PASS)
-in run 28, on the RTL with the mended ring handshakes: `pdaf_corr` with 28
-checks passed and `pdaf_engine` with 29. The design is **not signed off
-against the whole specification**: flat timing across the two levels misses
-boundary skew and functional-mode setup on four top scan inputs, and clock
-pins of both levels exceed the SDC's 60 ps clock path slew limit (see
-Targets and Status), so `make signoff` exits with an error. The flow at the
-head of the repository repairs the clock path slew in its tree steps (run
-29); on it the partition gives SIGNOFF PASS, and the top has not been built
-to sign-off.
+in run 30, one `make signoff` from an empty build folder at commit
+`04504e7`: `pdaf_corr` with 28 checks passed and `pdaf_engine` with 29. The
+design is **not signed off against the whole specification**: flat timing
+across the two levels misses skew over all core flops at SS, boundary skew,
+functional-mode setup on five top scan inputs and two of the top's memory
+clock taps, and 11 of the top's clock pins exceed the SDC's 60 ps clock path
+slew limit (see Targets and Status), so `make signoff` exits with an error.
 
 ## State
 
-Run 29 (runs/) added the clock path slew repair to both levels' tree steps
-(flow/lib/clock_slew.tcl) and the clock slew check to `make signoff`
-(scripts/clock_slew.sh). Its make from an empty build folder, during which
-the checkout moved from commit `21bad89` to `194c5f6` (the record says
-which stage ran at which), built the partition to its routed ECO, whose
-setup pass failed on the port budgets' reference register after its own
-clock repair, and the top to its detailed route. Commit `5c4f182` then took
-the clock repair out of the routed ECO and commit `d8242fd` kept the ECO's
-setup repair from removing buffers, after which the partition's ECO and
-sign-off ran by hand with the Makefile's command lines: SIGNOFF PASS (28
-checks, setup +3.5 ps, hold +3.9 ps), with 3 clock pins over 60 ps at SS,
-TT and FF by the clock slew check, against 33 at SS with the flow of commit
-`47a42e3`; three of its four memories now lead their flops by less than
-30 ps at FF. The top was not taken past its detailed route. The sign-off
-figures below are run 28's, on the flow before run 29.
+Run 30 (runs/) built both levels from the RTL in one `make -j2 signoff
+SIGNOFF_RECORD=--record` from an empty build folder at commit `04504e7`,
+with nothing in the checkout changing while it ran, and `make -j2 views`
+then wrote the hand-off views from its databases. Its flow repairs the clock
+path slew in both levels' tree steps and puts delay cells ahead of the
+branches that the repair leaves early, so that the tree keeps its balance;
+the top repairs before its clock balance step. Each memory's clock buffer is
+fed from its tap by a buffer of its own. Both levels give SIGNOFF PASS (the
+partition with setup +6.1 ps at SS and hold +1.7 ps at FF, the top with
++45.9 ps and +5.1 ps), the runs wrote both levels' records
+(runs/signoff.csv), and the scan shift simulation passes at both levels.
+The project's clock slew check passes all six items of the partition and
+fails all six of the top. Flat timing meets 11 of its 15 target checks,
+among them skew over all core flops at FF and flat hold, and misses four
+(Targets).
 
-Run 28 (runs/) built both levels from an empty build folder in two `make
--j2 signoff SIGNOFF_RECORD=--record` runs: the first, at commit `d1d4a1b`,
-built the partition to its whole sign-off run and the top to its final
-report, and stopped in the top's routed ECO setup pass on 15 pins over the
-slew limit; the second, at commit `0137b42` in the same build folder, found
-every earlier stage's inputs unchanged and built the top's ECO, both
-levels' whole sign-off runs, the scan shift simulation of both levels and
-flat timing across both levels on the sign-off runs' databases. Nothing in
-the checkout changed while either ran. One uninterrupted `make signoff` at
-`0137b42` has not been run. The partition gives SIGNOFF PASS (setup +4.9
-ps at SS, hold +2.7 ps at FF) and the top SIGNOFF PASS (setup +56.7 ps,
-hold +3.5 ps); the runs wrote both levels' records. The scan shift
-simulation of both levels passes. Flat timing meets 13 of its 15 target
-checks, skew over all core flops among them (94.9 ps at SS), and misses
-boundary skew at SS and FF (worst -51.5 ps); beside the targets it meets
-hold (+1.4 ps at SS, +3.5 ps at FF) and finds functional-mode setup -5.0 ps
-on 4 top scan inputs, in signoff/pending.
-
-`make views` after the second make wrote the hand-off views of both levels
-from run 28's databases (the integration notes, Hand-off views).
-
+## Releases
 ## Releases
 
 Release 1.1 is commit `cfbed3d` (tag `release-1.1`) and release 1.0 commit
@@ -74,41 +52,40 @@ Release 1.1 is commit `cfbed3d` (tag `release-1.1`) and release 1.0 commit
 `21f6c7c`, `b410d1a` and `b915ae7`. Each gave SIGNOFF PASS at both levels,
 passed the scan shift simulation and `signoff run --release` at both levels,
 and missed four flat timing targets (runs/, runs 17 and 18). The layout of
-run 28 is not a tagged release.
+run 30 is not a tagged release.
 
 ## Targets
 
-Figures from run 28 (`make signoff` at commits `d1d4a1b` and `0137b42`, see
-State): the whole `signoff` runs of both levels after their routed ECOs,
-and flat timing across both levels on their sign-off netlists and
-parasitics (scripts/flat_timing.sh and scripts/targets.py, `make signoff`
-step `flat-timing`). The clock path slew row is run 29's, by the clock slew
-check (scripts/clock_slew.sh), whose top figure comes from the flow's
-routed database.
+Figures from run 30 (`make signoff` at commit `04504e7`, see State): the
+whole `signoff` runs of both levels after their routed ECOs, flat timing
+across both levels on their sign-off netlists and parasitics
+(scripts/flat_timing.sh and scripts/targets.py, `make signoff` step
+`flat-timing`), and the clock slew check on the same netlists and
+parasitics (scripts/clock_slew.sh, step `clock-slew`).
 
 | Target | Specified | Measured | Result | Run |
 |---|---|---|---|---|
-| Clock `clk` | 1.0 GHz, setup met at SS | partition +4.9 ps, top +56.7 ps; flat between registers: no violating endpoint | met | 28 |
-| Hold | met at FF | partition +2.7 ps, top +3.5 ps; flat +3.5 ps at FF and +1.4 ps at SS | met | 28 |
-| Flat timing over port paths | met | functional mode -5.0 ps at SS on 4 top scan inputs into the partitions' first scan flops; shift mode met | missed | 28 |
-| Skew over all core flops | at most 100 ps | 94.9 ps at SS, 88.6 ps at FF | met | 28 |
-| Insertion delay | at most 595 ps | 535.5 ps at SS, 335.5 ps at FF | met | 28 |
-| Partition latency matching | within 15 ps | 2.2 ps at SS, 3.1 ps at FF | met | 28 |
-| Top boundary registers against partition port registers | within 20 ps | up to -51.5 ps at SS, 323 of 877 pairs over | missed | 28 |
-| Memory clock taps | 30 to 50 ps ahead of their flops at FF | 28 of 28, +31.2 to +43.1 ps | met | 28 |
-| Clock pin slew | register clock pins at most 60 ps at TT | partition 43.1 ps, top 53.3 ps | met | 28 |
-| Clock path slew | every clock pin at most 60 ps at SS, TT and FF (both SDCs) | partition on its sign-off run: 3 pins over at each corner (86.1 ps at SS, 82.9 ps at TT and FF); top routed before its ECO, the flow's extraction at SS: 13 over (65.2 ps); the partition of the flow of `47a42e3`: 33 over at SS (85.3 ps) | missed | 29 |
+| Clock `clk` | 1.0 GHz, setup met at SS | partition +6.1 ps, top +45.9 ps; flat between registers: no violating endpoint | met | 30 |
+| Hold | met at FF | partition +1.7 ps, top +5.1 ps; flat +5.3 ps at FF and +11.8 ps at SS | met | 30 |
+| Flat timing over port paths | met | functional mode -21.1 ps at SS on 5 top scan inputs into the partitions' first scan flops; shift mode met | missed | 30 |
+| Skew over all core flops | at most 100 ps | 121.5 ps at SS, 91.9 ps at FF | missed | 30 |
+| Insertion delay | at most 595 ps | 544.5 ps at SS, 347.4 ps at FF | met | 30 |
+| Partition latency matching | within 15 ps | 7.8 ps at SS, 6.1 ps at FF | met | 30 |
+| Top boundary registers against partition port registers | within 20 ps | up to -68.4 ps at SS, 539 of 877 pairs over | missed | 30 |
+| Memory clock taps | 30 to 50 ps ahead of their flops at FF | 26 of 28, +23.0 to +41.9 ps; the top's `u_window_stats` memory +23.0 ps and `g_row_buffer[4].u_above` +29.7 ps | missed | 30 |
+| Clock pin slew | register clock pins at most 60 ps at TT | partition: every clock pin within 60 ps (worst 51.2 ps); top: every register clock pin within 60 ps, 5 leaf buffer inputs over | met | 30 |
+| Clock path slew | every clock pin at most 60 ps at SS, TT and FF (both SDCs) | partition: none over (worst 59.0 ps at SS, 51.2 ps at TT, 48.9 ps at FF); top: 11 pins over at SS (64.1 ps), 5 at TT (62.0 ps), 9 at FF (64.1 ps) | missed | 30 |
 | Mask state update | one cycle | assertions on both dilation counters pass in every engine run; the recurrence is timed as a single-cycle path with no exception | met | bench |
-| Line pair time | at most 8,600 cycles | 8,192 cycles (`FIGURE line_pair_cycles`) | met | 28 (bench) |
-| Bus latency | constant, at most 7 cycles | 6 register stages on the flat netlist | met | 28 |
-| Partition size | 24,000 cells planned | 29,191 cells after synthesis at `SHIFTS` = 16 (an estimate of the specification, not a limit) | missed | 28 |
-| Top size | at most 99,000 cells (size check) | 49,862 cells after synthesis | met | 28 |
-| SLVT share | at most 35% of cells | partition 18.9%, top 20.2% | met | 28 |
-| Hold buffers | under 10% of cell area | partition 6.90%, top 3.52% | met | 28 |
-| Partition utilization | 54% routed | 54.7% of the 117.504 x 175.5 um outline's core | met | 28 |
-| Outlines | partition at most 20,700 um2, top at most 155,000 um2 | 20,622 um2 and 154,378 um2 | met | 28 |
-| Static IR drop | 1% partition, 2% top | partition 0.46%, top 1.17% (ideal supplies at the pins) | met | 28 |
-| Scan | chains of at most 800 flops | 7 chains per partition (longest 789 flops), 44 at the top; the shift simulation flushes all of them | met | 28 |
+| Line pair time | at most 8,600 cycles | 8,192 cycles (`FIGURE line_pair_cycles`) | met | 30 (bench) |
+| Bus latency | constant, at most 7 cycles | 6 register stages on the flat netlist | met | 30 |
+| Partition size | 24,000 cells planned | 29,191 cells after synthesis at `SHIFTS` = 16 (an estimate of the specification, not a limit) | missed | 30 |
+| Top size | at most 99,000 cells (size check) | 49,862 cells after synthesis | met | 30 |
+| SLVT share | at most 35% of cells | partition 19.0%, top 20.2% | met | 30 |
+| Hold buffers | under 10% of cell area | partition 6.86%, top 3.70% | met | 30 |
+| Partition utilization | 54% routed | 54.7% of the 117.504 x 175.5 um outline's core | met | 30 |
+| Outlines | partition at most 20,700 um2, top at most 155,000 um2 | 20,622 um2 and 154,378 um2 | met | 30 |
+| Static IR drop | 1% partition, 2% top | partition 0.39%, top 1.06% (ideal supplies at the pins) | met | 30 |
+| Scan | chains of at most 800 flops | 7 chains per partition (longest 789 flops), 44 at the top; the shift simulation flushes all of them | met | 30 |
 | Setup and hold uncertainty, OCV | 30 ps and 8 ps, 5% | in every SDC | met | constraints/ |
 
 ## RTL freeze
@@ -122,7 +99,7 @@ The outlines that the RTL gives, as goals for `die_area_um2`:
 
 | Level | Die | Core | Utilization | Run |
 |---|---|---|---|---|
-| `pdaf_corr` | 117.504 x 175.5 um, 20,622 um2 | 19,994 um2 | 54.7% routed (4,655 um2 of cells, 59 um2 of taps and 6,224 um2 of memories) | 28 |
+| `pdaf_corr` | 117.504 x 175.5 um, 20,622 um2 | 19,994 um2 | 54.7% routed (4,655 um2 of cells, 59 um2 of taps and 6,224 um2 of memories) | 30 |
 | `pdaf_engine` | 554.04 x 278.64 um, 154,378 um2 | 138,568 um2 | 71.9% routed, with the memories and partitions | 28 |
 
 ## Use
@@ -147,7 +124,7 @@ over 60 ps at SS, worst `memory_clock_delay_0_memory_clock_buffer_2/A` at
 
 `.ci/run` installs its packages, checks that the tools are present and runs
 `make -j4 test`. In a clean clone with an empty home folder it passed at
-commit `8bba15e` in 7 min 47 s. The two levels' function checks run one after the other, because
+commit `04504e7` in about 11 minutes. The two levels' function checks run one after the other, because
 `signoff`'s mutants check can fail to start a bench with "Text file busy"
 while another check still holds a bench script open for writing; the order
 makes that less likely but does not rule it out, since the fault is inside
@@ -193,7 +170,7 @@ its ASAP7 platform, and Python 3.11.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
-| `sim/` | behavioural models of the four fakeram macros, and of the clock gate cell for Icarus |
+| `sim/` | behavioural models of the four fakeram macros and of the clock gate cells (ICGx1 to ICGx5) |
 | `tb/` | the engine and partition testbenches, the engine's reset bench, and the four-state power-up bench |
 | `model/` | the bit-exact reference models and the case generators |
 | `tests/cases/` | cases written by the generators |
@@ -211,72 +188,61 @@ levels at `SHIFTS` = 16, the testbenches (partition 12 of 12 runs, engine 11
 of 11, reset bench 9 of 9), coverage (partition 100% of lines and
 branches), the mutants of both levels above their bars, the constraints of
 both levels and modes, both levels routed at their outlines without routing
-violations with their routed ECOs, SIGNOFF PASS at both levels (run 28,
-from an empty build folder in two makes, on the flow of commit `0137b42`),
-flat hold across both levels,
-the scan shift simulation of both levels, the four-state power-up run, the
-hand-off views (`make views`, from run 28's databases), and the
-partition's clock latency budget in its SDC.
+violations with their routed ECOs, SIGNOFF PASS at both levels (run 30,
+one `make signoff` from an empty build folder at commit `04504e7`), flat
+hold across both levels, the scan shift simulation of both levels, the
+four-state power-up run, the hand-off views (`make views`, from run 30's
+databases), the partition's clock latency budget in its SDC, and the
+partition's clock path slew at every corner.
 
 Open, with each flat timing miss also in signoff/pending:
-- Clock path slew, by the names of the items that break it:
-  `pdaf_corr:electrical:slew/func/SS`, `slew/func/TT`, `slew/func/FF`,
-  `slew/shift/SS`, `slew/shift/TT` and `slew/shift/FF`, and the same six of
-  `pdaf_engine`. Both SDCs hold every clock pin to 60 ps at every corner,
-  and the flow of run 28 breaks that limit: the partition as the flow of
-  commit `47a42e3` routes it has 33 clock pins over 60 ps at SS
-  (worst `memory_clock_delay_0_memory_clock_buffer_2/A`, 85.3 ps, by the
-  flow's extraction before the ECO); the top's run 28 layout was not
-  measured by the check. With run 29's repair, the partition's sign-off run
-  keeps 3 pins over 60 ps in both modes at SS, TT and FF
-  (`memory_clock_buffer_0/A` 86.1 ps at SS and 82.9 ps at TT,
-  `memory_clock_buffer_2/A` 80.5 ps at TT, `g_memory[3]`'s memory clock pin
-  65.5 ps at TT), all on the memories' clock wires, which the tap choice
-  does not weigh; the routed top before its ECO keeps 13 over 60 ps at SS,
-  on the flow's extraction (worst
-  `clkbuf_leaf_212_clock_top_regs/A`, 65.2 ps), leaf buffer inputs on two
-  BUFx24 nets that the tree step's estimate read under 55 ps, where the
-  partitions' `ring_clk` pins now have repeaters. The top has not been
-  measured at TT and FF or on sign-off parasitics with the repair.
-- Memory clock taps in the partition of run 29: the repaired tree taps
-  `u_window_acc`'s memories from leaf nets, and after the ECO three of the
-  four lead their flops by 23.7, 27.3 and 29.6 ps at FF (the ECO's figures),
-  under the 30 ps target; a late memory is left alone by the ECO. Flat
-  timing, which judges the target, has not run on this partition.
+- Clock path slew of the top, by the names of the items that break it:
+  `pdaf_engine:electrical:slew/func/SS` (11 pins over 60 ps, worst
+  `clkbuf_leaf_273_clock_top_regs/A` 64.1 ps), `slew/func/TT` (5 pins,
+  62.0 ps), `slew/func/FF` (9 pins, 64.1 ps), and `slew/shift/SS`,
+  `slew/shift/TT` and `slew/shift/FF` with the same figures (run 30, the
+  clock slew check on the sign-off runs). All are leaf buffer inputs on two
+  BUFx24 nets, a tree buffer and a copy of one, which the tree step's
+  estimate read under 55 ps; six are leaf buffers that the clock balance
+  swapped to SLVT between the repair's passes. The six `pdaf_corr` items
+  pass (worst 59.0 ps at SS).
 - `signoff`'s electrical check passes with clock pins over the SDC's clock
-  path limit, since it does not count that limit: run 28's partition passed
-  it, and its routed database before the ECO has 33 clock pins over 60 ps
-  by the check. The project's clock slew check (scripts/clock_slew.sh, the
-  `make signoff` step `clock-slew`) measures it on the sign-off runs'
-  netlists and parasitics in each mode at SS, TT and FF; it has run on the
-  partition's sign-off run of run 29, and on the top's flow database only.
+  path limit, since it does not count that limit. The project's clock slew
+  check (scripts/clock_slew.sh, the `make signoff` step `clock-slew`)
+  measures it on the sign-off runs' netlists and parasitics in each mode
+  at SS, TT and FF.
 - The clock path slew is repaired in the tree steps only. A repair on the
-  routed database needs a session of its own ahead of the ECO's setup pass:
-  in the same session, the port budgets keep the reference register that
-  the constraints picked before the edit, whose clock the edit can move
-  (run 29's partition ECO failed on it).
-- The flow at the head of the repository has not been built to sign-off by
-  `make`: run 29's make built the partition to its routed ECO and the top
-  to its detailed route, with the checkout moving during the make; the
-  partition's ECO and sign-off then ran by hand at commit `d8242fd`. The
-  top's ECO, its sign-off run, the scan shift simulation and flat timing
-  have not run on the repaired trees.
+  routed database would need a session of its own ahead of the ECO's setup
+  pass: in the same session, the port budgets keep the reference register
+  that the constraints picked before the edit, whose clock the edit can
+  move.
+- Skew over all core flops at SS: 121.5 ps against 100 ps (run 30; 91.9 ps
+  at FF, met). The levels' mean registers meet (top 485.3 ps, partitions
+  477.1 to 484.9 ps at SS), and each level's flops spread over 94 to 97 ps,
+  from `u_corr2/u_window_acc/tail[25]` at 423.0 ps to the top's
+  `u_aligner/right_q[74]` at 544.5 ps. The clock slew repair keeps each
+  tree's branches within about 5 ps of their shift (partition) and
+  -18.1 to +14.5 ps (top, before the balance step) by the placement
+  estimate; branches that it makes late are not mended.
+- Boundary skew: -68.4 ps at SS and -57.5 ps at FF, 539 of 877 top and
+  partition register pairs over 20 ps (run 30), worse than run 26's
+  -49.0 ps. The top's `bus_west` registers that launch into `u_corr0`'s
+  `bus_in` arrive 37 ps after the top's mean register on average (up to
+  55 ps), while the partition's `bus_out` registers sit at the partition's
+  mean. The top's clock balance judges the boundary against the partition's
+  mean register and moves late boundary registers only by an SLVT leaf
+  buffer, which took about 5 ps off the latest leaves.
+- Functional-mode setup over port paths: -21.1 ps at SS on 5 top scan
+  inputs into the partitions' first scan flops (run 30), worse than run
+  28's -5.0 ps. These paths carry data only in shift mode, where they meet.
+- Memory clock taps: the top's `u_window_stats` memory leads its flops by
+  23.0 ps and `u_aligner/g_row_buffer[4].u_above` by 29.7 ps at FF (run 30),
+  under the 30 ps target; the tree step placed them 40.2 and 36.6 ps ahead,
+  and the routed ECO does not advance a late memory. All sixteen partition
+  memories lead by 34.3 to 40.4 ps.
 - The routed ECO's setup repair skips buffer removal, because OpenROAD
   crashed in it (signal 11 in `Resizer::stitchTrees`) on run 29's
   partition.
-- Flat timing across both levels (run 28): boundary skew up to -51.5 ps at
-  SS, 323 of 877 top and partition register pairs over 20 ps, worse at SS
-  than run 26's -49.0 ps and run 27's -47.3 ps; the top's `bus_west`
-  registers, the latest of its tree (535.5 ps at SS), launch into
-  `u_corr0`'s `bus_in` up to 51.5 ps after the partition's `bus_out`
-  registers capture, around means that meet (+1.4 ps). Its cause in run
-  28's tree has not been analysed. Functional-mode setup -5.0 ps on 4 top
-  scan inputs into the partitions' first scan flops, paths that carry data
-  only in shift mode, where they meet.
-- The figures of run 28 come from two makes in one build folder (the first
-  stopped in the top's ECO setup pass on slew, which commit `0137b42`
-  mends); one uninterrupted `make signoff` at `0137b42` from an empty build
-  folder has not been run.
 - The top's views of the partition read partition-to-top hold at FF 1.4 ps
   worse than flat timing (+5.0 against +6.4 ps, `u_corr0/cost_data[8]`
   into the fusion, run 28): the fast view takes each output's early
@@ -293,8 +259,8 @@ Open, with each flat timing miss also in signoff/pending:
   before its ECO, and the top's ECO and sign-off the views after it, so the
   top's ECO mends what the partition's ECO changed at its pins.
 - Every session of a routed ECO pass routes every signal net from scratch
-  on its global-route guides (run 28: 2,512 and 2,082 s for the partition's
-  setup and hold passes, 2,832 and 2,265 s for the top's). Incremental
+  on its global-route guides (run 30: 1,790 and 1,758 s for the partition's
+  setup and hold passes, 2,082 and 2,001 s for the top's). Incremental
   routing of a routed block is not used: on this design it stopped on
   DRT-1231 on pins of nets that the pass had not changed, or left spacing
   violations on M1 and M2 on unchanged nets (runs/, runs 22b to 25). The
