@@ -124,7 +124,7 @@ over 60 ps at SS, worst `memory_clock_delay_0_memory_clock_buffer_2/A` at
 
 `.ci/run` installs its packages, checks that the tools are present and runs
 `make -j4 test`. In a clean clone with an empty home folder it passed at
-commit `04504e7` in about 11 minutes. The two levels' function checks run one after the other, because
+commit `4eee7fe` in 7 min 22 s. The two levels' function checks run one after the other, because
 `signoff`'s mutants check can fail to start a bench with "Text file busy"
 while another check still holds a bench script open for writing; the order
 makes that less likely but does not rule it out, since the fault is inside
@@ -220,7 +220,11 @@ Open, with each flat timing miss also in signoff/pending:
   at FF, met). The levels' mean registers meet (top 485.3 ps, partitions
   477.1 to 484.9 ps at SS), and each level's flops spread over 94 to 97 ps,
   from `u_corr2/u_window_acc/tail[25]` at 423.0 ps to the top's
-  `u_aligner/right_q[74]` at 544.5 ps. The clock slew repair keeps each
+  `u_aligner/right_q[74]` at 544.5 ps. In the partition the ungated
+  registers come first (`left_line`, `right_plus_short`, the window
+  accumulator's `head`, `middle` and `tail`) and the registers behind clock
+  gates last (the lanes' `line_sum_*`, the cost port's `staged_data`, the
+  window buffers). The clock slew repair keeps each
   tree's branches within about 5 ps of their shift (partition) and
   -18.1 to +14.5 ps (top, before the balance step) by the placement
   estimate; branches that it makes late are not mended.
