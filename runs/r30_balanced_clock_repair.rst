@@ -135,8 +135,9 @@ partition's flops span 97 ps and the top's 94 ps, and the earliest
 partition flop and the latest top flop lie 121.5 ps apart. Of ``u_corr0``'s
 300 earliest flops most are ungated (``left_line``, ``right_plus_short``,
 the window accumulator's ``head``, ``middle`` and ``tail``), and of its 300
-latest all sit behind clock gates (the lanes' ``line_sum_short`` and
-``line_sum_long``, the cost port's ``staged_data``, the window buffers).
+latest 290 sit behind clock gates (the lanes' ``line_sum_short`` and
+``line_sum_long``, the cost port's ``staged_data``, the window buffers) and
+10 are the cost port's beat and word counters.
 
 Boundary skew has one cause on every bus pair. The top's 272 ``bus_west``
 registers that launch into ``u_corr0``'s ``bus_in`` arrive at 502.4 to

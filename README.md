@@ -222,9 +222,9 @@ Open, with each flat timing miss also in signoff/pending:
   from `u_corr2/u_window_acc/tail[25]` at 423.0 ps to the top's
   `u_aligner/right_q[74]` at 544.5 ps. In the partition the ungated
   registers come first (`left_line`, `right_plus_short`, the window
-  accumulator's `head`, `middle` and `tail`) and the registers behind clock
-  gates last (the lanes' `line_sum_*`, the cost port's `staged_data`, the
-  window buffers). The clock slew repair keeps each
+  accumulator's `head`, `middle` and `tail`) and mostly the registers
+  behind clock gates last (the lanes' `line_sum_*`, the cost port's
+  `staged_data`, the window buffers). The clock slew repair keeps each
   tree's branches within about 5 ps of their shift (partition) and
   -18.1 to +14.5 ps (top, before the balance step) by the placement
   estimate; branches that it makes late are not mended.
