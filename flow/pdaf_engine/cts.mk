@@ -41,8 +41,12 @@ export MEMORY_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 # Clock pins keep this much under the SDC's clock path limit at SS before
 # routing, by larger drivers or a repeater at the pin, and the branches that
 # the repair makes early go back to within the tolerance of the rest of the
-# tree behind delay cells of the given kind, in each threshold voltage
-export CLOCK_SLEW_MARGIN = 5
+# tree behind delay cells of the given kind, in each threshold voltage.
+# The top keeps more than the partition: its long BUFx24 nets to the leaf
+# buffers in the strip below the partitions routed up to 9 ps slower at SS
+# than the tree step's estimate (run 30: 64.1 ps on sign-off extraction
+# where the estimate read under 55 ps).
+export CLOCK_SLEW_MARGIN = 12
 export CLOCK_SLEW_SKEW_TOLERANCE = 4
 export CLOCK_SLEW_DELAY_CELL = BUFx2_ASAP7_75t_L
 export CLOCK_SLEW_REPEATER = BUFx8_ASAP7_75t_L
