@@ -1,5 +1,6 @@
 # The top's own steps of the routed ECO, which flow/lib/eco.tcl runs in its
-# slow pass ahead of repair_design: drivers of nets near their slew limit
+# slow pass ahead of repair_design: the clock path slew on the extracted
+# block (below), drivers of nets near their slew limit
 # upsized (below), delay stages ahead of the top's register
 # tree (below), a buffer beside each slow partition output pin
 # (flow/pdaf_engine/eco_pin_outputs.tcl), and repeaters on the top's nets into
@@ -191,7 +192,78 @@ proc slew_margin_steps {} {
   set_max_transition 1000 [current_design]
 }
 
+# Clock path slew on the routed block at SS
+#
+# The tree step keeps every clock pin CLOCK_SLEW_MARGIN under the SDC's clock
+# path limit on placement parasitics, and a routed clock wire can still come
+# out slower. Here every clock pin over the limit less
+# ::eco_clock_slew_margin on the extracted block gets its driver one size up a round
+# (upsize_clock_slew_drivers in flow/lib/clock_slew.tcl). The input pins of
+# clock buffers whose driver is a placed buffer at its largest size go, in
+# groups within CLOCK_SLEW_GROUP_UM, to a copy of that driver halfway toward
+# them, fed from the driver's own input (clock_slew_halves with moves off),
+# which takes their wire off the long net and adds no stage. Pins of
+# registers, memories and clock gates, and buffers whose driver is no placed
+# buffer, are reported and left, since a repeater there would add a stage to
+# their clock. The new nets have no parasitics until the pass has routed and
+# extracted them, so the next pass's figures are the measure.
+#
+# The constraints are then read again, since the port budgets take their
+# reference register from the clock arrivals when they are read, and a
+# clock edit after that read would leave them on the old arrivals.
+set ::eco_clock_slew_margin 3.0
+
+proc eco_clock_slew_target {} {
+  return [expr {[clock_slew_limit] - $::eco_clock_slew_margin}]
+}
+
+proc clock_slew_pending {} {
+  return [llength [clock_slew_misses [eco_clock_slew_target]]]
+}
+
+proc clock_slew_steps {} {
+  set target [eco_clock_slew_target]
+  set misses [clock_slew_misses $target]
+  puts "ECO clock slew: [llength $misses] clock pins over $target ps at SS"
+  foreach miss [lrange $misses 0 19] {
+    puts [format "ECO clock slew:   %-60s %.1f ps" [get_full_name [lindex $miss 0]] [lindex $miss 1]]
+  }
+  if {$misses eq {}} {
+    return
+  }
+  set stuck [upsize_clock_slew_drivers $target 0]
+  set copies {}
+  foreach miss $stuck {
+    lassign $miss pin slew
+    set driver [clock_driver $pin]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set inputs 0
+    foreach iterm [$inst getITerms] {
+      incr inputs [$iterm isInputSignal]
+    }
+    set source [expr {$driver eq "" ? "NULL" : [sta::sta_to_db_inst [get_cells -of_objects $driver]]}]
+    if {[get_property $pin direction] eq "input" && $inputs == 1 && [regexp {^(BUF|INV)x} [[$inst getMaster] getName]]
+        && $source ne "NULL" && [regexp {^(BUF|INV)x} [[$source getMaster] getName]]
+        && [$source getPlacementStatus] eq "PLACED"} {
+      lappend copies $miss
+    } else {
+      puts [format "ECO clock slew: %s left at %.1f ps, no buffer input on a placed buffer's net" [get_full_name $pin] $slew]
+    }
+  }
+  set edits 0
+  if {$copies ne {}} {
+    set edits [clock_slew_halves $copies $target $::env(CLOCK_SLEW_REPEATER) eco_clock_slew 0]
+  }
+  uplevel #0 {
+    source $::env(BLOCK_SDC)
+    set_propagated_clock [all_clocks]
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  puts "ECO clock slew: $edits driver copies, constraints read again"
+}
+
 proc eco_level_setup_steps {} {
+  clock_slew_steps
   slew_margin_steps
   balance_steps
   pin_output_steps
@@ -201,7 +273,7 @@ proc eco_level_setup_steps {} {
 }
 
 proc eco_level_pending {} {
-  set pending [expr {[balance_pending] + [pin_output_pending]}]
+  set pending [expr {[clock_slew_pending] + [balance_pending] + [pin_output_pending]}]
   if {[pin_repeaters_on]} {
     incr pending [pin_repeater_pending]
   }
