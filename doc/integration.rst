@@ -11,13 +11,14 @@ floorplan and clocking in the plan.
 
 Figures that later runs will change are given in tables, with the run that
 produced them. Run numbers refer to the run records (runs/). The present
-layouts are those of run 30: both levels built from the RTL by one ``make
+layouts are those of run 31: both levels built from the RTL by one ``make
 signoff`` from an empty build folder, each level after its routed ECO, with
 the whole sign-off run of each level, flat timing across both levels, the
 clock slew check and the scan shift simulation on them. A figure from an
 earlier run is marked with its run where no later one exists. The
 placement figures below were read from the placed database of run 26, and
-run 30 built the top from the same floorplan and pin scripts.
+run 31 built the top from the same floorplan and pin scripts. The hand-off
+views of run 31 were not written (Open misses).
 
 Placement
 ---------
@@ -155,9 +156,8 @@ is specified at SS (0.63 V, 100 C) and hold at FF, and sign-off checks both
 at every corner. Both SDCs limit every pin that a clock reaches to 60 ps of
 slew at SS, TT and FF (``set_max_transition -clock_path``), and ``make
 signoff`` measures it on both levels (scripts/clock_slew.sh). The partition
-meets it at every corner. The top has 11 clock pins over at SS, 5 at TT and
-9 at FF, all leaf buffer inputs of its own tree, up to 64.1 ps (run 30, Open
-misses).
+meets it at every corner (worst 59.0 ps at SS), and so does the top (worst
+51.9 ps at SS, run 31).
 
 ``clk`` reaches the top's flops, its twelve memories and the four partition
 clock pins. ``ring_clk`` has its own small tree.
@@ -165,10 +165,10 @@ clock pins. ``ring_clk`` has its own small tree.
 ==================================================  ==========  ==========  ==========  ======
 Figure                                              SS          FF          Limit       Run
 ==================================================  ==========  ==========  ==========  ======
-Insertion delay from the ``clk`` pin                544.5 ps    347.4 ps    595 ps      30
-Skew over all ``clk`` flops                         121.5 ps    91.9 ps     100 ps      30
-Spread of the partitions' mean register arrivals    7.8 ps      6.1 ps      15 ps       30
-Partition clock latency to its mean register        257.5 ps    152.2 ps    260 ps at   30
+Insertion delay from the ``clk`` pin                541.0 ps    346.3 ps    595 ps      31
+Skew over all ``clk`` flops                         116.9 ps    84.5 ps     100 ps      31
+Spread of the partitions' mean register arrivals    5.4 ps      5.3 ps      15 ps       31
+Partition clock latency to its mean register        257.5 ps    152.2 ps    260 ps at   31
                                                                             SS
 ==================================================  ==========  ==========  ==========  ======
 
@@ -432,7 +432,7 @@ Longest chain of the top's own           774 flops      26
 Flops in all 44 chains                   30,899         26
 =======================================  =============  ======
 
-The scan shift simulation of run 30 flushed all 7 chains of the partition's
+The scan shift simulation of run 31 flushed all 7 chains of the partition's
 netlist after its routed ECO and all 44 chains of the routed top after its
 ECO.
 
@@ -452,29 +452,32 @@ as well. These figures are marked "(estimate)" in the tables.
 Open misses
 -----------
 
-Both levels pass the project's sign-off (SIGNOFF PASS, run 30), but flat
-timing across the levels and the clock slew check miss these, so the engine
-is not signed off against all of the specification.
+The partition passes the project's sign-off (SIGNOFF PASS, run 31); the top
+misses its port skew at FF, and flat timing across the levels misses the
+items below, so the engine is not signed off against all of the
+specification.
 
 ==============================================  ===========================================================  ======
 Miss                                            Figure                                                       Run
 ==============================================  ===========================================================  ======
-Skew over all core flops (100 ps)               121.5 ps at SS, from ``u_corr2``'s ``u_window_acc`` to the   30
-                                                top's ``u_aligner``; 91.9 ps at FF, met
-Boundary registers against partitions (20 ps)   -68.4 ps at SS, -57.5 ps at FF, from the top's ``bus_west``  30
-                                                registers to ``u_corr0``'s ``bus_out`` registers, 539 of
+Skew over all core flops (100 ps)               116.9 ps at SS, from ``u_corr2``'s ``u_window_acc`` to the   31
+                                                top's ``u_aligner``; 84.5 ps at FF, met
+Boundary registers against partitions (20 ps)   -66.1 ps at SS, -56.3 ps at FF, from the top's ``bus_west``  31
+                                                registers to ``u_corr0``'s ``bus_out`` registers, 476 of
                                                 877 pairs over at SS
-Flat setup over port paths, functional mode     -21.1 ps at SS on 5 paths from top ``scan_in`` pins into     30
+Flat setup over port paths, functional mode     -34.4 ps at SS on 7 paths from top ``scan_in`` pins into     31
                                                 the partitions' first scan flops
-Memory clock taps (30 to 50 ps at FF)           the top's statistics memory +23.0 ps and row buffer 4's      30
-                                                ``u_above`` memory +29.7 ps; the other 26 within
-Clock path slew (60 ps)                         11 top clock pins over at SS (64.1 ps), 5 at TT, 9 at FF     30
+Memory clock taps (30 to 50 ps at FF)           the top's row buffer 2's ``u_long`` memory +28.4 ps and the  31
+                                                statistics memory +29.9 ps; the other 26 within
+Top port skew (50 ps)                           50.3 ps at FF (``bus_west[244]``), 49.8 ps at SS             31
+Hand-off views of run 31                        ``make views`` stops on the top's clock budget: 13 tree      31
+                                                buffers without a load, left by the clock slew repair
 ==============================================  ===========================================================  ======
 
-The top's mean register meets the partitions' mean register (485.3 ps
-against 477.1 to 484.9 ps at SS), and the registers of each level spread
-over 94 to 97 ps: at SS the top's registers arrive 450.6 to 544.5 ps after
-the clock pin and the partitions' 423.0 to 528.2 ps. The top's ``bus_west``
+The top's mean register meets the partitions' mean register (481.3 ps
+against 478.2 to 483.6 ps at SS), and the registers of each level spread
+over 87 to 97 ps: at SS the top's registers arrive 453.6 to 541.0 ps after
+the clock pin and the partitions' 424.1 to 526.9 ps. The top's ``bus_west``
 registers arrive 37 ps after the top's mean register on average, so they
 launch late into ``u_corr0``'s ``bus_out`` registers, which sit at the
 partition's mean. The scan input paths carry data only in shift mode, where

@@ -291,7 +291,9 @@ tree. Skew is at most 100 ps over all core flops of both levels and insertion
 delay at most 595 ps.
 
 The SDCs limit every pin that a clock reaches to 60 ps of slew, at every
-corner. After the tree is built, the flow sizes its drivers up for 55 ps at SS,
+corner. After the tree is built, the flow sizes its drivers up for 55 ps at SS
+in the partition and 48 ps at the top, whose long tree nets routed up to
+9 ps slower than the placement estimate (run 30),
 and it shortens a wire that no size mends by moving the load toward its
 driver, by a copy of the driver for a group of far loads, or by a repeater
 ahead of a macro pin or clock gate. A larger driver clocks its branch
@@ -301,6 +303,9 @@ tree's balance. At the top the repair runs before the clock balance step,
 which then aligns the top's mean register with the partitions' and moves the
 boundary registers toward the partitions' port registers (delay buffers for
 early ones, SLVT leaf buffers for late ones).
+The top's routed ECO mends any clock pin still over 57 ps on the extracted
+block by a larger driver or a copy of a largest driver for its far leaf
+buffers, and adds no stage.
 
 Partition clock latency budget: the budget allows 260 ps at SS from the
 partition's ``clk`` pin to the mean register, and the partition SDC states

@@ -13,16 +13,16 @@ pdaf_corr,synth_cells,29191
 pdaf_corr,timed_endpoints,22222
 pdaf_corr,wire_length_um,255339
 pdaf_engine,bench_line_pair_cycles,8192
-pdaf_engine,cell_area_um2,9143.74
+pdaf_engine,cell_area_um2,9129.51
 pdaf_engine,core_area_um2,138568
 pdaf_engine,die_area_um2,154378
 pdaf_engine,excepted_endpoints,460
 pdaf_engine,exceptions,7
-pdaf_engine,hold_slack_ns,0.005089
+pdaf_engine,hold_slack_ns,0.005036
 pdaf_engine,max_delays_ns,2
 pdaf_engine,period_ns,1
-pdaf_engine,power_mw,247.321
-pdaf_engine,setup_slack_ns,0.045854
+pdaf_engine,power_mw,247.395
+pdaf_engine,setup_slack_ns,0.052678
 pdaf_engine,synth_cells,49862
 pdaf_engine,timed_endpoints,52142
-pdaf_engine,wire_length_um,324889
+pdaf_engine,wire_length_um,324355
