@@ -132,7 +132,7 @@ over 60 ps at SS, worst `memory_clock_delay_0_memory_clock_buffer_2/A` at
 
 `.ci/run` installs its packages, checks that the tools are present and runs
 `make -j4 test`. In a clean clone with an empty home folder it passed at
-commit `4eee7fe` in 7 min 22 s. The two levels' function checks run one after the other, because
+commit `51240f1` in about 9 minutes. The two levels' function checks run one after the other, because
 `signoff`'s mutants check can fail to start a bench with "Text file busy"
 while another check still holds a bench script open for writing; the order
 makes that less likely but does not rule it out, since the fault is inside
