@@ -257,9 +257,15 @@ proc clock_slew_halves {misses limit cell prefix {moves 1}} {
   # their middle, fed from the driver's own input, which takes their wire and
   # their input pins off the driver's long net without a stage more. A
   # driver that is no placed buffer (a port, a clock gate or a fixed trunk
-  # buffer) gets a repeater there instead.
+  # buffer) gets a repeater there instead. A driver whose copies took every
+  # load goes.
   set reach [ord::microns_to_dbu [expr {[info exists ::env(CLOCK_SLEW_GROUP_UM)] ? $::env(CLOCK_SLEW_GROUP_UM) : 40}]]
+  set copied {}
   dict for {driver_name entries} $shared {
+    set driver_pin [get_pins -quiet $driver_name]
+    if {$driver_pin ne ""} {
+      lappend copied [[sta::sta_to_db_inst [get_cells -of_objects $driver_pin]] getName]
+    }
     set entries [lsort -integer -index 3 $entries]
     while {$entries ne {}} {
       lassign [lindex $entries 0] - x0 y0 first_x first_y
@@ -301,7 +307,41 @@ proc clock_slew_halves {misses limit cell prefix {moves 1}} {
       incr edits
     }
   }
+  clock_remove_unloaded $copied
   return $edits
+}
+
+# Remove the named placed buffers and inverters whose output drives nothing,
+# as a driver does when its copies took every load, with their output nets,
+# and then any driver above that such a removal leaves without a load.
+# Returns the count removed.
+proc clock_remove_unloaded {names} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {$names ne {}} {
+    set name [lindex $names 0]
+    set names [lrange $names 1 end]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]
+        || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && ([llength [$output getBTerms]] > 0 || [llength [$output getITerms]] > 1)} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    puts "Clock slew: $name removed, it drove no load"
+    incr removed
+    if {$input ne "NULL" && [$input getFirstOutput] ne "NULL"} {
+      lappend names [[[$input getFirstOutput] getInst] getName]
+    }
+  }
+  return $removed
 }
 
 # A copy of a placed buffer or inverter at (x, y), fed from the driver's
@@ -335,6 +375,79 @@ proc clock_driver_copy {driver_name pins x y name} {
     $iterm connect $net
   }
   return $copy
+}
+
+# A register clock pin that the tree builder left on a net that also drives
+# the tree's own buffers is clocked a stage or more ahead of its neighbours.
+# It moves to the leaf net below that net whose driver is nearest to it: a
+# net of the subtree, reached through buffers and inverters, that clocks
+# registers. Memories, clock gates and hardened blocks stay where they are,
+# since their taps are chosen. Returns the count moved.
+proc clock_branch_sinks {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match fakeram* [$master getName]] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    # Leaf nets of the subtree below the pin's net, with their drivers
+    set leaves {}
+    set pending {}
+    foreach load [$net getITerms] {
+      if {[$load getIoType] eq "INPUT" && [regexp {^(BUF|INV)x} [[[$load getInst] getMaster] getName]]} {
+        lappend pending [list [$load getInst] 0]
+      }
+    }
+    while {$pending ne {}} {
+      lassign [lindex $pending 0] buffer depth
+      set pending [lrange $pending 1 end]
+      set output [[$buffer findITerm Y] getNet]
+      if {$output eq "NULL" || $depth > 8} {
+        continue
+      }
+      set registers 0
+      foreach load [$output getITerms] {
+        if {[$load getIoType] ne "INPUT"} {
+          continue
+        }
+        set load_master [[$load getInst] getMaster]
+        if {[regexp {^(BUF|INV)x} [$load_master getName]]} {
+          lappend pending [list [$load getInst] [expr {$depth + 1}]]
+        } elseif {[$load_master isSequential] && ![$load_master isBlock] && ![string match ICG* [$load_master getName]]} {
+          incr registers
+        }
+      }
+      if {$registers > 0} {
+        lappend leaves [list $output $buffer]
+      }
+    }
+    if {$leaves eq {}} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    set best {}
+    foreach leaf $leaves {
+      lassign [[[lindex $leaf 1] findITerm Y] getAvgXY] - leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq {} || $distance < [lindex $best 1]} {
+        set best [list [lindex $leaf 0] $distance]
+      }
+    }
+    lassign $best leaf_net distance
+    $iterm disconnect
+    $iterm connect $leaf_net
+    puts [format "Clock branch sinks: %s moved from %s to %s (%.1f um)" [get_full_name $pin] [$net getName] \
+      [$leaf_net getName] [ord::dbu_to_microns $distance]]
+    incr moved
+  }
+  puts "Clock branch sinks: $moved register clock pins moved from tree nets to a leaf below"
+  return $moved
 }
 
 # Late clock arrival at the loaded slow corner at every register clock pin of

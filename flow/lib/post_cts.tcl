@@ -139,12 +139,15 @@ proc talker_mean {memory_name} {
   return [mean $arrivals]
 }
 
-# Size up the tree's drivers for the SDC's clock path limit, less a margin
+# Move register pins that the tree builder left on the tree's own nets to a
+# leaf below (clock_branch_sinks), size up the tree's drivers for the SDC's
+# clock path limit, less a margin
 # for routing, halve the wire in front of a pin that no size mends, and
 # delay the branches that this leaves early back to the rest of the tree,
 # ahead of the memory taps, which then measure the repaired tree
 source $::env(PROJECT_ROOT)/flow/lib/clock_slew.tcl
 set clock_slew_target [expr {[clock_slew_limit] - $::env(CLOCK_SLEW_MARGIN)}]
+clock_branch_sinks
 estimate_parasitics -placement
 repair_clock_slew $clock_slew_target $::env(CLOCK_SLEW_REPEATER) clock_slew_repeater
 
