@@ -283,29 +283,41 @@ to 50 ps ahead of the flops that talk to them at FF, which covers the memories'
 50 ps input hold without hold buffers. Each memory's clock pin has a buffer of
 its own beside it, and that buffer is driven by a feed buffer placed at the
 tap, so that the wire to the memory does not load a leaf net. The tree step
-aims the partition's memories 45 ps ahead, because their wires come out
-slower once routed, and the routed ECO delays a memory that leads by more
-than 44 ps back toward 40 ps. The top's boundary registers are clocked
+of each level aims its memories 45 ps ahead, because their clocks come out
+later once routed, and the routed ECO delays a memory that leads by more
+than 44 ps back toward 40 ps. A register clock pin that the tree builder
+leaves on a net of the tree's own buffers, a stage or more ahead of its
+neighbours, moves to the nearest leaf net below it before the repair. The top's boundary registers are clocked
 within 20 ps of the partition port registers. ``ring_clk`` has its own small
 tree. Skew is at most 100 ps over all core flops of both levels and insertion
 delay at most 595 ps.
 
 The SDCs limit every pin that a clock reaches to 60 ps of slew, at every
 corner. After the tree is built, the flow sizes its drivers up for 55 ps at SS
-in the partition and 48 ps at the top, whose long tree nets routed up to
-9 ps slower than the placement estimate (run 30),
-and it shortens a wire that no size mends by moving the load toward its
-driver, by a copy of the driver for a group of far loads, or by a repeater
-ahead of a macro pin or clock gate. A larger driver clocks its branch
+in the partition and 48 ps at the top, whose long tree nets route slower
+than the placement estimate, and it shortens a wire that no size mends by moving the load toward its
+driver, by a copy of the driver for a group of far loads (a driver whose
+copies take every load is removed), or by a repeater ahead of a macro pin or
+clock gate. A larger driver clocks its branch
 earlier, so the repair then puts delay cells ahead of each branch that it
 left more than 4 ps early against the rest of its clock, which keeps the
-tree's balance. At the top the repair runs before the clock balance step,
-which then aligns the top's mean register with the partitions' and moves the
-boundary registers toward the partitions' port registers (delay buffers for
-early ones, SLVT leaf buffers for late ones).
+tree's balance. At the top the repair runs before the clock balance step.
+That step first removes such delay cells above the top's latest registers,
+where the tree builder had left the branch late (the strips west and east
+of the partitions), while the latest register comes nearer the top's mean
+at SS and FF and the earliest goes no further from it. It then aligns the
+top's mean register with the partitions' and moves the boundary registers
+toward the partitions' port registers (delay buffers for early ones, SLVT
+leaf buffers for late ones).
 The top's routed ECO mends any clock pin still over 57 ps on the extracted
 block by a larger driver or a copy of a largest driver for its far leaf
-buffers, and adds no stage.
+buffers, and adds no stage. Routed, the top's registers arrive earlier
+against the partitions' than the placement estimate has them. The ECO puts
+delay stages ahead of the top's tree only while the top's mean register is
+more than 20 ps ahead of the partitions' mean register on the extracted
+block, since the top's boundary registers arrive 20 to 40 ps after the top's
+mean register and a top that meets the partitions' mean takes them that far
+past the partitions' port registers.
 
 Partition clock latency budget: the budget allows 260 ps at SS from the
 partition's ``clk`` pin to the mean register, and the partition SDC states

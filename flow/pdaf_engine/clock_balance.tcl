@@ -228,6 +228,127 @@ foreach corner {slow fast} {
   report_balance "after the tree" $corner [measure $corner $partitions $top_registers $boundary [dict get $latency $corner]]
 }
 
+# The slew repair keeps the branches that it makes early where the tree
+# builder left them, behind delay cells (clock_balance_delay_*). Where the
+# tree builder left a branch late, as it leaves the registers in the strips
+# west and east of the partitions, such a cell keeps it late. Below the
+# latest top register, the delay cell nearest to it goes while that brings
+# the latest register nearer the top's mean at both corners, leaves the
+# earliest no further from it, and keeps the clock pins of the net that then
+# drives the branch within the repair's slew target.
+proc top_spread {top_registers} {
+  set late 0.0
+  set early 0.0
+  foreach corner {slow fast} {
+    set values [lmap {name pin} $top_registers { clock_arrival $pin $corner }]
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    set late [expr {max($late, [tcl::mathfunc::max {*}$values] - $mean)}]
+    set early [expr {max($early, $mean - [tcl::mathfunc::min {*}$values])}]
+  }
+  return [list $late $early]
+}
+
+proc latest_top_register {top_registers} {
+  set latest ""
+  set arrival ""
+  dict for {name pin} $top_registers {
+    set value [clock_arrival $pin slow]
+    if {$latest eq "" || $value > $arrival} {
+      set latest $pin
+      set arrival $value
+    }
+  }
+  return $latest
+}
+
+# Repair delay cells on the clock path of a register pin, nearest first
+proc repair_delays_above {pin} {
+  set found {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} {
+      break
+    }
+    set inst [$output getInst]
+    if {[string match clock_balance_delay_* [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+    set input [clock_cell_input $inst]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $found
+}
+
+proc net_clock_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+set slew_target [expr {[clock_slew_limit] - $::env(CLOCK_SLEW_MARGIN)}]
+lassign [top_spread $top_registers] late early
+puts [format "Clock balance: top registers up to %.1f ps after their mean and %.1f ps before it" $late $early]
+set tried {}
+set removed 0
+for {set attempt 0} {$attempt < 24} {incr attempt} {
+  set candidates {}
+  foreach name [repair_delays_above [latest_top_register $top_registers]] {
+    if {![dict exists $tried $name]} {
+      lappend candidates $name
+    }
+  }
+  if {$candidates eq {}} {
+    break
+  }
+  set name [lindex $candidates 0]
+  dict set tried $name 1
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  set input [[$inst findITerm A] getNet]
+  set input_net [get_nets -of_objects [get_pins $name/A]]
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  remove_stage $inst
+  estimate_parasitics -placement
+  lassign [top_spread $top_registers] new_late new_early
+  set slew [net_clock_slew $input_net]
+  if {$new_late < $late - 1.0 && $new_early <= $early + 0.5 && $slew <= $slew_target} {
+    puts [format "Clock balance: %s removed, latest top register %.1f to %.1f ps after the mean, earliest\
+      %.1f to %.1f ps before it, %.1f ps on its driver's net" $name $late $new_late $early $new_early $slew]
+    set late $new_late
+    set early $new_early
+    incr removed
+  } else {
+    set restored [odb::dbInst_create $block $master $name]
+    $restored setLocation $x $y
+    $restored setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    foreach load $loads {
+      $load disconnect
+      $load connect $output
+    }
+    [$restored findITerm A] connect $input
+    [$restored findITerm Y] connect $output
+    puts [format "Clock balance: %s kept, without it %.1f ps after the mean, %.1f ps before it, %.1f ps on its\
+      driver's net" $name $new_late $new_early $slew]
+  }
+}
+estimate_parasitics -placement
+puts [format "Clock balance: %d repair delay cells removed above late top registers, top registers up to %.1f ps\
+  after their mean and %.1f ps before it" $removed $late $early]
+
 # Delay whichever side is early by one small buffer at its root at a time,
 # so that the top's mean register meets the partitions' mean register, and
 # keep a stage only while it brings the two means nearer over both corners.

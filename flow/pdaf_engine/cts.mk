@@ -4,9 +4,12 @@
 # builder skips. After the tree, delay stages at the root of the trunk or of
 # the top's tree bring the top's boundary registers to the partitions'
 # registers (trunk arrival plus the latency in the partition's view).
-# Memory clock pins then hang on the register tree 40 ps ahead of their
-# flops at FF.
-export MEMORY_CLOCK_LEAD = 40
+# Memory clock pins then hang on the register tree 45 ps ahead of their
+# flops at FF, 5 ps more than the routed ECO's target, as in the partition:
+# the routed memory clocks come out later than the placement estimate has
+# them, and the ECO can delay a memory that starts too early but cannot
+# advance a late one.
+export MEMORY_CLOCK_LEAD = 45
 # Each memory settled in turn (flow/lib/post_cts.tcl): late ones lose a
 # delay cell or move to an earlier tap, early ones get delay cells while each
 # brings the lead nearer MEMORY_CLOCK_LEAD.
@@ -42,10 +45,9 @@ export MEMORY_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 # routing, by larger drivers or a repeater at the pin, and the branches that
 # the repair makes early go back to within the tolerance of the rest of the
 # tree behind delay cells of the given kind, in each threshold voltage.
-# The top keeps more than the partition: its long BUFx24 nets to the leaf
-# buffers in the strip below the partitions routed up to 9 ps slower at SS
-# than the tree step's estimate (run 30: 64.1 ps on sign-off extraction
-# where the estimate read under 55 ps).
+# The top keeps more than the partition, because its long BUFx24 nets to
+# the leaf buffers in the strip below the partitions route slower at SS
+# than the tree step's placement estimate.
 export CLOCK_SLEW_MARGIN = 12
 export CLOCK_SLEW_SKEW_TOLERANCE = 4
 export CLOCK_SLEW_DELAY_CELL = BUFx2_ASAP7_75t_L

@@ -36,9 +36,13 @@ proc pin_repeaters_on {} {
 # routed top runs ahead of the partitions. Here the same mean is measured on
 # the extracted block (the partition's registers at its clock pin plus its
 # view's latency, derated by 5% as flat timing does, and corrected as below)
-# and, while the top is early by more than 6 ps, BUFx2 stages go in ahead of
+# and, while the top is early by more than 20 ps, BUFx2 stages go in ahead of
 # clock_top_root, each of the threshold voltage that brings the means
-# nearest, at most four. Each stage changes only the short net at the top's
+# nearest, at most four. A top up to 20 ps early is left so: its boundary
+# registers, in the strips west and east of the partitions, arrive 20 to
+# 40 ps after its mean register, and a top that meets the partitions' mean
+# takes them that far past the partitions' port registers, and the top's
+# latest registers past the partitions' latest. Each stage changes only the short net at the top's
 # root, so the trunk and the tree keep their extracted parasitics. A top
 # that runs late is reported and left alone: a stage ahead of the trunk root
 # would cut the spine's extracted net.
@@ -46,7 +50,7 @@ proc pin_repeaters_on {} {
 # The view's latency, derated by 5%, reads the partition registers about
 # 11 ps earlier at SS than flat timing does, so that much is added to it.
 set ::balance_stage_limit 4
-set ::balance_window 6.0
+set ::balance_window 20.0
 set ::balance_view_correction 11.0
 
 proc balance_view_latency {} {
