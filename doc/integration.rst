@@ -11,14 +11,14 @@ floorplan and clocking in the plan.
 
 Figures that later runs will change are given in tables, with the run that
 produced them. Run numbers refer to the run records (runs/). The present
-layouts are those of run 31: both levels built from the RTL by one ``make
+layouts are those of run 32: both levels built from the RTL by one ``make
 signoff`` from an empty build folder, each level after its routed ECO, with
 the whole sign-off run of each level, flat timing across both levels, the
-clock slew check and the scan shift simulation on them. A figure from an
-earlier run is marked with its run where no later one exists. The
-placement figures below were read from the placed database of run 26, and
-run 31 built the top from the same floorplan and pin scripts. The hand-off
-views of run 31 were not written (Open misses).
+clock slew check and the scan shift simulation on them, and the hand-off
+views written from them by ``make views``. A figure from an earlier run is
+marked with its run where no later one exists. The placement figures below
+were read from the placed database of run 26, and run 32 built the top from
+the same floorplan and pin scripts.
 
 Placement
 ---------
@@ -156,8 +156,8 @@ is specified at SS (0.63 V, 100 C) and hold at FF, and sign-off checks both
 at every corner. Both SDCs limit every pin that a clock reaches to 60 ps of
 slew at SS, TT and FF (``set_max_transition -clock_path``), and ``make
 signoff`` measures it on both levels (scripts/clock_slew.sh). The partition
-meets it at every corner (worst 59.0 ps at SS), and so does the top (worst
-51.9 ps at SS, run 31).
+meets it at every corner (worst 59.9 ps at SS), and so does the top (worst
+57.6 ps at SS, run 32).
 
 ``clk`` reaches the top's flops, its twelve memories and the four partition
 clock pins. ``ring_clk`` has its own small tree.
@@ -165,15 +165,15 @@ clock pins. ``ring_clk`` has its own small tree.
 ==================================================  ==========  ==========  ==========  ======
 Figure                                              SS          FF          Limit       Run
 ==================================================  ==========  ==========  ==========  ======
-Insertion delay from the ``clk`` pin                541.0 ps    346.3 ps    595 ps      31
-Skew over all ``clk`` flops                         116.9 ps    84.5 ps     100 ps      31
-Spread of the partitions' mean register arrivals    5.4 ps      5.3 ps      15 ps       31
-Partition clock latency to its mean register        257.5 ps    152.2 ps    260 ps at   31
+Insertion delay from the ``clk`` pin                526.5 ps    326.7 ps    595 ps      32
+Skew over all ``clk`` flops                         91.6 ps     69.0 ps     100 ps      32
+Spread of the partitions' mean register arrivals    4.2 ps      3.9 ps      15 ps       32
+Partition clock latency to its mean register        257.3 ps    152.1 ps    260 ps at   32
                                                                             SS
 ==================================================  ==========  ==========  ==========  ======
 
 The insertion delay, skew and spread are measured flat across the top and the
-partitions. The skew at SS misses its limit (Open misses). The partition
+partitions. The partition
 latency, measured on the partition's routed tree by the top's abstract
 step, lies within its 260 ps budget. It is that of the clock latency budget table
 of the hand-off views (``make views``), and the partition's timing view
@@ -432,7 +432,7 @@ Longest chain of the top's own           774 flops      26
 Flops in all 44 chains                   30,899         26
 =======================================  =============  ======
 
-The scan shift simulation of run 31 flushed all 7 chains of the partition's
+The scan shift simulation of run 32 flushed all 7 chains of the partition's
 netlist after its routed ECO and all 44 chains of the routed top after its
 ECO.
 
@@ -452,36 +452,28 @@ as well. These figures are marked "(estimate)" in the tables.
 Open misses
 -----------
 
-The partition passes the project's sign-off (SIGNOFF PASS, run 31); the top
-misses its port skew at FF, and flat timing across the levels misses the
-items below, so the engine is not signed off against all of the
-specification.
+Both levels pass the project's sign-off (SIGNOFF PASS, run 32). Flat timing
+across the levels misses the items below, so the engine is not signed off
+against all of the specification.
 
 ==============================================  ===========================================================  ======
 Miss                                            Figure                                                       Run
 ==============================================  ===========================================================  ======
-Skew over all core flops (100 ps)               116.9 ps at SS, from ``u_corr2``'s ``u_window_acc`` to the   31
-                                                top's ``u_aligner``; 84.5 ps at FF, met
-Boundary registers against partitions (20 ps)   -66.1 ps at SS, -56.3 ps at FF, from the top's ``bus_west``  31
-                                                registers to ``u_corr0``'s ``bus_out`` registers, 476 of
-                                                877 pairs over at SS
-Flat setup over port paths, functional mode     -34.4 ps at SS on 7 paths from top ``scan_in`` pins into     31
+Boundary registers against partitions (20 ps)   -39.7 ps at SS from ``u_corr1``'s cost port registers to     32
+                                                the top's ``u_fusion/beat_q``, +34.9 ps at FF from
+                                                ``u_corr3``'s ``bus_out`` registers to the top's; 309 of
+                                                877 pairs over at SS and at FF
+Flat setup over port paths, functional mode     -30.0 ps at SS on 5 paths from top ``scan_in`` pins into     32
                                                 the partitions' first scan flops
-Memory clock taps (30 to 50 ps at FF)           the top's row buffer 2's ``u_long`` memory +28.4 ps and the  31
-                                                statistics memory +29.9 ps; the other 26 within
-Top port skew (50 ps)                           50.3 ps at FF (``bus_west[244]``), 49.8 ps at SS             31
-Hand-off views of run 31                        ``make views`` stops on the top's clock budget: 13 tree      31
-                                                buffers without a load, left by the clock slew repair
 ==============================================  ===========================================================  ======
 
-The top's mean register meets the partitions' mean register (481.3 ps
-against 478.2 to 483.6 ps at SS), and the registers of each level spread
-over 87 to 97 ps: at SS the top's registers arrive 453.6 to 541.0 ps after
-the clock pin and the partitions' 424.1 to 526.9 ps. The top's ``bus_west``
-registers arrive 37 ps after the top's mean register on average, so they
-launch late into ``u_corr0``'s ``bus_out`` registers, which sit at the
-partition's mean. The scan input paths carry data only in shift mode, where
-they meet.
+The top's mean register is 13 ps ahead of the partitions' mean register
+(466.3 ps against 477.3 to 481.5 ps at SS), and the top's boundary
+registers spread over about 60 ps (``u_fusion/beat_q`` 455.0 to 515.0 ps,
+``bus_west`` 478.6 to 504.6 ps at SS), while the partitions' port registers
+sit near the partitions' mean. The worst scan input path takes 526 ps from
+the pin to its flop, 251 ps of it in two hold cells inside the partition.
+The scan input paths carry data only in shift mode, where they meet.
 
 Hand-off views
 --------------

@@ -321,7 +321,7 @@ past the partitions' port registers.
 
 Partition clock latency budget: the budget allows 260 ps at SS from the
 partition's ``clk`` pin to the mean register, and the partition SDC states
-it. The routed partition of run 30 measures 257.5 ps at SS and 152.2 ps at
+it. The routed partition of run 32 measures 257.3 ps at SS and 152.1 ps at
 FF (the top's abstract step on the flow's extraction, one corner a
 session). The partition's abstract step fails when its built tree's mean
 lies above the budget or more than 20 ps below it.

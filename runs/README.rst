@@ -71,6 +71,9 @@ Run  Level        SHIFTS    Stage              Cells   WNS       TNS       Hold 
 31   pdaf_corr    16        one make, ECO      34,135  +6.1 ps   0.0       +1.7 ps    0         0    19,994 um2, 55%   728e45a
 31   pdaf_engine  16        one make, ECO      58,004  +52.7 ps  0.0       +5.0 ps    0         0    138,568 um2       728e45a
 31   both (flat)  16        flat timing        --      -34.4 ps  --        +5.0 ps    --        --   --                728e45a
+32   pdaf_corr    16        one make, ECO      34,130  +3.2 ps   0.0       +3.6 ps    0         0    19,994 um2, 55%   8253341
+32   pdaf_engine  16        one make, ECO      58,150  +54.1 ps  0.0       +5.2 ps    0         0    138,568 um2       8253341
+32   both (flat)  16        flat timing        --      -30.0 ps  --        +5.2 ps    --        --   --                8253341
 ===  ===========  ========  =================  ======  ========  ========  =========  ========  ===  ================  =======
 
 Each run has a record in this folder, titled with its number: the first
@@ -115,7 +118,11 @@ buffers for the memory taps, both levels built by one ``make signoff`` from
 an empty build folder, each giving SIGNOFF PASS, with flat timing that
 misses skew at SS and boundary skew (30), and the top's tree and ECO
 holding the clock path slew, with every clock pin of both levels within
-the limit and the top failing port skew at FF by 0.3 ps (31). Run 25's stages ran at
+the limit and the top failing port skew at FF by 0.3 ps (31), and the
+clock mends of driver removal, branch sinks and the top's balance laid out
+by one ``make signoff`` from an empty build folder, with the hand-off views
+written, each level giving SIGNOFF PASS, with flat timing that misses
+boundary skew and port-path setup (32). Run 25's stages ran at
 b915ae7 up to each level's route, its ECOs from 293ffc6 (top) and fac76d0
 (partition). Run 26's stages ran at the commits that its record lists, and
 its last make from ``7f2f3e4``. Run 27 ran at ``e040072`` from its start. Run 28's first make ran at
@@ -123,7 +130,10 @@ its last make from ``7f2f3e4``. Run 27 ran at ``e040072`` from its start. Run 28
 and its second make at ``0137b42`` from that pass on. Run 30 ran at
 ``04504e7`` from an empty build folder in one make. Run 31 ran from an empty
 build folder in one make started at ``fb6d910``, with the inputs of
-``728e45a`` in place before the top's tree step and ECO took theirs. The commits of runs 14 to
+``728e45a`` in place before the top's tree step and ECO took theirs. Run 32 ran
+from an empty build folder in one make in a clean clone of ``8253341``, and
+its sign-off steps again in the same clone at ``47776df``, whose flow inputs
+equal those of ``8253341``. The commits of runs 14 to
 16 name the flow as it ran; the ECO's slew step of run 15 ran from the commit
 that follows. Run 18's partition stages ran from commits a1c7da2 to caf4c75
 and its top ECO and sign-off from b8617fb, whose flow inputs equal each

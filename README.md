@@ -12,46 +12,41 @@ the partitions.
 
 <img src="runs/images/pdaf_engine_small.png" alt="Routed PDAF engine" width="480">
 
-The routed engine of run 31 after its ECO (554.04 x 278.64 um, drawn by
+The routed engine of run 32 after its ECO (554.04 x 278.64 um, drawn by
 flow/lib/layout_image.py): the four partitions along the north edge under
 the M8 and M9 grid, the row buffers and the mask line memory along the south
 edge of the west half, and the statistics memory in the east half.
 
-In run 31, one `make signoff` from an empty build folder with the flow of
-commit `728e45a`, `pdaf_corr` passes the project's sign-off command
-(`signoff`, SIGNOFF PASS, 28 checks passed) and `pdaf_engine` does not: its
-port skew at FF is 50.3 ps against 50 ps (`port_skew/func/FF/clk`, listed in
-signoff/pending, so that `signoff` reports it as SIGNOFF OPEN). Every clock
-pin of both levels now meets the SDC's 60 ps clock path slew limit. The
-design is **not signed off against the whole specification**: besides the
-top's port skew, flat timing across the two levels misses skew over all core
-flops at SS, boundary skew, functional-mode setup on seven top scan inputs
-and two of the top's memory clock taps (see Targets and Status), so `make
-signoff` exits with an error, and `make views` stops on the top (Status).
+In run 32, one `make signoff` from an empty build folder in a clean
+checkout of commit `8253341`, both levels pass the project's sign-off
+command (`signoff`): `pdaf_corr` gives SIGNOFF PASS, and `pdaf_engine`
+gives SIGNOFF PASS once the pending row for its port skew, which that run
+reported unused, is removed (commit `47776df`, whose flow inputs equal
+those of `8253341`; its `make signoff` ran the sign-off steps again on the
+same build). Every clock pin of both levels meets the SDC's 60 ps clock
+path limit, and `make views` writes the hand-off views. The design is
+**not signed off against the whole specification**: flat timing across the
+two levels misses boundary skew and functional-mode setup on five top scan
+inputs (see Targets and Status), so `make signoff` exits with an error.
 
 ## State
 
-Run 31 (runs/) built both levels from the RTL in one `make -j2 signoff
-SIGNOFF_RECORD=--record` from an empty build folder. It started from commit
-`fb6d910` with the top's tree setting and ECO script of commits `5a92130`
-and `728e45a` in the checkout before the top's tree step and ECO took their
-inputs, so its inputs are those of `728e45a`. The top's tree step now keeps
-its clock pins 12 ps under the clock path limit (the partition 5 ps), and
-the top's ECO mends clock pins over 57 ps on the extracted block by larger
-drivers and driver copies. The partition's inputs are those of run 30, and
-it gives the same figures (SIGNOFF PASS, setup +6.1 ps at SS, hold +1.7 ps
-at FF). The top's sign-off passes
-28 of its 29 checks (setup +52.7 ps, hold +5.0 ps) and fails `clocks` on
-port skew at FF by 0.3 ps. The project's clock slew check passes all twelve
-items (top worst 51.9 ps at SS). The scan shift simulation passes at both
-levels. Flat timing meets 11 of its 15 target checks and misses four
-(Targets). `make views` then stopped on the top's clock budget
-(scripts/clock_budget.tcl): 13 of the top's tree buffers drive no load,
-because the clock slew repair's driver copies took all their loads, and
-the script allows 8 drivers without parasitics; the hand-off views of run
-31 are not written.
+Run 32 (runs/) built both levels from the RTL in one `make -j2 signoff
+SIGNOFF_RECORD=--record` from an empty build folder, in a clean checkout of
+commit `8253341` that did not change while it ran, and then wrote the
+hand-off views with `make -j2 views` from its databases. The partition
+passes its sign-off (setup +3.2 ps at SS, hold +3.6 ps at FF). The top
+passed every check of its sign-off (setup +54.1 ps, hold +5.2 ps, port
+skew 35.2 ps at FF) and failed `clocks` only on the pending row for its
+port skew, which had nothing left to hold; commit `47776df` removed that
+row, and `make -j2 signoff` in the same checkout at `47776df` ran no
+layout stage and gave SIGNOFF PASS at both levels with the same figures.
+The project's clock slew check passes all twelve items (top worst 57.6 ps
+at SS, partition 59.9 ps at SS). The scan shift simulation passes at both
+levels. Flat timing meets 13 of its 15 target checks and misses boundary
+skew at SS and FF (Targets), and functional-mode setup over port paths is
+-30.0 ps on five endpoints.
 
-## Releases
 ## Releases
 
 Release 1.1 is commit `cfbed3d` (tag `release-1.1`) and release 1.0 commit
@@ -59,11 +54,11 @@ Release 1.1 is commit `cfbed3d` (tag `release-1.1`) and release 1.0 commit
 `21f6c7c`, `b410d1a` and `b915ae7`. Each gave SIGNOFF PASS at both levels,
 passed the scan shift simulation and `signoff run --release` at both levels,
 and missed four flat timing targets (runs/, runs 17 and 18). The layout of
-run 31 is not a tagged release.
+run 32 is not a tagged release.
 
 ## Targets
 
-Figures from run 31 (`make signoff` with the flow of commit `728e45a`, see State): the
+Figures from run 32 (`make signoff` at commit `8253341`, see State): the
 whole `signoff` runs of both levels after their routed ECOs, flat timing
 across both levels on their sign-off netlists and parasitics
 (scripts/flat_timing.sh and scripts/targets.py, `make signoff` step
@@ -72,28 +67,28 @@ parasitics (scripts/clock_slew.sh, step `clock-slew`).
 
 | Target | Specified | Measured | Result | Run |
 |---|---|---|---|---|
-| Clock `clk` | 1.0 GHz, setup met at SS | partition +6.1 ps, top +52.7 ps; flat between registers: no violating endpoint | met | 31 |
-| Hold | met at FF | partition +1.7 ps, top +5.0 ps; flat +5.0 ps at FF and +6.1 ps at SS | met | 31 |
-| Flat timing over port paths | met | functional mode -34.4 ps at SS on 7 top scan inputs into the partitions' first scan flops; shift mode met | missed | 31 |
-| Skew over all core flops | at most 100 ps | 116.9 ps at SS, 84.5 ps at FF | missed | 31 |
-| Insertion delay | at most 595 ps | 541.0 ps at SS, 346.3 ps at FF | met | 31 |
-| Partition latency matching | within 15 ps | 5.4 ps at SS, 5.3 ps at FF | met | 31 |
-| Top boundary registers against partition port registers | within 20 ps | up to -66.1 ps at SS, 476 of 877 pairs over | missed | 31 |
-| Memory clock taps | 30 to 50 ps ahead of their flops at FF | 26 of 28, +28.4 to +44.0 ps; the top's `g_row_buffer[2].u_long` +28.4 ps and `u_window_stats` memory +29.9 ps | missed | 31 |
-| Clock pin slew | register clock pins at most 60 ps at TT | partition: every clock pin within 60 ps (worst 51.2 ps); top: every clock pin within 60 ps (worst 48.9 ps) | met | 31 |
-| Clock path slew | every clock pin at most 60 ps at SS, TT and FF (both SDCs) | partition: worst 59.0 ps at SS, 51.2 ps at TT, 48.9 ps at FF; top: worst 51.9 ps at SS, 48.9 ps at TT, 50.1 ps at FF | met | 31 |
-| Port skew | top port registers within 50 ps of their mean (sign-off) | 49.8 ps at SS, 49.6 ps at TT, 50.3 ps at FF (`bus_west[244]`, 12 of 669 over) | missed | 31 |
+| Clock `clk` | 1.0 GHz, setup met at SS | partition +3.2 ps, top +54.1 ps; flat between registers +144.3 ps | met | 32 |
+| Hold | met at FF | partition +3.6 ps, top +5.2 ps; flat +5.2 ps at FF and +11.9 ps at SS | met | 32 |
+| Flat timing over port paths | met | functional mode -30.0 ps at SS on 5 top scan inputs into the partitions' first scan flops; shift mode met | missed | 32 |
+| Skew over all core flops | at most 100 ps | 91.6 ps at SS, 69.0 ps at FF | met | 32 |
+| Insertion delay | at most 595 ps | 526.5 ps at SS, 326.7 ps at FF | met | 32 |
+| Partition latency matching | within 15 ps | 4.2 ps at SS, 3.9 ps at FF | met | 32 |
+| Top boundary registers against partition port registers | within 20 ps | up to -39.7 ps at SS and +34.9 ps at FF, 309 of 877 pairs over | missed | 32 |
+| Memory clock taps | 30 to 50 ps ahead of their flops at FF | 28 of 28, +33.6 to +43.3 ps | met | 32 |
+| Clock pin slew | register clock pins at most 60 ps at TT | partition: worst 41.7 ps; top: worst 40.2 ps (sign-off) | met | 32 |
+| Clock path slew | every clock pin at most 60 ps at SS, TT and FF (both SDCs) | partition: worst 59.9 ps at SS, 48.5 ps at TT, 45.4 ps at FF; top: worst 57.6 ps at SS, 53.8 ps at TT, 54.6 ps at FF | met | 32 |
+| Port skew | top port registers within 50 ps of their mean (sign-off) | 34.9 ps at SS, 34.9 ps at TT, 35.2 ps at FF (`bus_west[179]`, 0 of 669 over) | met | 32 |
 | Mask state update | one cycle | assertions on both dilation counters pass in every engine run; the recurrence is timed as a single-cycle path with no exception | met | bench |
-| Line pair time | at most 8,600 cycles | 8,192 cycles (`FIGURE line_pair_cycles`) | met | 31 (bench) |
-| Bus latency | constant, at most 7 cycles | 6 register stages on the flat netlist | met | 31 |
-| Partition size | 24,000 cells planned | 29,191 cells after synthesis at `SHIFTS` = 16 (an estimate of the specification, not a limit) | missed | 31 |
-| Top size | at most 99,000 cells (size check) | 49,862 cells after synthesis | met | 31 |
-| SLVT share | at most 35% of cells | partition 19.0%, top 20.3% | met | 31 |
-| Hold buffers | under 10% of cell area | partition 6.86%, top 3.54% | met | 31 |
-| Partition utilization | 54% routed | 54.7% of the 117.504 x 175.5 um outline's core | met | 31 |
-| Outlines | partition at most 20,700 um2, top at most 155,000 um2 | 20,622 um2 and 154,378 um2 | met | 31 |
-| Static IR drop | 1% partition, 2% top | partition 0.39%, top 1.07% (ideal supplies at the pins) | met | 31 |
-| Scan | chains of at most 800 flops | 7 chains per partition (longest 789 flops), 44 at the top; the shift simulation flushes all of them | met | 31 |
+| Line pair time | at most 8,600 cycles | 8,192 cycles (`FIGURE line_pair_cycles`) | met | 32 (bench) |
+| Bus latency | constant, at most 7 cycles | 6 register stages on the flat netlist | met | 32 |
+| Partition size | 24,000 cells planned | 29,191 cells after synthesis at `SHIFTS` = 16 (an estimate of the specification, not a limit) | missed | 32 |
+| Top size | at most 99,000 cells (size check) | 49,862 cells after synthesis | met | 32 |
+| SLVT share | at most 35% of cells | partition 18.9%, top 20.3% | met | 32 |
+| Hold buffers | under 10% of cell area | partition 6.86%, top 3.78% | met | 32 |
+| Partition utilization | 54% routed | 54.7% of the 117.504 x 175.5 um outline's core | met | 32 |
+| Outlines | partition at most 20,700 um2, top at most 155,000 um2 | 20,622 um2 and 154,378 um2 | met | 32 |
+| Static IR drop | 1% partition, 2% top | partition 0.39%, top 1.08% (ideal supplies at the pins) | met | 32 |
+| Scan | chains of at most 800 flops | 7 chains per partition (longest 789 flops), 44 at the top; the shift simulation flushes all of them | met | 32 |
 | Setup and hold uncertainty, OCV | 30 ps and 8 ps, 5% | in every SDC | met | constraints/ |
 
 ## RTL freeze
@@ -132,7 +127,7 @@ over 60 ps at SS, worst `memory_clock_delay_0_memory_clock_buffer_2/A` at
 
 `.ci/run` installs its packages, checks that the tools are present and runs
 `make -j4 test`. In a clean clone with an empty home folder it passed at
-commit `51240f1` in about 9 minutes. The two levels' function checks run one after the other, because
+commit `47776df` in about 16 minutes, beside a sign-off run. The two levels' function checks run one after the other, because
 `signoff`'s mutants check can fail to start a bench with "Text file busy"
 while another check still holds a bench script open for writing; the order
 makes that less likely but does not rule it out, since the fault is inside
@@ -196,64 +191,49 @@ levels at `SHIFTS` = 16, the testbenches (partition 12 of 12 runs, engine 11
 of 11, reset bench 9 of 9), coverage (partition 100% of lines and
 branches), the mutants of both levels above their bars, the constraints of
 both levels and modes, both levels routed at their outlines without routing
-violations with their routed ECOs, SIGNOFF PASS of the partition (runs 30
-and 31), flat hold across both levels, the scan shift simulation of both
-levels, the four-state power-up run, the partition's clock latency budget
-in its SDC, and the clock path slew of both levels at every corner (run 31,
-the clock slew check on the sign-off runs).
+violations with their routed ECOs, SIGNOFF PASS of both levels (run 32),
+the hand-off views of both levels (`make views`, run 32), flat hold across
+both levels, skew over all core flops and the memory clock taps (run 32),
+the scan shift simulation of both levels, the four-state power-up run, the
+partition's clock latency budget in its SDC, and the clock path slew of
+both levels at every corner (run 32, the clock slew check on the sign-off
+runs).
 
-Open, with each flat timing miss and the top's port skew also in
-signoff/pending:
-- The top's sign-off fails `pdaf_engine:clocks:port_skew/func/FF/clk`:
-  50.3 ps at FF against 50 ps, `bus_west[244]` at 321.9 ps against the
-  port registers' mean of 271.6 ps, 12 of 669 port registers over (run 31;
-  49.8 ps at SS and 49.6 ps at TT). The latest port registers are the
-  `bus_west` registers that also set the boundary skew (below). Run 30's
-  top passed this item with the tree that the 5 ps slew margin gave.
-- `make views` stops on run 31's top: scripts/clock_budget.tcl counts 13
-  drivers without parasitics, over its 8, and they are tree buffers that
-  drive no load (`clkbuf_6_21__f_clock_top_regs` and others), because the
-  clock slew repair's driver copies took every load of their driver and
-  left the driver in place. The hand-off views of run 31 are not written.
+Open, with each flat timing miss also in signoff/pending:
+- Boundary skew: -39.7 ps at SS and +34.9 ps at FF against the 20 ps
+  target, 309 of 877 top and partition register pairs over 20 ps (run 32),
+  within run 26's -49.0 ps. The top's boundary registers spread over about
+  60 ps at SS (`u_fusion/beat_q` 455.0 to 515.0 ps, `bus_west` 478.6 to
+  504.6 ps), while the partitions' port registers sit near the partitions'
+  mean (481 ps; `u_corr1`'s cost port registers at 493.8 ps). The top's
+  clock balance moves late boundary registers only by an SLVT leaf buffer,
+  and the top's mean register stays 13 ps ahead of the partitions' (466.3
+  against 477.3 to 481.5 ps at SS), which the routed ECO leaves as it is
+  within 20 ps.
+- Functional-mode setup over port paths: -30.0 ps at SS on 5 top scan
+  inputs into the partitions' first scan flops (run 32, worst `scan_in[17]`
+  into `u_corr0/u_ring_node/u_ring_node_sync/meta`), worse than run 28's
+  -5.0 ps. That path takes 526 ps from the port to the SI pin, 251 ps of it
+  in two HB4 hold cells inside the partition and 198 ps in the partition's
+  scan input buffer behind a 156 ps edge, into a flop clocked 50.6 ps ahead
+  of the reference register. These paths carry data only in shift mode,
+  where they meet.
 - `signoff`'s electrical check passes with clock pins over the SDC's clock
   path limit, since it does not count that limit. The project's clock slew
   check (scripts/clock_slew.sh, the `make signoff` step `clock-slew`)
   measures it on the sign-off runs' netlists and parasitics in each mode
   at SS, TT and FF.
-- The tree step judges the clock path slew on the placement estimate. On
-  the top, routing made it up to 9 ps slower than that estimate (run 30),
-  so the top's tree step keeps 12 ps of margin; the top's routed ECO mends
-  what is left over 57 ps on the flow's extraction by larger drivers and
-  driver copies, and leaves register, memory and clock gate pins to the
-  tree step. The partition's ECO repairs no clock pin.
-- Skew over all core flops at SS: 116.9 ps against 100 ps (run 31; 84.5 ps
-  at FF, met). The levels' mean registers meet (top 481.3 ps, partitions
-  478.2 to 483.6 ps at SS), and each level's flops spread over 87 to 97 ps,
-  from `u_corr2/u_window_acc/tail[25]` at 424.1 ps to the top's
-  `u_aligner/right_q[61]` at 541.0 ps. In the partition the ungated
-  registers come first (`left_line`, `right_plus_short`, the window
-  accumulator's `head`, `middle` and `tail`) and mostly the registers
-  behind clock gates last (the lanes' `line_sum_*`, the cost port's
-  `staged_data`, the window buffers). The clock slew repair keeps each
-  tree's branches within about 5 ps of their shift (partition) and
-  -15.5 to +15.6 ps (top, before the balance step, run 31) by the placement
-  estimate; branches that it makes late are not mended.
-- Boundary skew: -66.1 ps at SS and -56.3 ps at FF, 476 of 877 top and
-  partition register pairs over 20 ps (run 31), worse than run 26's
-  -49.0 ps. The top's 272 `bus_west` registers that launch into `u_corr0`'s
-  `bus_in` arrive 37 ps after the top's mean register on average (up to
-  55 ps, 502.8 to 536.4 ps at SS), while the partition's `bus_out` registers sit at the partition's
-  mean. The top's clock balance judges the boundary against the partition's
-  mean register and moves late boundary registers only by an SLVT leaf
-  buffer, which took about 5 ps off the latest leaves.
-- Functional-mode setup over port paths: -34.4 ps at SS on 7 top scan
-  inputs into the partitions' first scan flops (run 31, worst `scan_in[18]`
-  into `u_corr0/u_ring_node/cfg_working[9]`), worse than run 28's -5.0 ps. These paths carry data only in shift mode, where they meet.
-- Memory clock taps: the top's `u_aligner/g_row_buffer[2].u_long` memory
-  leads its flops by 28.4 ps and `u_window_stats` by 29.9 ps at FF (run 31),
-  under the 30 ps target; the tree step placed them 35.8 and 43.7 ps ahead,
-  and the routed ECO does not advance a late memory. All sixteen partition
-  memories lead by 34.3 to 40.4 ps.
+- The tree step judges the clock path slew on the placement estimate, and
+  routing makes it slower: the top's tree step left every pin under 48 ps
+  by that estimate and the routed, extracted top had nine leaf buffer
+  inputs at 58.5 to 64.0 ps (run 32). The top's routed ECO mends pins over
+  57 ps on the flow's extraction by larger drivers and driver copies, and
+  leaves register, memory and clock gate pins to the tree step. The
+  partition's ECO repairs no clock pin; its worst pin is 59.9 ps at SS.
+- The stage keys hold the checkout's absolute path in some settings (the
+  final report's hook script among them), so a checkout at another path
+  runs those stages again on an earlier build folder; the same checkout
+  reuses them.
 - The routed ECO's setup repair skips buffer removal, because OpenROAD
   crashed in it (signal 11 in `Resizer::stitchTrees`) on run 29's
   partition.
@@ -273,8 +253,9 @@ signoff/pending:
   before its ECO, and the top's ECO and sign-off the views after it, so the
   top's ECO mends what the partition's ECO changed at its pins.
 - Every session of a routed ECO pass routes every signal net from scratch
-  on its global-route guides (run 31: 2,218 and 2,537 s for the partition's
-  setup and hold passes, 3,028 and 2,549 s for the top's). Incremental
+  on its global-route guides (run 32: 2,530 s for the partition's setup
+  pass, 2,360 and 2,366 s for the top's setup and hold passes; the
+  partition's hold pass changed no net and took 33 s). Incremental
   routing of a routed block is not used: on this design it stopped on
   DRT-1231 on pins of nets that the pass had not changed, or left spacing
   violations on M1 and M2 on unchanged nets (runs/, runs 22b to 25). The
